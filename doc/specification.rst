@@ -1,0 +1,369 @@
+Haridwar-VPU specification
+==========================
+
+Haridwar-VPU is one cluster of the video encoder's media accelerator. Four
+threads run two-slot microcode bundles from a shared firmware memory. Their
+compute slots share two SAD units and one butterfly unit, and their
+load/store slots share a local store of four memories. Operands live in eight
+register banks, two per thread, which a launch can hand from one thread to
+another. Pixels arrive from the frame-buffer DMA on the north edge and results
+leave for the entropy coder on the south edge. The controller loads firmware
+and scaling lists, launches threads and takes interrupts over AHB-Lite on the
+west edge.
+
+The block is built flat in ASAP7 with about 50,000 standard cells and 22 SRAM
+macros, and runs its core clock at 1.125 GHz (889 ps) at the SS corner
+(0.63 V, 100 C). The SoC carries four copies. What is visible at the ports and
+registers is specified in the Haridwar-VPU interface document; this page
+covers the internal organisation, the floorplan, the clocking and the budgets
+that the implementation is held to.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``ahb_if``
+     - hclk
+     - AHB-Lite subordinate, registers, line staging, interrupt
+   * - ``cdc``
+     - both
+     - command and halt-event handshakes, core reset status
+   * - ``thread_ctl``
+     - clk
+     - thread states, bank and port maps, launch decision, halt drain, events
+   * - ``fetch``
+     - clk
+     - firmware memory, round-robin line fetch, two line buffers per thread
+   * - ``issue``
+     - clk
+     - decode, scalar registers, loops, scoreboard, write-port reservation,
+       arbitration
+   * - ``regfile``
+     - clk
+     - 16 bank macros, read select network, store-data registers, write ports
+   * - ``sad`` (two)
+     - clk
+     - byte-alignment funnel, 8 absolute differences, per-thread accumulators
+   * - ``butterfly``
+     - clk
+     - ``NUM_MULT`` 16x14 multipliers, transform, quantizer, two transpose
+       buffers, scaling memory
+   * - ``lsu``
+     - clk
+     - local store (four memories), pixel FIFO, result FIFO
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``sram_1rw_64x256``,
+``sram_1r1w_64x64``, ``sram_1rw_256x64``, ``vpu_clock_gate``, ``vpu_sync2``,
+``vpu_reset_sync``), so that a change of kit touches only those files.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Count
+     - Macro
+     - Size (um)
+     - Access
+   * - Firmware, 64 lines of four bundles
+     - 1
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - one port, one line a cycle
+   * - Scaling lists, 64 lines of 16 entries
+     - 1
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - one port
+   * - Register banks, two copies per bank
+     - 16
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - one read and one write port each, write mask tied high
+   * - Local store, word-interleaved
+     - 4
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - one port
+
+Every macro answers 218 ps after its clock and needs 50 ps of setup and hold at
+every corner, since the kit gives one typical view. Sign-off derates such an
+instance by 10%, so we budget 240 ps for the access. Timing figures that rest
+on these views are estimates. The kit ships no usable simulation model for
+fakeram7_64x256 or fakeregfile_64x64, so the project keeps its own models of
+all three macros with the testbench.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which ``issue`` grants a bundle. A write "lands" in
+cycle w when the bank macro's write enable is high in that cycle.
+
+Bank reads are speculative. In every cycle ``issue`` drives the read addresses
+of the head bundle of each running thread into that thread's own banks, before
+arbitration. Each bank has two copies and belongs to exactly one thread, so the
+sixteen read ports never conflict: a thread has four. The first read of a
+logical bank uses copy 0 and the second uses copy 1.
+
+In cycle 1 the macro data goes through the read select network (a 16:1
+selection per operand, with selects registered in ``issue``) into the operand
+registers of the SAD units and the butterfly, and into the store-data register
+of the thread. This is the longest path of the design and is budgeted below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Cycle 1
+     - Cycle 2
+     - Later
+     - Lands
+   * - SAD
+     - operands
+     - funnel, 8 absolute differences
+     - 3: sum, accumulate
+     - 4
+   * - TR1, TR2, QUANT
+     - operands (TR2: transpose row)
+     - add/subtract or scaling alignment
+     - one or more multiply phases, two stages each
+     - 4 + 32 / ``NUM_MULT``
+   * - LD
+     - address to the memory
+     - memory access
+     - 3, 4: data registers
+     - 5
+   * - ST, RECV, SEND
+     - store data or pixel word
+     - memory access
+     - SEND: 3, into the result FIFO
+     -
+
+Every local-store access uses its memory in cycle 2, so the arbiter at issue
+is the only one, and accesses to one memory happen in issue order. Every unit
+has a fixed latency and its write port is reserved at issue, so no write is
+ever refused or delayed. The latencies differ between units (4, 5 and 6 or 8),
+so the two slots of one bundle can never need one write port in one cycle.
+
+The butterfly result lands at most 8 cycles after issue at any ``NUM_MULT``:
+a row needs 32 multiplications (16 for the even outputs of E, 16 for the odd
+outputs of O), so it takes 2 phases at 16 multipliers and 4 at 8, and each
+phase adds one cycle to the 4 cycles of operand, add/subtract and the two
+multiply stages. ``NUM_MULT`` is 8 or 16, where 32 divides evenly.
+
+Transpose buffers
+~~~~~~~~~~~~~~~~~
+
+The butterfly keeps two 8x8 buffers of 16-bit values. Pass 1 of a block fills
+one, pass 2 drains it, and a thread that runs pass 1 of block n+1 before pass 2
+of block n keeps the multipliers busy while block n's last row lands. Both
+buffers belong to one thread at a time (see the design review table, case S1):
+a TR1 row 0 of another thread waits until both are free. Ownership ends with
+the owner's last pass-2 row or its halt.
+
+Arbitration
+~~~~~~~~~~~
+
+One rotating priority serves all arbiters, and a thread is granted only when it
+gets every unit, memory, write port and FIFO place that its bundle needs, so the
+first ready thread in the order always issues and two arbiters can never hold
+each other off. The priority pointer moves on every cycle, except that it stays
+on a thread whose bundle is ready but for a unit or memory that is busy or
+taken, until that thread has issued. Without the hold, a thread that wants the
+butterfly would find it busy in every cycle in which it is first, behind a
+thread that streams two-cycle transform rows.
+
+Threads, halts and exchanges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A HALT or an illegal bundle stops a thread's issue. ``thread_ctl`` then waits
+``LAT_BFLY + 1`` cycles, which covers the longest write in flight and every
+store access, before the thread counts as halted, frees its transpose buffers
+and raises its halt event. A thread counts as halted for a later launch (its
+own or another's that takes its banks or ports) only once the AHB side has
+taken that event, so ``STATUS`` never shows a thread running that the core
+already considers halted, and a bank never changes hands under a write.
+
+Fetch
+~~~~~
+
+The firmware memory reads one 256-bit line per cycle for the threads that need
+one, in round-robin order. Each thread holds its current line and a prefetched
+next line, so it can issue every cycle while it runs straight or loops inside a
+line. A jump or loop into another line costs a refetch. A firmware line commit
+takes the memory for one cycle and the displaced fetch is retried.
+
+Clocks and resets
+-----------------
+
+``clk`` (889 ps) and ``hclk`` (2.5 ns) are asynchronous. Every crossing goes
+through ``cdc``, which uses four-phase request and acknowledge handshakes with
+the data held stable behind them and sampled only under a synchronized request
+or acknowledge. Synchronizers are two flops behind ``vpu_sync2``.
+
+``rst_n`` asserts asynchronously into a two-stage synchronizer of
+DFFASRHQNx1 cells, which are not scanned, followed by one ordinary flop. The
+logic sees the output of that flop, so the core reset asserts and releases on a
+``clk`` edge (design review case S3). ``hresetn`` is released on an ``hclk``
+edge by the fabric and is used directly as a synchronous reset, so a transfer
+in the first cycle after release is sampled. Every other flop resets
+synchronously or not at all, because ASAP7's scan flops have no reset pin, and
+both clocks must run for at least four of their own cycles during their reset.
+
+The core reset is ORed into every clock-gate enable, so gated state resets too,
+and it gates ``pix_ready`` and ``res_valid``. A reset of one side drives its
+request or acknowledge low, which the other side reads as the end of a
+handshake. After its own reset each side accepts a request only once it has
+seen it low, with one exception: after ``hresetn`` the AHB side accepts a
+halt-event request that is already high, since an event raised during the AHB
+reset waits in the core domain and must still be delivered (case S2). The core
+holds its in-reset status as a level until the AHB side has seen it, so a
+command that crossed a core reset is answered ERROR and never also executed.
+
+Clock gates are ICG cells behind ``vpu_clock_gate``, one for each unit and each
+thread's state, with the test enable on ``scan_en``.
+
+Scan is full, with 12 chains balanced to within one flop where possible and
+stitched by location after the first global placement. The ``hclk`` flops sit
+at the head of one chain behind a DLLx1 lockup latch. In the ``shift`` mode both
+clocks run at 5 ns in phase and ``scan_en`` is 1. The implementation flow's
+constraints leave ``scan_en`` free, so that shift paths get hold repair and
+gated registers stay timed, and sign-off's ``shift`` mode holds it at 1.
+
+Floorplan
+---------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The macros take 2 x 33.25 x 46.8 + 16 x 8.36 x 28.0 + 4 x 16.72 x 42.0 =
+9,667 um2. With the planned 7,200 um2 of standard cells (scan flops included)
+the core needs (7,200 + 9,667) / 0.52 = 32,440 um2 at 52% utilization, which as
+a 4:1 rectangle is about 360 x 90 um. The outline is recomputed from the first
+synthesis by ``flow/outline.py`` and is fixed at RTL freeze. Utilization counts
+cells and macros over the core area, as sign-off's placement figure does.
+
+Zones
+~~~~~
+
+The zones follow the data flow from west to east, and each is sized so that its
+own cells and macros fill about half of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Width (um)
+     - Contents
+   * - A
+     - 20
+     - ``ahb_if``, ``cdc``, ``thread_ctl``, reset synchronizer, west pins
+   * - B
+     - 60
+     - firmware memory on the north edge with its pins facing east, ``fetch``
+       and ``issue`` below and east of it
+   * - C
+     - 115
+     - register banks, four on the north edge and four on the south edge,
+       each bank's two copies mirrored to face one pin channel of about 10 um;
+       read select network, SAD units and store-data registers in the middle
+       band
+   * - D
+     - 90
+     - butterfly, scaling memory on the south edge facing the multipliers
+   * - E
+     - 75
+     - ``lsu``, the four local-store memories alternating between the north
+       and south edges, FIFOs, ``pix_`` pins above and ``res_`` pins below
+
+Macros sit flush with the core edge, so that no row shorter than 14 um is left
+beside them, and get a halo and placement blockage in their channels.
+Orientations are R0 or MY on the north edge and MX or R180 on the south edge.
+The local-store memories are staggered so that the LSU's wiring never has to
+pass through a narrow band between two 42 um macros facing each other across
+the 90 um strip.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the followpins, M5 straps reach the macros' M4 pins, and an
+M8/M9 mesh carries the current, with the block's supply pins on M9. Signals
+route on M1 to M7. The bank rows draw 24 mW in 115 um of strip, so the M8 and
+M9 straps are widened over zone C.
+
+For the static drop check the sources are the SoC's bumps over the block:
+16 um pads on a 50 um pitch for each rail, each fed as points along the M9
+straps under its footprint. Macro power is taken as 3.5 mW for each 256x64 or
+64x256 macro and 1.5 mW for each 64x64 macro, 45 mW in all, and the figure
+that results is an estimate. The limit is 3% of the supply (18.9 mV) on VDD
+and on VSS for this block. The SoC grid above the bumps is outside the block,
+and its own drop must be budgeted at the SoC level on top of this one.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the middle of the west edge and runs east on a buffered
+trunk on M6/M7 with a double-width rule, tapped into a regional tree for each
+zone. Macro clock pins are taken off the macro tree and hung on the regional
+trees about 30 ps ahead of the flops beside them (about 18 ps at FF). The read
+path from every macro gains that offset, and the 50 ps of hold at every macro
+input is eased by it: inputs launched in the same zone need about two delay
+cells and inputs launched from another zone up to four. The skew budget of
+80 ps covers the offset.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Derivation
+     - Figure
+   * - Bank read path
+     - 889 ps less 30 ps uncertainty, 240 ps macro access, 25 ps flop setup
+       and 40 ps OCV, plus the 30 ps macro clock offset
+     - 584 ps for the 16:1 select (about 160 ps) and up to 230 um of repeated
+       wire to the butterfly's operand registers (about 140 ps)
+   * - Butterfly result to bank
+     - 4 + 32 / ``NUM_MULT`` cycles
+     - 6 at 16 multipliers, 8 at 8
+   * - Insertion delay, core clock
+     - 360 um trunk and a regional tree
+     - at most 350 ps
+   * - Skew, flops and macro clock pins
+     - including the 30 ps macro offset
+     - at most 80 ps
+   * - Hold buffers
+     - delay cells at macro inputs and on shift paths
+     - under 10% of cell area
+   * - SLVT
+     - LVT first, SLVT for repair
+     - at most 32% of cells
+   * - Static IR drop
+     - 45 mW of macros plus the logic, bumps at 50 um
+     - 3% (18.9 mV) on each rail
+   * - Scan chains
+     - 12 chains
+     - lengths within 5% of each other
+   * - Port budgets
+     - north 400 ps, south 330 ps in and out of 889 ps; AHB 1.1 ns of 2.5 ns
+     - port registers next to the pins
+
+Throughput
+----------
+
+A 16x16 SAD candidate is 256 pixel pairs, 8 per op, so one SAD unit finishes a
+candidate every 32 cycles when a thread issues a SAD op every cycle from a
+one-line loop. An 8x8 two-pass transform is 16 row ops of 32 / ``NUM_MULT``
+cycles each, 32 cycles at 16 multipliers and 64 at 8, when pass 1 of the next
+block runs before pass 2 of the current one. Quantize takes 8 coefficients per
+cycle. The testbench's sustained workload measures these as
+``FIGURE sad_cycles``, ``FIGURE transform_cycles`` and ``FIGURE multipliers``.
