@@ -1,0 +1,192 @@
+// Line buffers and program counter of one thread. Each buffer has a line tag,
+// which is set when its line is asked for, and a data valid bit, which is set
+// when the line arrives from the SRAM at the end of the next cycle. Registered
+// flags say which buffer carries the tag of the pc's line, whether the line
+// after it is held or on its way, and whether the head bundle can be used, so
+// the head outputs are a plain mux of registers.
+module fetch_thread
+  import vpu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         start,
+  input  logic [7:0]   start_pc,
+  input  logic         run,
+
+  input  logic         take,
+  input  logic         redirect,
+  input  logic [7:0]   target,
+
+  // Line request towards the SRAM arbiter
+  output logic         need,
+  output logic [5:0]   request_line,
+  input  logic         grant,
+  input  logic [255:0] ram_rdata,
+
+  output logic         head_valid,
+  output logic [63:0]  head_bundle,
+  output logic [7:0]   head_pc
+);
+
+  logic [7:0]   pc;
+  logic [5:0]   tag [2];
+  logic [1:0]   tag_valid;
+  logic [1:0]   line_valid;
+  logic         head_hit;
+  logic         head_buffer;
+  logic         head_ready;
+  logic         next_hit;
+  logic         next_buffer;
+  logic         fill_valid;
+  logic         fill_buffer;
+
+  logic [5:0]   current_line;
+  logic [5:0]   following_line;
+  logic [5:0]   request_below;
+  logic         request_buffer;
+  logic [1:0]   fill_arrive;
+  logic [1:0]   refill;
+  logic [1:0]   tag_valid_next;
+  logic [1:0]   line_valid_next;
+  logic [5:0]   tag_below [2];
+  logic [5:0]   target_line;
+  logic         request_is_target;
+  logic         request_is_target_next;
+  logic [1:0]   hit_current;
+  logic [1:0]   hit_following;
+  logic [1:0]   hit_after;
+  logic [1:0]   hit_target;
+  logic [1:0]   hit_target_next;
+  logic [1:0]   head_select;
+  logic [1:0]   next_select;
+  logic [7:0]   pc_next;
+  logic [255:0] head_line;
+
+  // Line request
+  assign current_line = pc[7:2];
+  assign following_line = current_line + 6'd1;
+  assign need = run & ~(head_hit & next_hit);
+  assign request_line = head_hit ? following_line : current_line;
+  assign request_below = request_line - 6'd1;
+
+  // A prefetch goes to the buffer that does not hold the current line; a
+  // demand fetch spares the buffer that holds the following line.
+  assign request_buffer = head_hit ? ~head_buffer : (next_hit & ~next_buffer);
+
+  // Buffer state at the end of the cycle. A buffer asked for again while its
+  // previous line is arriving drops that line and waits for the new one.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      fill_arrive[b] = fill_valid & (fill_buffer == b[0]);
+      refill[b] = grant & (request_buffer == b[0]);
+      tag_valid_next[b] = ~start & (tag_valid[b] | refill[b]);
+      line_valid_next[b] = ~start & ~refill[b] & (fill_arrive[b] | line_valid[b]);
+      tag_below[b] = tag[b] - 6'd1;
+    end
+  end
+
+  // Candidate lines against the tags as they will be; the requested line is
+  // compared apart so that the grant only steers a mux.
+  assign target_line = target[7:2];
+  assign request_is_target = request_line == target_line;
+  assign request_is_target_next = request_below == target_line;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (refill[b]) begin
+        hit_current[b] = ~head_hit;
+        hit_following[b] = head_hit;
+        hit_after[b] = 1'b0;
+        hit_target[b] = request_is_target;
+        hit_target_next[b] = request_is_target_next;
+      end else begin
+        hit_current[b] = tag_valid[b] & (tag[b] == current_line);
+        hit_following[b] = tag_valid[b] & (tag_below[b] == current_line);
+        hit_after[b] = tag_valid[b] & (tag_below[b] == following_line);
+        hit_target[b] = tag_valid[b] & (tag[b] == target_line);
+        hit_target_next[b] = tag_valid[b] & (tag_below[b] == target_line);
+      end
+    end
+  end
+
+  // Late issue signals only steer the final selection
+  always_comb begin
+    head_select = hit_current;
+    next_select = hit_following;
+    pc_next = pc;
+    if (take && redirect) begin
+      head_select = hit_target;
+      next_select = hit_target_next;
+      pc_next = target;
+    end else if (take) begin
+      pc_next = pc + 8'd1;
+      if (&pc[1:0]) begin
+        head_select = hit_following;
+        next_select = hit_after;
+      end
+    end
+    if (start) begin
+      head_select = '0;
+      next_select = '0;
+      pc_next = start_pc;
+    end
+  end
+
+  // Thread state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pc <= '0;
+      tag[0] <= '0;
+      tag[1] <= '0;
+      tag_valid <= '0;
+      line_valid <= '0;
+      head_hit <= 1'b0;
+      head_buffer <= 1'b0;
+      head_ready <= 1'b0;
+      next_hit <= 1'b0;
+      next_buffer <= 1'b0;
+      fill_valid <= 1'b0;
+      fill_buffer <= 1'b0;
+    end else begin
+      pc <= pc_next;
+      tag_valid <= tag_valid_next;
+      line_valid <= line_valid_next;
+      head_hit <= |head_select;
+      head_buffer <= head_select[1];
+      head_ready <= head_select[1] ? line_valid_next[1] : head_select[0] & line_valid_next[0];
+      next_hit <= |next_select;
+      next_buffer <= next_select[1];
+      fill_valid <= grant;
+      fill_buffer <= request_buffer;
+      if (grant) begin
+        tag[request_buffer] <= request_line;
+      end
+    end
+  end
+
+  // Line buffers, clocked only when their line arrives
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic         buffer_clk;
+    logic [255:0] data;
+
+    vpu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill_arrive[b] | rst),
+      .test_enable (scan_en),
+      .gclk        (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      data <= ram_rdata;
+    end
+  end
+
+  // Head bundle
+  assign head_line = head_buffer ? g_buffer[1].data : g_buffer[0].data;
+  assign head_bundle = head_line[64 * pc[1:0] +: 64];
+  assign head_valid = head_ready & run;
+  assign head_pc = pc;
+
+endmodule
