@@ -43,4 +43,502 @@ module butterfly
   output logic [5:0]   wr_idx,
   output logic [127:0] wr_data
 );
+
+  // The NUM_MULT multipliers serve the 8-point row transform and the quantizer.
+  // A transform row holds them for MULT_PHASES cycles, even outputs first, and
+  // a QUANT for one cycle. Every op leaves exactly LAT_BFLY cycles after issue,
+  // so earlier results wait in an output chain. TR1 writes its row as a column
+  // of one of two transpose buffers, and TR2 reads a row back.
+
+  localparam int PHASES       = MULT_PHASES;
+  localparam int HALF         = PHASES / 2;
+  localparam int LANES        = NUM_MULT / 4;
+  localparam int PHASE_BITS   = $clog2(PHASES);
+  localparam int LAST         = LAT_BFLY;
+  localparam int QUANT_LANES  = 8;
+  localparam int ROW_PRODUCT_BITS  = 23;
+
+  localparam int EVEN_COEF [4][4] = '{
+    '{64,  64,  64,  64},
+    '{83,  36, -36, -83},
+    '{64, -64, -64,  64},
+    '{36, -83,  83, -36}
+  };
+
+  localparam int ODD_COEF [4][4] = '{
+    '{89,  75,  50,  18},
+    '{75, -18, -89, -50},
+    '{50, -89,  18,  75},
+    '{18, -50,  75, -89}
+  };
+
+  // Multiplier i takes term i % 4 of row output (phase % HALF) * LANES + i / 4
+  function automatic logic signed [13:0] transform_coefficient(input int phase, input int mult);
+    logic [1:0] output_row;
+    output_row = 2'((phase % HALF) * LANES + mult / 4);
+    if (phase >= HALF)
+      return 14'(ODD_COEF[output_row][mult % 4]);
+    return 14'(EVEN_COEF[output_row][mult % 4]);
+  endfunction
+
+  function automatic int position_phase(input int position);
+    return (position % 2) * HALF + (position / 2) / LANES;
+  endfunction
+
+  function automatic int position_lane(input int position);
+    return (position / 2) % LANES;
+  endfunction
+
+  // Transpose buffer ownership. A sealed buffer has its row 7 in flight, so
+  // it no longer takes rows but is not yet complete.
+  typedef enum logic [1:0] {
+    BUFFER_FREE   = 2'd0,
+    BUFFER_FILL   = 2'd1,
+    BUFFER_SEALED = 2'd2,
+    BUFFER_DONE   = 2'd3
+  } buffer_state_t;
+
+  buffer_state_t buffer_state [2];
+  logic [1:0]    buffer_owner [2];
+  logic          older_buffer;
+  logic [1:0]    owned;
+  logic          oldest_buffer;
+  logic          fill_buffer;
+
+  assign owned[0] = buffer_state[0] != BUFFER_FREE;
+  assign owned[1] = buffer_state[1] != BUFFER_FREE;
+  assign oldest_buffer = (owned[0] && owned[1]) ? older_buffer : ~owned[0];
+  assign fill_buffer = buffer_state[0] != BUFFER_FILL;
+
+  for (genvar t = 0; t < 4; t++) begin : g_thread
+    logic owner0;
+    logic owner1;
+
+    assign owner0 = owned[0] && buffer_owner[0] == 2'(t);
+    assign owner1 = owned[1] && buffer_owner[1] == 2'(t);
+    assign tr1_start_ok[t] = (owner0 || !owned[0]) && (owner1 || !owned[1]) && !(owned[0] && owned[1]);
+    assign tr1_has_fill[t] = (owner0 && buffer_state[0] == BUFFER_FILL) || (owner1 && buffer_state[1] == BUFFER_FILL);
+    assign tr2_legal[t] = owner0 || owner1;
+    assign tr2_ready[t] = buffer_state[oldest_buffer] == BUFFER_DONE && buffer_owner[oldest_buffer] == 2'(t);
+  end
+
+  // Issue decode
+  logic issue_tr1;
+  logic issue_tr2;
+  logic issue_quant;
+  logic take_buffer;
+  logic take_index;
+  logic issue_buffer;
+
+  assign issue_tr1 = op_valid && op_code == OP_TR1;
+  assign issue_tr2 = op_valid && op_code == OP_TR2;
+  assign issue_quant = op_valid && op_code == OP_QUANT;
+
+  // A row 0 while the thread still fills a buffer restarts that buffer
+  assign take_buffer = issue_tr1 && op_row == 3'd0 && !tr1_has_fill[op_thread];
+  assign take_index = owned[0];
+
+  always_comb begin
+    if (issue_tr2)
+      issue_buffer = oldest_buffer;
+    else if (take_buffer)
+      issue_buffer = take_index;
+    else
+      issue_buffer = fill_buffer;
+  end
+
+  // Buffer state
+  logic land_tr1;
+  logic land_buffer;
+  logic [2:0] land_row;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (rst || (owned[b] && thread_release[buffer_owner[b]])) begin
+        buffer_state[b] <= BUFFER_FREE;
+      end
+      else if (take_buffer && take_index == 1'(b)) begin
+        buffer_state[b] <= BUFFER_FILL;
+        buffer_owner[b] <= op_thread;
+      end
+      else if (issue_tr1 && op_row == 3'd7 && buffer_state[b] == BUFFER_FILL) begin
+        buffer_state[b] <= BUFFER_SEALED;
+      end
+      else if (issue_tr2 && op_row == 3'd7 && oldest_buffer == 1'(b)) begin
+        buffer_state[b] <= BUFFER_FREE;
+      end
+      else if (land_tr1 && land_row == 3'd7 && land_buffer == 1'(b) && buffer_state[b] == BUFFER_SEALED) begin
+        buffer_state[b] <= BUFFER_DONE;
+      end
+    end
+
+    if (take_buffer)
+      older_buffer <= ~take_index;
+  end
+
+  // Multiplier occupancy
+  logic [PHASE_BITS-1:0] busy_count;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      busy_count <= '0;
+    else if (issue_tr1 || issue_tr2)
+      busy_count <= PHASE_BITS'(PHASES - 1);
+    else if (busy_count != '0)
+      busy_count <= busy_count - 1'b1;
+  end
+
+  assign busy = busy_count != '0;
+
+  // Scaling line commit
+  typedef enum logic [1:0] {
+    COMMIT_IDLE  = 2'd0,
+    COMMIT_WRITE = 2'd1,
+    COMMIT_WAIT  = 2'd2
+  } commit_state_t;
+
+  commit_state_t commit_state;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      commit_state <= COMMIT_IDLE;
+    else if (commit_state == COMMIT_IDLE && scl_commit_valid)
+      commit_state <= COMMIT_WRITE;
+    else if (commit_state == COMMIT_WRITE)
+      commit_state <= COMMIT_WAIT;
+    else if (commit_state == COMMIT_WAIT && !scl_commit_valid)
+      commit_state <= COMMIT_IDLE;
+  end
+
+  // The write takes the memory in the cycle after quant_block, which is the
+  // read slot of a QUANT that issue held back.
+  assign quant_block = scl_commit_valid && commit_state == COMMIT_IDLE;
+  assign scl_commit_done = commit_state == COMMIT_WRITE;
+
+  // Unit clock
+  logic       control_tr1     [1:LAST];
+  logic       control_tr2     [1:LAST];
+  logic       control_quant   [1:LAST];
+  logic       control_buffer  [1:LAST];
+  logic [2:0] control_row     [1:LAST];
+  logic [2:0] control_bank_lo [1:LAST];
+  logic [2:0] control_bank_hi [1:LAST];
+  logic [5:0] control_index   [1:LAST];
+
+  logic active;
+  logic pipe_clk;
+
+  always_comb begin
+    active = issue_tr1 || issue_tr2 || issue_quant;
+    for (int n = 1; n <= LAST; n++)
+      active = active || control_tr1[n] || control_tr2[n] || control_quant[n];
+  end
+
+  vpu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (active || rst),
+    .test_enable (scan_en),
+    .gclk        (pipe_clk)
+  );
+
+  // Op control, issue to write
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      for (int n = 1; n <= LAST; n++) begin
+        control_tr1[n] <= 1'b0;
+        control_tr2[n] <= 1'b0;
+        control_quant[n] <= 1'b0;
+      end
+    end
+    else begin
+      control_tr1[1] <= issue_tr1;
+      control_tr2[1] <= issue_tr2;
+      control_quant[1] <= issue_quant;
+      for (int n = 2; n <= LAST; n++) begin
+        control_tr1[n] <= control_tr1[n-1];
+        control_tr2[n] <= control_tr2[n-1];
+        control_quant[n] <= control_quant[n-1];
+      end
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    control_buffer[1] <= issue_buffer;
+    control_row[1] <= op_row;
+    control_bank_lo[1] <= op_wbank_lo;
+    control_bank_hi[1] <= op_wbank_hi;
+    control_index[1] <= op_widx;
+    for (int n = 2; n <= LAST; n++) begin
+      control_buffer[n] <= control_buffer[n-1];
+      control_row[n] <= control_row[n-1];
+      control_bank_lo[n] <= control_bank_lo[n-1];
+      control_bank_hi[n] <= control_bank_hi[n-1];
+      control_index[n] <= control_index[n-1];
+    end
+  end
+
+  assign land_tr1 = control_tr1[LAST];
+  assign land_buffer = control_buffer[LAST];
+  assign land_row = control_row[LAST];
+
+  // Cycle 1: operands, buffer row, scaling read
+  logic [6:0]   request_group;
+  logic [3:0]   request_shift;
+  logic         operand_half;
+  logic [3:0]   operand_shift;
+  logic [127:0] operand;
+  logic [15:0]  buffer_value [2][8][8];
+  logic [15:0]  row_value [8];
+  logic [255:0] scale_line;
+  logic         scale_write;
+
+  always_ff @(posedge pipe_clk) begin
+    request_group <= op_group;
+    request_shift <= op_shift;
+    operand_half <= request_group[0];
+    operand_shift <= request_shift;
+    operand <= {opnd_hi, opnd_lo};
+    for (int c = 0; c < 8; c++)
+      row_value[c] <= buffer_value[control_buffer[1]][control_row[1]][c];
+  end
+
+  assign scale_write = commit_state == COMMIT_WRITE;
+
+  sram_1rw_64x256 u_scale_ram (
+    .clk   (clk),
+    .ce    (scale_write || control_quant[1]),
+    .we    (scale_write),
+    .addr  (scale_write ? scl_commit_line : request_group[6:1]),
+    .wdata (scl_commit_data),
+    .rdata (scale_line)
+  );
+
+  // Cycle 2: even and odd sums, scaling entries
+  logic               load_sums;
+  logic               sums_clk;
+  logic signed [15:0] value [8];
+  logic signed [15:0] even [4];
+  logic signed [15:0] odd [4];
+  logic signed [13:0] scale [8];
+
+  assign load_sums = control_tr1[2] || control_tr2[2] || control_quant[2];
+
+  always_comb begin
+    for (int c = 0; c < 8; c++)
+      value[c] = control_tr2[2] ? row_value[c] : operand[16*c +: 16];
+  end
+
+  vpu_clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (load_sums),
+    .test_enable (scan_en),
+    .gclk        (sums_clk)
+  );
+
+  // QUANT keeps x0..x3 in the even registers and x4..x7 in the odd ones
+  always_ff @(posedge sums_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      even[k] <= control_quant[2] ? value[k] : value[k] + value[7-k];
+      odd[k] <= control_quant[2] ? value[4+k] : value[k] - value[7-k];
+    end
+    for (int k = 0; k < 8; k++)
+      scale[k] <= scale_line[128*operand_half + 16*k +: 14];
+  end
+
+  // Multiply stage control
+  logic                  mac_valid;
+  logic                  mac_quant;
+  logic                  mac_pass2;
+  logic [PHASE_BITS-1:0] mac_phase;
+  logic [3:0]            mac_shift;
+  logic [14:0]           mac_round;
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      mac_valid <= 1'b0;
+    end
+    else if (load_sums) begin
+      mac_valid <= 1'b1;
+      mac_quant <= control_quant[2];
+      mac_pass2 <= control_tr2[2];
+      mac_phase <= '0;
+      mac_shift <= operand_shift;
+      mac_round <= (operand_shift == 4'd0) ? 15'd0 : 15'd1 << (operand_shift - 4'd1);
+    end
+    else if (mac_valid && !mac_quant && mac_phase != PHASE_BITS'(PHASES - 1)) begin
+      mac_phase <= mac_phase + 1'b1;
+    end
+    else begin
+      mac_valid <= 1'b0;
+    end
+  end
+
+  // Stage a: products
+  logic signed [29:0] held_product [NUM_MULT];
+
+  // Multipliers from 8 up serve only the transform, whose products fit 23 bits
+  for (genvar i = 0; i < NUM_MULT; i++) begin : g_mult
+    localparam int PRODUCT_BITS = (i < QUANT_LANES) ? 30 : ROW_PRODUCT_BITS;
+
+    logic                     odd_term;
+    logic signed [15:0]       multiplicand;
+    logic signed [13:0]       row_coefficient;
+    logic signed [13:0]       multiplier;
+    logic signed [PRODUCT_BITS-1:0] product;
+    logic signed [PRODUCT_BITS-1:0] product_reg;
+
+    assign odd_term = mac_quant ? ((i / 4) % 2 == 1) : (mac_phase >= PHASE_BITS'(HALF));
+    assign multiplicand = odd_term ? odd[i % 4] : even[i % 4];
+
+    always_comb begin
+      row_coefficient = '0;
+      for (int p = 0; p < PHASES; p++)
+        if (mac_phase == PHASE_BITS'(p))
+          row_coefficient = transform_coefficient(p, i);
+    end
+
+    // The row constants share a mux with the scaling entries, so synthesis
+    // keeps a full multiplier here.
+    assign multiplier = mac_quant ? scale[i % QUANT_LANES] : row_coefficient;
+
+    bfly_multiplier #(
+      .PRODUCT_BITS (PRODUCT_BITS)
+    ) u_multiplier (
+      .multiplicand (multiplicand),
+      .multiplier   (multiplier),
+      .product      (product)
+    );
+
+    always_ff @(posedge pipe_clk)
+      product_reg <= product;
+
+    assign held_product[i] = 30'(product_reg);
+  end
+
+  // Stage b control
+  logic                  sum_valid;
+  logic                  sum_quant;
+  logic                  sum_pass2;
+  logic [PHASE_BITS-1:0] sum_phase;
+  logic [3:0]            sum_shift;
+  logic [14:0]           sum_round;
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst)
+      sum_valid <= 1'b0;
+    else
+      sum_valid <= mac_valid;
+    sum_quant <= mac_quant;
+    sum_pass2 <= mac_pass2;
+    sum_phase <= mac_phase;
+    sum_shift <= mac_shift;
+    sum_round <= mac_round;
+  end
+
+  // Stage b: row outputs
+  logic [15:0] lane_value [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic signed [24:0] rounding;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [24:0] total;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign rounding = sum_pass2 ? 25'sd256 : 25'sd2;
+    assign total = 25'(held_product[4*l]) + 25'(held_product[4*l+1]) + 25'(held_product[4*l+2])
+                 + 25'(held_product[4*l+3]) + rounding;
+
+    // A pass 2 sum stays within 24 bits, so its shift by 9 never saturates
+    always_comb begin
+      if (sum_pass2)
+        lane_value[l] = total[24:9];
+      else if (total[24:17] != {8{total[24]}})
+        lane_value[l] = total[24] ? 16'h8000 : 16'h7fff;
+      else
+        lane_value[l] = total[17:2];
+    end
+  end
+
+  // Stage b: quantized values
+  logic [15:0] quant_value [QUANT_LANES];
+
+  for (genvar q = 0; q < QUANT_LANES; q++) begin : g_quant
+    logic signed [29:0] rounded;
+    logic signed [29:0] shifted;
+
+    assign rounded = held_product[q] + signed'(30'(sum_round));
+    assign shifted = rounded >>> sum_shift;
+
+    always_comb begin
+      if (shifted[29:15] != {15{shifted[29]}})
+        quant_value[q] = shifted[29] ? 16'h8000 : 16'h7fff;
+      else
+        quant_value[q] = shifted[15:0];
+    end
+  end
+
+  // Output chain, one stage per phase
+  logic [15:0] stage_value [8];
+  logic [15:0] chain [1:PHASES][8];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++)
+      stage_value[j] = sum_quant ? quant_value[j] : lane_value[position_lane(j)];
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    for (int j = 0; j < 8; j++) begin
+      chain[1][j] <= stage_value[j];
+      for (int k = 1; k < PHASES; k++) begin
+        if (sum_valid && !sum_quant && sum_phase == PHASE_BITS'(k) && position_phase(j) == k)
+          chain[k+1][j] <= stage_value[j];
+        else
+          chain[k+1][j] <= chain[k][j];
+      end
+    end
+  end
+
+  // Bank pair write
+  assign wr_valid = control_tr2[LAST] || control_quant[LAST];
+  assign wr_bank_lo = control_bank_lo[LAST];
+  assign wr_bank_hi = control_bank_hi[LAST];
+  assign wr_idx = control_index[LAST];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++)
+      wr_data[16*j +: 16] = chain[PHASES][j];
+  end
+
+  // Transpose buffers, one clock gate per column
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar c = 0; c < 8; c++) begin : g_column
+      logic        column_clk;
+      logic [15:0] element [8];
+
+      vpu_clock_gate u_column_gate (
+        .clk         (clk),
+        .enable      (land_tr1 && land_buffer == 1'(b) && land_row == 3'(c)),
+        .test_enable (scan_en),
+        .gclk        (column_clk)
+      );
+
+      always_ff @(posedge column_clk) begin
+        for (int j = 0; j < 8; j++)
+          element[j] <= chain[PHASES][j];
+      end
+
+      for (genvar j = 0; j < 8; j++) begin : g_element
+        assign buffer_value[b][j][c] = element[j];
+      end
+    end
+  end
+
+  // Issue keeps these apart
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(scale_write && control_quant[1]));
+      assert (!(load_sums && mac_valid && !mac_quant && mac_phase != PHASE_BITS'(PHASES - 1)));
+    end
+  end
+
 endmodule
