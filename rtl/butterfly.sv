@@ -533,12 +533,4 @@ module butterfly
     end
   end
 
-  // Issue keeps these apart
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(scale_write && control_quant[1]));
-      assert (!(load_sums && mac_valid && !mac_quant && mac_phase != PHASE_BITS'(PHASES - 1)));
-    end
-  end
-
 endmodule

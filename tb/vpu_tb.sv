@@ -152,6 +152,18 @@ module vpu_tb;
   always @(posedge hclk)
     hclk_cycles <= hclk_cycles + 1;
 
+  // Ports are judged only once the first core reset has acted, since the
+  // design starts from arbitrary values
+  logic ports_judged = 1'b0;
+  int   reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_edges <= reset_edges + 1;
+    if (reset_edges >= 2)
+      ports_judged <= 1'b1;
+  end
+
   // Pixel source: words up to pix_limit are released to the port
   logic [63:0] pix_words [$];
   int          pix_next = 0;
@@ -161,7 +173,7 @@ module vpu_tb;
   int          pix_accepted = 0;
 
   always @(negedge clk) begin
-    if (pix_valid && pix_ready) begin
+    if (ports_judged && pix_valid && pix_ready) begin
       pix_times.push_back(clk_cycles);
       pix_accepted++;
       pix_next++;
@@ -187,7 +199,7 @@ module vpu_tb;
   int           res_received = 0;
 
   always @(negedge clk) begin
-    if (res_valid && res_ready) begin
+    if (ports_judged && res_valid && res_ready) begin
       res_times.push_back(clk_cycles);
       res_received++;
       if (res_next >= res_expected.size()) begin
