@@ -158,15 +158,23 @@ module thread_ctl
     end
   end
 
+  // Written bank by bank with fixed slices, since a variable slice on the left
+  // was read differently by the open synthesis front end
   always_comb begin
-    bank_map_next = bank_map;
-    for (int k = 0; k < 2; k++) begin
-      if (pair_valid[k]) begin
-        bank_map_next[3*pair_bank[k] +: 3] = {pair_thread[k], pair_slot[k]};
+    for (int b = 0; b < 8; b++) begin
+      bank_map_next[3*b +: 3] = bank_map[3*b +: 3];
+      for (int k = 0; k < 2; k++) begin
+        if (pair_valid[k] && pair_bank[k] == 3'(b)) begin
+          bank_map_next[3*b +: 3] = {pair_thread[k], pair_slot[k]};
+        end
+      end
+      if (new_bank[0] == 3'(b)) begin
+        bank_map_next[3*b +: 3] = {launch_thread, 1'b0};
+      end
+      if (new_bank[1] == 3'(b)) begin
+        bank_map_next[3*b +: 3] = {launch_thread, 1'b1};
       end
     end
-    bank_map_next[3*new_bank[0] +: 3] = {launch_thread, 1'b0};
-    bank_map_next[3*new_bank[1] +: 3] = {launch_thread, 1'b1};
   end
 
   // Commands
