@@ -1,0 +1,34 @@
+# gatesyn synthesizes and laypnr runs the layout steps
+
+LAYOUT_EXE ?= $(shell command -v laypnr)
+
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIB_GROUPS = INVBUF AO OA SIMPLE
+SYNTH_LIBS = \
+  $(foreach g,$(SYNTH_LIB_GROUPS),$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(g)_LVT_SS_nldm_2*.lib.gz)) \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(foreach g,$(SYNTH_LIB_GROUPS),$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(g)_SLVT_SS_nldm_2*.lib.gz)) \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeram_256x64,$(ASAP7_LIB_DIR)/$(m).lib)
+
+# DFFHQx4 has no scan twin. RVT serves only the cells that the wrappers and the
+# constraints name.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R
+SYNTH_UNITS = ahb_if cdc thread_ctl fetch issue regfile sad butterfly lsu
+
+$(SYNTH_DIR)/vpu.v: tools/synth.tcl tools/tools.mk $(RTL_FILES) $(VPU_SDC) $(wildcard $(dir $(VPU_SDC))*.sdc)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_OUT=$(abspath $(SYNTH_DIR)) NUM_CORES=$(NUM_CORES) SYNTH_TOP=vpu \
+	SYNTH_SDC=$(abspath $(VPU_SDC)) SYNTH_SDC_DIRS=/opt/signoff CONSTRAINTS_DIR=$(abspath $(dir $(VPU_SDC))) SYNTH_SOURCES="$(abspath $(RTL_FILES))" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_UNITS="$(SYNTH_UNITS)" \
+	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# Tools that the flow needs beyond the open ones
+.PHONY: check-tools
+check-tools:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
+	done
