@@ -1,0 +1,53 @@
+# OpenROAD-flow-scripts settings for the block, by stage
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export DESIGN_NAME = vpu
+export DESIGN_NICKNAME = vpu
+export PLATFORM = asap7
+export FLOW_VARIANT = base
+
+# Synthesis runs outside the flow, which takes its netlist and the constraints
+export SYNTH_NETLIST_FILES = $(VPU_NETLIST)
+export VERILOG_FILES = $(VPU_NETLIST)
+export SDC_FILE = $(VPU_SDC)
+export CONSTRAINTS_DIR = $(dir $(VPU_SDC))
+
+# Libraries by corner
+# LVT comes first and SLVT serves repair. RVT is read for the clock gate and
+# reset synchronizer cells that the wrappers name.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_NAMES = fakeram7_64x256 fakeregfile_64x64 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/stage_setup.tcl
+
+# Floorplan
+# The outline is computed from the synthesized area until it is frozen.
+-include $(VPU_OUTLINE)
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_def.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_reports.tcl
+
+# Signal layers, with M8 and M9 left to the grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
