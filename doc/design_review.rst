@@ -24,7 +24,7 @@ changed, and the bench run (``+test=NAME``) or flow run that covers it.
      - serious
      - Two transpose buffers used in turn; a pass-2 row waits for row 7 of its
        block.
-     - bench ``workload`` (``FIGURE transform_cycles``), ``transform``
+     - bench ``workload`` (``FIGURE transform_cycles``), ``ops``
    * - R2
      - Independent unit and store arbiters with whole-bundle issue deadlock:
        thread 0 {QUANT, ST to memory 1} and thread 1 {QUANT, LD from memory
@@ -32,53 +32,53 @@ changed, and the bench run (``+test=NAME``) or flow run that covers it.
      - serious
      - One rotating priority for every arbiter; a thread is granted only when
        it gets all it needs.
-     - bench ``arbitration``, ``random``
+     - bench ``contention``, ``random``
    * - R3
      - A scaling line commit that displaces an issued quantize read delays its
        write past the slot reserved at issue.
      - serious
      - The commit blocks quantize issue for its one memory cycle; only fetch
        reads are ever displaced.
-     - bench ``arbitration``
+     - bench ``contention``
    * - R4
      - A butterfly result of 128 bits written through one 64-bit bank port
        halves the quantize rate.
      - serious
      - Operands and results are register pairs across the thread's two banks.
-     - bench ``workload``, ``transform``
+     - bench ``workload``, ``ops``
    * - R5
      - Port words went to whichever thread issued first, so a stream could be
        split between threads or interleaved on an untagged port.
      - serious
      - Each port has one owner thread, taken at launch; receive or send by
        another thread is error 3.
-     - bench ``launch``, ``streams``
+     - bench ``exchange``, ``workload``
    * - R6
      - The first AHB transfer after ``hresetn`` was lost behind a two-flop
        release synchronizer but answered OKAY.
      - serious
      - ``hresetn`` is a synchronous reset with no synchronizer.
-     - bench ``resets``
+     - bench ``ahb_reset``
    * - R7
      - A short ``rst_n`` pulse during a pending launch lets the core accept a
        launch already answered ERROR, or execute one twice.
      - serious
      - A side accepts a request only after seeing it low since its own reset;
        the core holds its in-reset status until the AHB side has seen it.
-     - bench ``resets``
+     - bench ``core_reset``
    * - R8
      - Synchronous reset needs clock edges: ``pix_ready`` stayed high after
        ``rst_n`` fell, and state behind a closed clock gate never reset.
      - serious
      - Port handshakes gated by the core reset; the reset ORed into every
        clock-gate enable; clocks run during reset.
-     - bench ``resets``; four-state reset simulation
+     - bench ``core_reset``; four-state reset simulation
    * - R9
      - FIFO full and empty tested at issue with the push or pop later lets a
        second send overflow the result FIFO.
      - serious
      - Credits at issue for the result FIFO; the pixel word is taken at issue.
-     - bench ``streams``
+     - bench ``contention``
    * - R10
      - Zone D at 50 um could not hold the butterfly.
      - serious
@@ -95,7 +95,7 @@ changed, and the bench run (``+test=NAME``) or flow run that covers it.
        butterfly write still landed in it.
      - minor
      - Every halt waits until the thread's writes have landed.
-     - bench ``errors``
+     - bench ``ops``
    * - R13
      - Case analysis ``scan_en`` = 1 in the flow's constraints leaves gated
        registers untimed and shift paths without hold repair.
@@ -125,34 +125,34 @@ changed, and the bench run (``+test=NAME``) or flow run that covers it.
      - serious
      - Both buffers belong to one thread at a time; another thread's first
        pass-1 row waits until both are free.
-     - bench ``transform``
+     - bench ``contention``
    * - S2
      - A halt event raised during an AHB reset is never delivered, and blocks
        every later event, because the AHB side waits to see its request low.
      - serious
      - After ``hresetn`` the AHB side accepts a halt-event request that is
        already high.
-     - bench ``resets``
+     - bench ``ahb_reset``
    * - S3
      - The asynchronously asserted core reset reaches some flops before a clock
        edge and others after it, so a store in flight can write a wrong word.
      - serious
      - A third, ordinary flop after the reset synchronizer; the logic uses only
        its output.
-     - bench ``resets`` (store in flight); structure of ``vpu_reset_sync``
+     - bench ``core_reset`` (store in flight); structure of ``vpu_reset_sync``
    * - S4
      - With rotation every cycle, a thread that needs the multipliers never
        finds them free when it is first, behind a thread streaming transforms.
      - serious
      - The priority stays on a thread that is ready but for a busy or taken
        unit or memory, until it issues.
-     - bench ``arbitration``
+     - bench ``contention``
    * - S5
      - The plan did not say whether a launch releases a port it does not name.
      - minor
      - Each accepted launch sets the thread's ports afresh; unowned ports can be
        taken by any launch.
-     - bench ``launch``
+     - bench ``exchange``
 
 The second reading left open, and the specification now settles, the unit
 latencies (4, 5 and 4 + 32 / ``NUM_MULT``) and the FIFO depths (8 words each).

@@ -200,7 +200,10 @@ word w, with no wait state. A write of word 7 of line l stores it and then
 commits all eight staged words as line l of the memory that the window names.
 Word w of the line holds line bits [32w+31:32w]. The commit write waits with
 ``ahb_hreadyout`` low until the core has written the line, then ends OKAY, or
-ERROR if the core is in reset (the line is then not written). Staging words
+ERROR if the core is in reset (the line is then not written). A core reset that
+comes after the core has written the line but before its answer has crossed
+back also ends the write in ERROR, and the line stays written, since a core
+reset leaves the memories as they are. Staging words
 keep their values after a commit, so a line that differs only in word 7 from
 the previous one needs one write.
 
@@ -478,7 +481,8 @@ The pixel FIFO and the result FIFO each hold 8 words. ``pix_ready`` is high
 while the pixel FIFO has a free place. ``res_valid`` is high while the result
 FIFO holds a word, with the oldest word on ``res_data``. A word moves on a rising
 ``clk`` edge at which valid and ready are both high. A word that entered the pixel
-FIFO is seen by a RECV issued two cycles later at the earliest. A SEND puts its
+FIFO at a clock edge can be taken by a RECV issued in the cycle after that
+edge at the earliest. A SEND puts its
 word into the result FIFO three cycles after issue.
 
 Issue rules

@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow corner
+(SS, 0.63 V, 100 C) in the ``func`` mode unless the record says otherwise.
+Each run has a short record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 001
+     - 8d6a9fa
+     - synthesis
+     - -134 (estimate)
+     -
+     -
+     -
+     -
+     - 6,673 (7,409 with scan)
+     - 001-first-synthesis.rst
+   * - 002
+     - 8d6a9fa
+     - detailed placement
+     - -118.3
+     - -18,772
+     - -1.2
+     -
+     -
+     - 7,953
+     - 002-first-placement.rst
