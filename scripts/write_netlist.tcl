@@ -1,0 +1,16 @@
+# Verilog netlist of a DEF, without the cells that only fill rows
+
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set physical {}
+foreach master [[ord::get_db] getLibs] {
+  foreach cell [$master getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$cell getName]]} {
+      lappend physical [$cell getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(CHECK_NETLIST)
