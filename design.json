@@ -23,7 +23,9 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=contention",
-      "+test=workload"
+      "+test=workload",
+      "+test=hazards",
+      "+test=events"
     ]
   },
   "spec": "doc/specification.rst",

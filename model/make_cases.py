@@ -178,6 +178,45 @@ def case_regs():
     s.model.irq_pending = 0
     s.op("WAIT_IRQ", 0, 100)
     s.write(IRQ_ENABLE, 0)
+
+    # LAUNCH reads back the last word written, accepted or rejected; line commits leave it alone
+    s.launch(2, 0x50, 4, 5, expect=True)
+    s.run_and_wait(2)
+    s.read(LAUNCH, s.model.last_launch, 0x3FFFF)
+    s.write_line("firmware", 0x3C, [rng.getrandbits(32) for _ in range(8)])
+    s.read(LAUNCH, s.model.last_launch, 0x3FFFF)
+    s.load_scaling(20, [rng.randint(-8192, 8191) for _ in range(16)])
+    s.read(LAUNCH, s.model.last_launch, 0x3FFFF)
+    for t, start, bank, pix, res in ((3, 0xFF, 7, True, True), (2, 0xAA, 5, False, True),
+                                     (1, 0x55, 2, True, False), (0, 0x00, 0, False, False)):
+        s.launch(t, start, bank, bank, pix=pix, res=res, expect=False)
+        s.read(LAUNCH, s.model.last_launch, 0x3FFFF)
+        s.write_line("firmware", 0x3D, [rng.getrandbits(32) for _ in range(8)])
+        s.read(LAUNCH, s.model.last_launch, 0x3FFFF)
+    s.launch(3, 0x50, 6, 7, expect=True)
+    s.read(LAUNCH, s.model.last_launch, 0x3FFFF)
+    s.run_and_wait(3)
+    s.op("WRITE_SIZE", LAUNCH, 0x3FFFF, ERR, 1)
+    s.write_line("scaling", 21, [rng.getrandbits(32) for _ in range(8)])
+    s.read(LAUNCH, s.model.last_launch, 0x3FFFF)
+    s.read(STATUS, s.model.status())
+    s.check_maps()
+
+    # narrow writes to staging words end in ERROR and leave the staged words alone
+    s.program("| nop\n| nop\n| nop\n| halt", 0xF8)
+    for base in (FIRMWARE + 32 * 0x3E, SCALING + 32 * 0x3E):
+        for w in range(7):
+            s.op("WRITE_SIZE", base + 4 * w, rng.getrandbits(32), ERR, (0, 1, 3)[w % 3])
+    s.write(FIRMWARE + 32 * 0x3E + 28, s.staging[7])
+    s.launch(1, 0xF8, 2, 3, expect=True)
+    s.run_and_wait(1)
+    s.read(thread_info(1), 0x0FB, 0xFFF)
+    s.load_identity()
+    for base in (FIRMWARE + 32 * 0x3E, SCALING + 32 * 0x3E):
+        for w in range(7):
+            s.op("WRITE_SIZE", base + 4 * w, rng.getrandbits(32), ERR, (1, 3, 0)[w % 3])
+    s.write(SCALING + 32 * IDENTITY_LINE + 28, s.staging[7])
+    dump(s, 1, 8, 3)
     s.drain()
     return [s]
 
@@ -788,6 +827,58 @@ def case_core_reset():
     s.launch(1, 0x70, 2, 3, expect=True)
     s.run_and_wait(1)
     s.check_maps()
+
+    # a core reset while a thread streams through three lines, then a relaunch: in other lines,
+    # or at the same start after those lines were rewritten. Either way the thread must run the
+    # lines as they are now; a line kept from before the reset loops or ends in error 1
+    spinner = "spin: " + "\n".join(["| addi rd=0 imm=1"] * 11) + "\n| jmp target=spin"
+    rewritten = "\n".join(["| nop"] * 6) + "\n| halt\n" + "\n".join(["| jmp target=0x60"] * 5)
+    illegal = bundle(0, control_raw(12))
+    s.load_firmware({0x60: illegal, 0x61: illegal, 0x62: 0, 0x63: 0, 0x64: 0, 0x65: bundle(0, 0x1000_0000),
+                     0x66: illegal, 0x67: illegal} | {a: illegal for a in range(0x68, 0x6C)})
+    for t in range(4):
+        for phase in range(8):
+            same = phase % 2 == 1
+            s.program(spinner, 0x50)
+            s.launch(t, 0x50, 2 * t, 2 * t + 1, expect=True)
+            s.idle(2 + phase)
+            s.op("CORE_ASSERT", (173 * (8 * t + phase)) % 889)
+            s.idle(6)
+            s.op("CORE_RELEASE", 0)
+            s.model.core_reset()
+            s.poll(STATUS, 0, 0x1FF)
+            s.read(LAUNCH, s.model.last_launch, 0x3FFFF)
+            if same:
+                s.program(rewritten, 0x50)
+            start, halt_at = (0x50, 0x56) if same else (0x62, 0x65)
+            s.launch(t, start, 2 * t, 2 * t + 1, expect=True)
+            s.run(t)
+            s.poll(IRQ_PENDING, 1 << t, 0xFF, tries=300)
+            s.read(thread_info(t), halt_at, 0xFFF)
+            s.read(STATUS, 2 << (2 * t), 0x1FF)
+            s.clear_pending(1 << t)
+    s.check_maps()
+
+    # a launch or a line commit written just after rst_n falls ends in ERROR and never takes effect
+    s.program("| nop\n| nop\n| nop\n| halt", 0x7C)
+    for k in range(6):
+        s.op("CORE_ASSERT", (211 * k) % 889)
+        s.idle(k // 2)
+        if k % 2 == 0:
+            s.write(LAUNCH, launch_word(1, 0x70, 2, 3), ERR)
+        else:
+            s.write(FIRMWARE + 32 * 0x1F + 28, 0xF000_0000, ERR)
+            s.staging[7] = None
+        s.idle(4)
+        s.op("CORE_RELEASE", 0)
+        s.model.core_reset()
+        s.poll(STATUS, 0, 0x1FF)
+        s.op("IDLE_CLK", 100)
+        s.read(IRQ_PENDING, 0, 0xFF)
+        s.read(STATUS, 0, 0x1FF)
+    s.launch(2, 0x7C, 4, 5, expect=True)
+    s.run_and_wait(2)
+    s.read(thread_info(2), 0x07F, 0xFFF)
     return [s]
 
 
@@ -835,6 +926,7 @@ def case_ahb_reset():
     s.model.ahb_reset()
     s.staging = [None] * 8
     s.program("| nop\n| halt", 0x6C)
+    s.read(LAUNCH, 0, 0x3FFFF)
     s.launch(3, 0x6C, 6, 7, expect=True)
     s.run_and_wait(3)
 
@@ -1136,6 +1228,203 @@ def case_workload():
     return [s]
 
 
+# Per-thread register scoreboard, every index bit
+
+HAZARD_PAIRS = [(0x0B, 0x0A), (0x16, 0x14), (0x25, 0x21), (0x1B, 0x13), (0x33, 0x23), (0x2D, 0x0D)]
+HAZARD_Q, HAZARD_Z, HAZARD_Y, HAZARD_W, HAZARD_A, HAZARD_B = 60, 61, 58, 57, 56, 54
+HAZARD_GAP = 76
+HAZARD_WAW_GAP = 89
+
+
+def hazard_loop(label, bank, written, other):
+    """One line: a load of 'written' in flight while 'other' is read (no wait), then 'written'
+    itself is read (waits for the load). The body takes 9 cycles, so eight turns put the
+    load's landing cycle at every position modulo 8."""
+    return [f"{label}: | ld bank={bank} reg={written} ra=2 imm=0 inc",
+            f"quant sh=0 g={IDENTITY_GROUP} dst={HAZARD_Z} src={other} | st bank={bank} reg={other} ra=1 imm=0 inc",
+            f"| st bank={bank} reg={written} ra=1 imm=0 inc",
+            f"sad u=0 n=0 off=1 ra={HAZARD_Z} rb={HAZARD_Y} rd={HAZARD_W} rdbank={1 - bank}"
+            f" | loop step0=0 step1=0 count=8 target={label}"]
+
+
+def hazard_program(bank):
+    marker = ["| send ra=3 imm=0 inc", "| nop", "| nop", "| nop"]
+    text = ["| seti rd=1 imm=0x200", "| seti rd=2 imm=0x100", "| seti rd=3 imm=0x3C0", "| nop"]
+    for bit, (high, low) in enumerate(HAZARD_PAIRS):
+        assert high ^ low == 1 << bit and high & (1 << bit)
+        text += marker + hazard_loop(f"a{bit}", bank, high, low)
+        text += marker + hazard_loop(f"b{bit}", bank, low, high)
+        # write after write: the add lands before the quantize unless it waits
+        text += ["| send ra=3 imm=0 inc",
+                 f"quant sh=0 g={IDENTITY_GROUP} dst={high} src={HAZARD_Q}",
+                 f"sad u=0 n=0 off={bit} ra={HAZARD_A} rb={HAZARD_B} rd={high} rdbank={bank}",
+                 f"| st bank={bank} reg={high} ra=1 imm=0 inc"]
+    text.append("| halt")
+    return "\n".join(text)
+
+
+def hazard_ports(bank):
+    """Loads read back at once through each compute operand and a write after a quantize,
+    each in a one-line loop of odd length; every pattern also runs with its bits inverted."""
+    text = ["| seti rd=1 imm=0x200", "| seti rd=2 imm=0x100", "| seti rd=3 imm=0x3C0", "| nop"]
+    sections = []
+    for high in (0x2A, 0x15):
+        if bank == 0:
+            sections.append((f"sad u=1 n=0 off=2 ra={high} rb={HAZARD_Y} rd={HAZARD_W} rdbank=1", HAZARD_W, 1, high))
+        else:
+            sections.append((f"sad u=1 n=0 off=2 ra={HAZARD_A} rb={high} rd={HAZARD_W} rdbank=0", HAZARD_W, 0, high))
+            sections.append((f"sad u=1 n=0 off=5 ra={HAZARD_A} rb={high - 1} rd={HAZARD_W} rdbank=0", HAZARD_W, 0, high))
+        sections.append((f"quant sh=0 g={IDENTITY_GROUP} dst={HAZARD_Z} src={high}", HAZARD_Z, bank, high))
+    for index, (compute, result, result_bank, register) in enumerate(sections):
+        text += [f"p{index}: | ld bank={bank} reg={register} ra=2 imm=0 inc", compute,
+                 f"| st bank={result_bank} reg={result} ra=1 imm=0 inc",
+                 f"| loop step0=0 step1=0 count=8 target=p{index}"]
+    for index, high in enumerate((0x33, 0x0C)):
+        text += [f"w{index}: quant sh=0 g={IDENTITY_GROUP} dst={high} src={HAZARD_Q}",
+                 f"sad u=1 n=0 off=3 ra={HAZARD_A} rb={HAZARD_B} rd={high} rdbank={bank}",
+                 f"| st bank={bank} reg={high} ra=1 imm=0 inc",
+                 f"| loop step0=0 step1=0 count=8 target=w{index}"]
+    # write after write without a data trace: a load after a quantize of one register, and
+    # the next quantize after that load, each wait for the landing of the one before
+    text += ["| send ra=3 imm=0 inc", "| nop", "| nop", "| nop"]
+    for index, high in enumerate((0x2A, 0x15)):
+        text += [f"v{index}: quant sh=0 g={IDENTITY_GROUP} dst={high} src={HAZARD_Q}",
+                 f"| ld bank={bank} reg={high} ra=2 imm=0 inc",
+                 f"| loop step0=0 step1=0 count=8 target=v{index}",
+                 "| send ra=3 imm=0 inc"]
+    text.append("| halt")
+    return "\n".join(text), 8 * (len(sections) + 2)
+
+
+def case_hazards():
+    s = Scenario("hazards")
+    rng = random.Random(88)
+    s.op("RES_MODE", 1)
+    s.load_identity()
+    for t in range(4):
+        load(s, t, {p: (rand_word(rng), rand_word(rng)) for p in range(63)})
+    fill(s, 0, 0x100, [rand_word(rng) for _ in range(96)])
+    fill(s, 0, 0x3C0, [rand_word(rng) for _ in range(18)])
+    stored = 33 * len(HAZARD_PAIRS)
+    for bank in (0, 1):
+        labels = s.program(hazard_program(bank), 0x00)
+        assert max(labels.values()) < LOADER
+        for t in range(4):
+            s.drain()
+            s.op("RES_MARK")
+            s.launch(t, 0x00, 2 * t, 2 * t + 1, res=True, expect=True)
+            s.run_and_wait(t)
+            # markers are words 0, 1, 2 of each bit, with no other sends between
+            for bit in range(len(HAZARD_PAIRS)):
+                for step in range(2):
+                    s.op("CHECK_GAP", 3 * bit + step, 3 * bit + step + 1, HAZARD_GAP,
+                         100 * (8 * bank + 2 * t) + 10 * bit + step)
+            dump_store(s, t, 0x200, stored)
+    for bank in (0, 1):
+        text, stored = hazard_ports(bank)
+        s.program(text, 0x00)
+        for t in range(4):
+            s.drain()
+            s.op("RES_MARK")
+            s.launch(t, 0x00, 2 * t, 2 * t + 1, res=True, expect=True)
+            s.run_and_wait(t)
+            # the landing cycle itself may or may not count as in flight for a write after write;
+            # the second loop starts right after the first one's marker, three cycles sooner
+            for step in range(2):
+                s.op("CHECK_GAP", step, step + 1, (HAZARD_WAW_GAP - 3 * step) | (15 << 28),
+                     2000 + 100 * bank + 10 * t + step)
+            dump_store(s, t, 0x200, stored)
+    return [s]
+
+
+# Halt events against interrupt clears and launches
+
+def case_events():
+    s = Scenario("events")
+    s.op("RES_MODE", 1)
+    s.load_identity()
+    for t in range(4):
+        s.program("| nop\n| nop\n| nop\n| halt", 0x40 + 8 * t)
+        s.load_firmware({0x44 + 8 * t: 0, 0x45 + 8 * t: 0, 0x46 + 8 * t: 0, 0x47 + 8 * t: bundle(0, control_raw(12))})
+    s.program("s: | loop step0=0 step1=0 count=0 target=s\n| halt", 0x78)
+
+    # IRQ_PENDING cleared in every cycle while the event arrives: a clear in the cycle of the
+    # event leaves the bit set, so each event shows as exactly one rise of irq
+    for bit in range(8):
+        t = bit % 4
+        error = bit >= 4
+        s.write(IRQ_ENABLE, 1 << bit)
+        s.model.irq_enable = 1 << bit
+        for skip in range(4):
+            s.op("IRQ_RISES", 0)
+            s.launch(t, 0x40 + 8 * t + 4 * error + skip, 2 * t, 2 * t + 1, expect=True)
+            s.run(t)
+            s.op("REPEAT", IRQ_PENDING, 1 << bit, 48)
+            s.read(STATUS, (3 if error else 2) << (2 * t), 3 << (2 * t))
+            s.read(thread_info(t), 0x40 + 8 * t + 4 * error + 3 + (0x100 if error else 0), 0xFFF)
+            s.read(IRQ_PENDING, 0, 1 << bit)
+            s.op("IRQ_RISES", 1, 1)
+            s.model.irq_pending &= ~(1 << bit)
+            s.op("CHECK_IRQ", 0)
+        # one clear as soon as irq shows the event: the bit must stay clear
+        s.op("IRQ_RISES", 0)
+        s.launch(t, 0x40 + 8 * t + 4 * error, 2 * t, 2 * t + 1, expect=True)
+        s.run(t)
+        s.op("WAIT_IRQ", 1, 200)
+        s.write(IRQ_PENDING, 1 << bit)
+        s.model.irq_pending &= ~(1 << bit)
+        s.idle(30)
+        s.read(IRQ_PENDING, 0, 1 << bit)
+        s.op("CHECK_IRQ", 0)
+        s.op("IRQ_RISES", 1, 1)
+    s.write(IRQ_ENABLE, 0)
+    s.model.irq_enable = 0
+
+    # a launch after its lines were rewritten runs the new lines, not the ones held from the last run
+    illegal = bundle(0, control_raw(12))
+    stop = bundle(0, 0x1000_0000)
+    for t in range(4):
+        s.load_firmware({a: 0 for a in range(0xE0, 0xE6)} | {0xE6: stop, 0xE7: illegal, 0xE8: stop}
+                        | {a: illegal for a in range(0xE9, 0xEC)})
+        s.launch(t, 0xE0, 2 * t, 2 * t + 1, expect=True)
+        s.run_and_wait(t)
+        s.read(thread_info(t), 0xE6, 0xFFF)
+        s.load_firmware({0xE4: 0, 0xE5: stop, 0xE6: illegal, 0xE8: 0, 0xE9: 0, 0xEA: stop})
+        s.launch(t, 0xE8, 2 * t, 2 * t + 1, expect=True)
+        s.run_and_wait(t)
+        s.read(thread_info(t), 0xEA, 0xFFF)
+        s.launch(t, 0xE4, 2 * t, 2 * t + 1, expect=True)
+        s.run_and_wait(t)
+        s.read(thread_info(t), 0xE5, 0xFFF)
+
+    # a launch that meets a halt not yet taken by the AHB side is rejected, so the first one
+    # accepted finds the pending bit already set; the same through a bank of the halting
+    # thread, with the halt swept across the launch's round trip
+    s.program("\n".join(["| nop"] * 31) + "\n| halt", 0x00)
+    s.program("s: | loop step0=0 step1=0 count=64 target=s\n| halt", 0x78)
+    for t in range(4):
+        for other in (t, (t + 1) % 4):
+            for skip in range(t % 3, 32, 3):
+                banks = s.model.threads[t].banks
+                s.launch(t, skip, *banks, expect=True)
+                s.run(t)
+                if other == t:
+                    wanted = list(banks)
+                else:
+                    wanted = [s.model.threads[t].banks[0], s.model.threads[other].banks[1]]
+                assert s.model.launch(other, 0x78, *wanted, False, False)
+                s.op("WRITE_UNTIL", LAUNCH, launch_word(other, 0x78, *wanted), 400)
+                s.read(IRQ_PENDING, 1 << t, 0xFF)
+                s.read(thread_info(t), 0x01F, 0xFFF)
+                s.read(STATUS, 1 << (2 * other), 3 << (2 * other))
+                s.clear_pending(1 << t)
+                s.run_and_wait(other)
+            s.read(LAUNCH, s.model.last_launch, 0x3FFFF)
+            s.read(thread_info(other), 0x79, 0xFFF)
+            s.check_maps()
+    return [s]
+
+
 # Random multi-thread run against the model
 
 def random_program(rng, t, origin, region):
@@ -1268,7 +1557,7 @@ def case_random(seed):
 
 
 CASES = [case_regs, case_ops, case_exchange, case_core_reset, case_ahb_reset, case_contention,
-         case_workload, lambda: case_random(1), lambda: case_random(2)]
+         case_workload, case_hazards, case_events, lambda: case_random(1), lambda: case_random(2)]
 
 
 def main():

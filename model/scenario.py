@@ -9,7 +9,8 @@ OP = dict(END=0, WRITE=1, READ=2, POLL=3, IDLE_HCLK=4, IDLE_CLK=5, PIX_RELEASE=6
           RES_MODE=8, PIX_MODE=9, WAIT_IRQ=10, CORE_ASSERT=11, CORE_RELEASE=12, AHB_ASSERT=13,
           AHB_RELEASE=14, WRITE_ASYNC=15, WAIT_ASYNC=16, RES_FLUSH=17, PIX_FLUSH=18, NOTE=19,
           CHECK_GAP=20, FIGURE=21, READ_EITHER=22, CORE_PULSE=23, BURST=24, CHECK_IRQ=25,
-          WRITE_SIZE=26, FOREIGN=27, RES_MARK=28, PIX_MARK=29, HEADER=30, CHECK_QUIET=31, READ_SIZE=32)
+          WRITE_SIZE=26, FOREIGN=27, RES_MARK=28, PIX_MARK=29, HEADER=30, CHECK_QUIET=31, READ_SIZE=32,
+          IRQ_RISES=33, WRITE_UNTIL=34, REPEAT=35)
 
 ID, STATUS, IRQ_PENDING, IRQ_ENABLE, LAUNCH, BANK_MAP, PORT_MAP = 0x0, 0x4, 0x8, 0xC, 0x10, 0x14, 0x18
 FIRMWARE, SCALING = 0x1000, 0x2000
@@ -36,7 +37,7 @@ class Scenario:
         self.res = []
         self.fw_lines = {}
         self.scaling_lines = {}
-        self.staging = [0] * 8
+        self.staging = [None] * 8
         self.halt_seen = set()
 
     # Low level

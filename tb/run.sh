@@ -29,6 +29,8 @@ runs=(
   "+test=ahb_reset"
   "+test=contention"
   "+test=workload"
+  "+test=hazards"
+  "+test=events"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

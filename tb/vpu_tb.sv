@@ -39,6 +39,9 @@ module vpu_tb;
   localparam int OP_HEADER      = 30;
   localparam int OP_CHECK_QUIET = 31;
   localparam int OP_READ_SIZE   = 32;
+  localparam int OP_IRQ_RISES   = 33;
+  localparam int OP_WRITE_UNTIL = 34;
+  localparam int OP_REPEAT      = 35;
 
   localparam int SCRIPT_LINES = 16384;
   localparam int DATA_LINES   = 8192;
@@ -256,6 +259,17 @@ module vpu_tb;
       fail($sformatf("hreadyout %b irq %b while hresetn is low", ahb_hreadyout, irq));
   end
 
+  // Rising edges of irq, counted so that a pending bit set for a single cycle is seen
+  int   irq_rises = 0;
+  int   irq_mark = 0;
+  logic irq_last = 1'b0;
+
+  always @(negedge hclk) begin
+    if (hresetn && ports_judged && irq === 1'b1 && irq_last !== 1'b1)
+      irq_rises++;
+    irq_last = irq;
+  end
+
   // AHB master, driving just after an hclk edge and sampling at the falling edge
   logic        sample_ready;
   logic        sample_resp;
@@ -362,6 +376,28 @@ module vpu_tb;
       fail($sformatf("burst last beat answered %0d", resp));
     if (!write && step != 0 && rdata !== first_value + step * (beats - 1))
       fail($sformatf("burst read last beat: expected %h, seen %h", first_value + step * (beats - 1), rdata));
+  endtask
+
+  // Back-to-back single writes of one word to one address, one data phase per cycle
+  task automatic ahb_repeat(input logic [15:0] address, input logic [31:0] value, input int beats);
+    logic [31:0] rdata;
+    int          resp;
+    for (int i = 0; i < beats; i++) begin
+      ahb_address(1'b1, address, 3'd2, 2'b10, 3'b000);
+      if (i == 0) begin
+        ahb_cycle();
+      end else begin
+        ahb_hwdata = value;
+        ahb_data_phase(rdata, resp, 20000);
+        if (resp != 0)
+          fail($sformatf("repeated write %0d answered %0d", i - 1, resp));
+      end
+    end
+    ahb_idle();
+    ahb_hwdata = value;
+    ahb_data_phase(rdata, resp, 20000);
+    if (resp != 0)
+      fail($sformatf("last repeated write answered %0d", resp));
   endtask
 
   // Asynchronous write, for resets during a waiting transfer
@@ -658,6 +694,32 @@ module vpu_tb;
           @(posedge hclk);
           #(0.1);
         end
+
+        // a = 0 marks the count, a = 1 checks that b rises came since the mark
+        OP_IRQ_RISES: begin
+          if (a == 0)
+            irq_mark = irq_rises;
+          else if (irq_rises - irq_mark != int'(b))
+            fail($sformatf("line %0d: irq rose %0d times, expected %0d", line, irq_rises - irq_mark, b));
+        end
+
+        // A write repeated while it ends in ERROR, at most c times
+        OP_WRITE_UNTIL: begin
+          polls = 0;
+          forever begin
+            ahb_single(1'b1, a[15:0], b, 3'd2, rdata, resp);
+            polls++;
+            if (resp == 0)
+              break;
+            if (resp != 1 || polls >= int'(c)) begin
+              fail($sformatf("line %0d: write %h to %h answered %0d after %0d tries", line, b, a[15:0], resp, polls));
+              break;
+            end
+          end
+          $display("write %h to %h: OKAY after %0d tries", b, a[15:0], polls);
+        end
+
+        OP_REPEAT: ahb_repeat(a[15:0], b, c);
 
         default: fail($sformatf("line %0d: unknown script operation %0d", line, op));
       endcase
