@@ -48,6 +48,18 @@ def write_expectations(chains, path):
                           f"localparam bit INVERTS [CHAINS] = '{{{inverts}}};\n")
 
 
+def rename_clashing_nets(netlist):
+    """Nets that share a name with an instance, which Verilog refuses, get a suffix."""
+    text = netlist.read_text()
+    instances = set(re.findall(r"^\s*[A-Za-z]\w*\s+([A-Za-z_]\w*)\s*\(", text, re.M))
+    nets = set(re.findall(r"^\s*wire\s+([A-Za-z_]\w*)\s*;", text, re.M))
+    clashes = sorted(instances & nets)
+    for name in clashes:
+        text = re.sub(rf"(\(|\bwire\s+|\bassign\s+|=\s*){name}(?=\s*[);=])", rf"\g<1>{name}_net", text)
+    netlist.write_text(text)
+    return clashes
+
+
 def cell_models(work):
     """Every SS cell of the three flavors, as Yosys reads them from Liberty."""
     models = work / "liberty_cells.v"
@@ -95,6 +107,9 @@ def main():
             work / "netlist.log",
             env=dict(os.environ, CHECK_LEFS=" ".join(map(str, lefs)), CHECK_DEF=str(Path(args.def_path).resolve()),
                      CHECK_NETLIST=str(netlist)))
+        clashes = rename_clashing_nets(netlist)
+        if clashes:
+            print(f"      nets named like an instance, renamed for the simulator: {', '.join(clashes)}")
         gates = sorted(set(re.findall(r"^\s*(ICG\w+_ASAP7_75t_(?:L|SL|R))\s", netlist.read_text(), re.M)))
         (work / "clock_gates.v").write_text("\n".join(CLOCK_GATE.format(name=name) for name in gates))
         sources = [cell_models(work), work / "clock_gates.v"] + [ROOT / model for model in MACRO_MODELS]
