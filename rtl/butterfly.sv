@@ -56,7 +56,7 @@ module butterfly
   localparam int PHASE_BITS   = $clog2(PHASES);
   localparam int LAST         = LAT_BFLY;
   localparam int QUANT_LANES  = 8;
-  localparam int ROW_PRODUCT_BITS  = 23;
+  localparam int ROW_PRODUCT_BITS  = 25;
 
   localparam int EVEN_COEF [4][4] = '{
     '{64,  64,  64,  64},
@@ -79,6 +79,32 @@ module butterfly
     if (phase >= HALF)
       return 14'(ODD_COEF[output_row][mult % 4]);
     return 14'(EVEN_COEF[output_row][mult % 4]);
+  endfunction
+
+  // Radix-4 Booth digits of a 14-bit value: {two[6:0], one[6:0], neg[6:0]}
+  function automatic logic [20:0] booth_digits(input logic [13:0] value);
+    logic [14:0] bits;
+    logic [6:0]  neg;
+    logic [6:0]  one;
+    logic [6:0]  two;
+    logic        high;
+    logic        middle;
+    logic        low;
+    logic        twice;
+    bits = {value, 1'b0};
+    neg = '0;
+    one = '0;
+    two = '0;
+    for (int j = 0; j < 7; j++) begin
+      high = bits[2*j+2];
+      middle = bits[2*j+1];
+      low = bits[2*j];
+      neg = neg | (7'(high) << j);
+      one = one | (7'(middle ^ low) << j);
+      twice = (high & !middle & !low) | (!high & middle & low);
+      two = two | (7'(twice) << j);
+    end
+    return {two, one, neg};
   endfunction
 
   function automatic int position_phase(input int position);
@@ -215,22 +241,60 @@ module butterfly
   assign quant_block = scl_commit_valid && commit_state == COMMIT_IDLE;
   assign scl_commit_done = commit_state == COMMIT_WRITE;
 
-  // Unit clock
-  logic       control_tr1     [1:LAST];
-  logic       control_tr2     [1:LAST];
-  logic       control_quant   [1:LAST];
-  logic       control_buffer  [1:LAST];
-  logic [2:0] control_row     [1:LAST];
-  logic [2:0] control_bank_lo [1:LAST];
-  logic [2:0] control_bank_hi [1:LAST];
-  logic [5:0] control_index   [1:LAST];
+  // Issue-cycle requests
+  // These registers take the issue unit's requests in the issue cycle, so we
+  // keep them on the free-running clock: a gate would need its enable from
+  // the grant, which comes too late for the gate.
+  logic       request_tr1;
+  logic       request_tr2;
+  logic       request_quant;
+  logic       request_buffer;
+  logic [2:0] request_row;
+  logic [2:0] request_bank_lo;
+  logic [2:0] request_bank_hi;
+  logic [5:0] request_index;
+  logic [6:0] request_group;
+  logic [3:0] request_shift;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_tr1 <= 1'b0;
+      request_tr2 <= 1'b0;
+      request_quant <= 1'b0;
+    end
+    else begin
+      request_tr1 <= issue_tr1;
+      request_tr2 <= issue_tr2;
+      request_quant <= issue_quant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_buffer <= issue_buffer;
+    request_row <= op_row;
+    request_bank_lo <= op_wbank_lo;
+    request_bank_hi <= op_wbank_hi;
+    request_index <= op_widx;
+    request_group <= op_group;
+    request_shift <= op_shift;
+  end
+
+  // Unit clock, enabled by the ops in flight
+  logic       control_tr1     [2:LAST];
+  logic       control_tr2     [2:LAST];
+  logic       control_quant   [2:LAST];
+  logic       control_buffer  [2:LAST];
+  logic [2:0] control_row     [2:LAST];
+  logic [2:0] control_bank_lo [2:LAST];
+  logic [2:0] control_bank_hi [2:LAST];
+  logic [5:0] control_index   [2:LAST];
 
   logic active;
   logic pipe_clk;
 
   always_comb begin
-    active = issue_tr1 || issue_tr2 || issue_quant;
-    for (int n = 1; n <= LAST; n++)
+    active = request_tr1 || request_tr2 || request_quant;
+    for (int n = 2; n <= LAST; n++)
       active = active || control_tr1[n] || control_tr2[n] || control_quant[n];
   end
 
@@ -244,17 +308,17 @@ module butterfly
   // Op control, issue to write
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
-      for (int n = 1; n <= LAST; n++) begin
+      for (int n = 2; n <= LAST; n++) begin
         control_tr1[n] <= 1'b0;
         control_tr2[n] <= 1'b0;
         control_quant[n] <= 1'b0;
       end
     end
     else begin
-      control_tr1[1] <= issue_tr1;
-      control_tr2[1] <= issue_tr2;
-      control_quant[1] <= issue_quant;
-      for (int n = 2; n <= LAST; n++) begin
+      control_tr1[2] <= request_tr1;
+      control_tr2[2] <= request_tr2;
+      control_quant[2] <= request_quant;
+      for (int n = 3; n <= LAST; n++) begin
         control_tr1[n] <= control_tr1[n-1];
         control_tr2[n] <= control_tr2[n-1];
         control_quant[n] <= control_quant[n-1];
@@ -263,12 +327,12 @@ module butterfly
   end
 
   always_ff @(posedge pipe_clk) begin
-    control_buffer[1] <= issue_buffer;
-    control_row[1] <= op_row;
-    control_bank_lo[1] <= op_wbank_lo;
-    control_bank_hi[1] <= op_wbank_hi;
-    control_index[1] <= op_widx;
-    for (int n = 2; n <= LAST; n++) begin
+    control_buffer[2] <= request_buffer;
+    control_row[2] <= request_row;
+    control_bank_lo[2] <= request_bank_lo;
+    control_bank_hi[2] <= request_bank_hi;
+    control_index[2] <= request_index;
+    for (int n = 3; n <= LAST; n++) begin
       control_buffer[n] <= control_buffer[n-1];
       control_row[n] <= control_row[n-1];
       control_bank_lo[n] <= control_bank_lo[n-1];
@@ -282,8 +346,6 @@ module butterfly
   assign land_row = control_row[LAST];
 
   // Cycle 1: operands, buffer row, scaling read
-  logic [6:0]   request_group;
-  logic [3:0]   request_shift;
   logic         operand_half;
   logic [3:0]   operand_shift;
   logic [127:0] operand;
@@ -293,65 +355,38 @@ module butterfly
   logic         scale_write;
 
   always_ff @(posedge pipe_clk) begin
-    request_group <= op_group;
-    request_shift <= op_shift;
     operand_half <= request_group[0];
     operand_shift <= request_shift;
     operand <= {opnd_hi, opnd_lo};
     for (int c = 0; c < 8; c++)
-      row_value[c] <= buffer_value[control_buffer[1]][control_row[1]][c];
+      row_value[c] <= buffer_value[request_buffer][request_row][c];
   end
 
   assign scale_write = commit_state == COMMIT_WRITE;
 
   sram_1rw_64x256 u_scale_ram (
     .clk   (clk),
-    .ce    (scale_write || control_quant[1]),
+    .ce    (scale_write || request_quant),
     .we    (scale_write),
     .addr  (scale_write ? scl_commit_line : request_group[6:1]),
     .wdata (scl_commit_data),
     .rdata (scale_line)
   );
 
-  // Cycle 2: even and odd sums, scaling entries
-  logic               load_sums;
-  logic               sums_clk;
-  logic signed [15:0] value [8];
-  logic signed [15:0] even [4];
-  logic signed [15:0] odd [4];
-  logic signed [13:0] scale [8];
-
-  assign load_sums = control_tr1[2] || control_tr2[2] || control_quant[2];
-
-  always_comb begin
-    for (int c = 0; c < 8; c++)
-      value[c] = control_tr2[2] ? row_value[c] : operand[16*c +: 16];
-  end
-
-  vpu_clock_gate u_sums_gate (
-    .clk         (clk),
-    .enable      (load_sums),
-    .test_enable (scan_en),
-    .gclk        (sums_clk)
-  );
-
-  // QUANT keeps x0..x3 in the even registers and x4..x7 in the odd ones
-  always_ff @(posedge sums_clk) begin
-    for (int k = 0; k < 4; k++) begin
-      even[k] <= control_quant[2] ? value[k] : value[k] + value[7-k];
-      odd[k] <= control_quant[2] ? value[4+k] : value[k] - value[7-k];
-    end
-    for (int k = 0; k < 8; k++)
-      scale[k] <= scale_line[128*operand_half + 16*k +: 14];
-  end
-
   // Multiply stage control
+  logic                  load_sums;
   logic                  mac_valid;
   logic                  mac_quant;
   logic                  mac_pass2;
   logic [PHASE_BITS-1:0] mac_phase;
   logic [3:0]            mac_shift;
   logic [14:0]           mac_round;
+  logic                  step;
+  logic [PHASE_BITS-1:0] next_phase;
+
+  assign load_sums = control_tr1[2] || control_tr2[2] || control_quant[2];
+  assign step = mac_valid && !mac_quant && mac_phase != PHASE_BITS'(PHASES - 1);
+  assign next_phase = load_sums ? '0 : mac_phase + 1'b1;
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
@@ -365,54 +400,145 @@ module butterfly
       mac_shift <= operand_shift;
       mac_round <= (operand_shift == 4'd0) ? 15'd0 : 15'd1 << (operand_shift - 4'd1);
     end
-    else if (mac_valid && !mac_quant && mac_phase != PHASE_BITS'(PHASES - 1)) begin
-      mac_phase <= mac_phase + 1'b1;
+    else if (step) begin
+      mac_phase <= next_phase;
     end
     else begin
       mac_valid <= 1'b0;
     end
   end
 
-  // Stage a: products
-  logic signed [29:0] held_product [NUM_MULT];
+  // Cycle 2: even and odd sums, scaling entries
+  // Each phase finds its multiplier operands in registers, loaded in the cycle
+  // before: the sums and scaling entries in cycle 2, the odd sums and the row
+  // constants of the next phase at the end of each phase. QUANT puts x0..x3
+  // into the low terms and x4..x7 into the high ones.
+  logic signed [15:0] value [8];
+  logic signed [15:0] even_sum [4];
+  logic signed [15:0] odd_sum [4];
+  logic signed [15:0] odd_hold [4];
+  logic signed [15:0] term_low [4];
+  logic signed [15:0] term_high [4];
+  logic               sums_clk;
+  logic               operand_clk;
 
-  // Multipliers from 8 up serve only the transform, whose products fit 23 bits
+  always_comb begin
+    for (int c = 0; c < 8; c++)
+      value[c] = control_tr2[2] ? row_value[c] : operand[16*c +: 16];
+    for (int k = 0; k < 4; k++) begin
+      even_sum[k] = value[k] + value[7-k];
+      odd_sum[k] = value[k] - value[7-k];
+    end
+  end
+
+  vpu_clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (load_sums),
+    .test_enable (scan_en),
+    .gclk        (sums_clk)
+  );
+
+  vpu_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (load_sums || step),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
+    for (int k = 0; k < 4; k++)
+      odd_hold[k] <= odd_sum[k];
+  end
+
+  always_ff @(posedge operand_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (load_sums) begin
+        term_low[k] <= control_quant[2] ? value[k] : even_sum[k];
+        term_high[k] <= control_quant[2] ? value[4+k] : even_sum[k];
+      end
+      else if (next_phase == PHASE_BITS'(HALF)) begin
+        term_low[k] <= odd_hold[k];
+        term_high[k] <= odd_hold[k];
+      end
+    end
+  end
+
+  // Stage a: products in carry-save form
+  // Each product leaves stage a as a sum and a carry vector, and stage b does
+  // the final adds. The rounding constants enter as addends: every quantizer
+  // lane adds its own, and the first multiplier of each transform lane adds
+  // the lane's.
+  logic [29:0] held_sum [NUM_MULT];
+  logic [29:0] held_carry [NUM_MULT];
+
+  // Multipliers from 8 up serve only the transform, whose coefficients fit 8
+  // bits and whose lane sums fit 25. The coefficients are kept as Booth digits.
   for (genvar i = 0; i < NUM_MULT; i++) begin : g_mult
     localparam int PRODUCT_BITS = (i < QUANT_LANES) ? 30 : ROW_PRODUCT_BITS;
+    localparam int DIGITS = (i < QUANT_LANES) ? 7 : 4;
 
-    logic                     odd_term;
+    logic signed [13:0]       coefficient;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [20:0]              digits;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [DIGITS-1:0]        digit_neg;
+    logic [DIGITS-1:0]        digit_one;
+    logic [DIGITS-1:0]        digit_two;
     logic signed [15:0]       multiplicand;
-    logic signed [13:0]       row_coefficient;
-    logic signed [13:0]       multiplier;
-    logic signed [PRODUCT_BITS-1:0] product;
-    logic signed [PRODUCT_BITS-1:0] product_reg;
-
-    assign odd_term = mac_quant ? ((i / 4) % 2 == 1) : (mac_phase >= PHASE_BITS'(HALF));
-    assign multiplicand = odd_term ? odd[i % 4] : even[i % 4];
+    logic [PRODUCT_BITS-1:0]  addend;
+    logic [PRODUCT_BITS-1:0]  product_sum;
+    logic [PRODUCT_BITS-1:0]  product_carry;
+    logic [PRODUCT_BITS-1:0]  sum_reg;
+    logic [PRODUCT_BITS-1:0]  carry_reg;
 
     always_comb begin
-      row_coefficient = '0;
+      coefficient = '0;
       for (int p = 0; p < PHASES; p++)
-        if (mac_phase == PHASE_BITS'(p))
-          row_coefficient = transform_coefficient(p, i);
+        if (next_phase == PHASE_BITS'(p))
+          coefficient = transform_coefficient(p, i);
+      if (i < QUANT_LANES && load_sums && control_quant[2])
+        coefficient = scale_line[128*operand_half + 16*(i % QUANT_LANES) +: 14];
     end
 
-    // The row constants share a mux with the scaling entries, so synthesis
-    // keeps a full multiplier here.
-    assign multiplier = mac_quant ? scale[i % QUANT_LANES] : row_coefficient;
+    assign digits = booth_digits(coefficient);
+
+    always_ff @(posedge operand_clk) begin
+      digit_neg <= digits[DIGITS-1:0];
+      digit_one <= digits[7 +: DIGITS];
+      digit_two <= digits[14 +: DIGITS];
+    end
+
+    assign multiplicand = ((i / 4) % 2 == 1) ? term_high[i % 4] : term_low[i % 4];
+
+    always_comb begin
+      if (mac_quant)
+        addend = (i < QUANT_LANES) ? PRODUCT_BITS'(mac_round) : '0;
+      else if (i % 4 == 0)
+        addend = mac_pass2 ? PRODUCT_BITS'(256) : PRODUCT_BITS'(2);
+      else
+        addend = '0;
+    end
 
     bfly_multiplier #(
-      .PRODUCT_BITS (PRODUCT_BITS)
+      .PRODUCT_BITS (PRODUCT_BITS),
+      .DIGITS       (DIGITS)
     ) u_multiplier (
-      .multiplicand (multiplicand),
-      .multiplier   (multiplier),
-      .product      (product)
+      .multiplicand  (multiplicand),
+      .digit_neg     (digit_neg),
+      .digit_one     (digit_one),
+      .digit_two     (digit_two),
+      .addend        (addend),
+      .product_sum   (product_sum),
+      .product_carry (product_carry)
     );
 
-    always_ff @(posedge pipe_clk)
-      product_reg <= product;
+    always_ff @(posedge pipe_clk) begin
+      sum_reg <= product_sum;
+      carry_reg <= product_carry;
+    end
 
-    assign held_product[i] = 30'(product_reg);
+    assign held_sum[i] = 30'(sum_reg);
+    assign held_carry[i] = 30'(carry_reg);
   end
 
   // Stage b control
@@ -421,7 +547,6 @@ module butterfly
   logic                  sum_pass2;
   logic [PHASE_BITS-1:0] sum_phase;
   logic [3:0]            sum_shift;
-  logic [14:0]           sum_round;
 
   always_ff @(posedge pipe_clk) begin
     if (rst)
@@ -432,21 +557,52 @@ module butterfly
     sum_pass2 <= mac_pass2;
     sum_phase <= mac_phase;
     sum_shift <= mac_shift;
-    sum_round <= mac_round;
   end
 
-  // Stage b: row outputs
+  // Stage b: row outputs, eight vectors to two, then one add
+  function automatic logic [24:0] lane_sum(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [24:0] lane_carry(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
+    return 25'({(a & b) | (a & c) | (b & c), 1'b0});
+  endfunction
+
   logic [15:0] lane_value [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic signed [24:0] rounding;
+    logic [24:0] vector [8];
+    logic [24:0] sum_1 [2];
+    logic [24:0] carry_1 [2];
+    logic [24:0] sum_2 [2];
+    logic [24:0] carry_2 [2];
+    logic [24:0] sum_3;
+    logic [24:0] carry_3;
+    logic [24:0] sum_4;
+    logic [24:0] carry_4;
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [24:0] total;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign rounding = sum_pass2 ? 25'sd256 : 25'sd2;
-    assign total = 25'(held_product[4*l]) + 25'(held_product[4*l+1]) + 25'(held_product[4*l+2])
-                 + 25'(held_product[4*l+3]) + rounding;
+    for (genvar m = 0; m < 4; m++) begin : g_term
+      assign vector[2*m] = held_sum[4*l+m][24:0];
+      assign vector[2*m+1] = held_carry[4*l+m][24:0];
+    end
+
+    for (genvar g = 0; g < 2; g++) begin : g_level1
+      assign sum_1[g] = lane_sum(vector[3*g], vector[3*g+1], vector[3*g+2]);
+      assign carry_1[g] = lane_carry(vector[3*g], vector[3*g+1], vector[3*g+2]);
+    end
+
+    assign sum_2[0] = lane_sum(sum_1[0], carry_1[0], sum_1[1]);
+    assign carry_2[0] = lane_carry(sum_1[0], carry_1[0], sum_1[1]);
+    assign sum_2[1] = lane_sum(carry_1[1], vector[6], vector[7]);
+    assign carry_2[1] = lane_carry(carry_1[1], vector[6], vector[7]);
+    assign sum_3 = lane_sum(sum_2[0], carry_2[0], sum_2[1]);
+    assign carry_3 = lane_carry(sum_2[0], carry_2[0], sum_2[1]);
+    assign sum_4 = lane_sum(sum_3, carry_3, carry_2[1]);
+    assign carry_4 = lane_carry(sum_3, carry_3, carry_2[1]);
+    assign total = sum_4 + carry_4;
 
     // A pass 2 sum stays within 24 bits, so its shift by 9 never saturates
     always_comb begin
@@ -466,7 +622,7 @@ module butterfly
     logic signed [29:0] rounded;
     logic signed [29:0] shifted;
 
-    assign rounded = held_product[q] + signed'(30'(sum_round));
+    assign rounded = held_sum[q] + held_carry[q];
     assign shifted = rounded >>> sum_shift;
 
     always_comb begin

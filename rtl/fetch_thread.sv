@@ -3,7 +3,9 @@
 // when the line arrives from the SRAM at the end of the next cycle. Registered
 // flags say which buffer carries the tag of the pc's line, whether the line
 // after it is held or on its way, and whether the head bundle can be used, so
-// the head outputs are a plain mux of registers.
+// the head outputs are a plain mux of registers. The mux select is kept
+// decoded (buffer and bundle position) so that it spreads over the 64 bits in
+// one step.
 module fetch_thread
   import vpu_pkg::*;
 (
@@ -37,6 +39,7 @@ module fetch_thread
   logic         head_hit;
   logic         head_buffer;
   logic         head_ready;
+  logic [7:0]   head_way;
   logic         next_hit;
   logic         next_buffer;
   logic         fill_valid;
@@ -62,7 +65,7 @@ module fetch_thread
   logic [1:0]   head_select;
   logic [1:0]   next_select;
   logic [7:0]   pc_next;
-  logic [255:0] head_line;
+  logic [7:0]   head_way_next;
 
   // Line request
   assign current_line = pc[7:2];
@@ -134,6 +137,13 @@ module fetch_thread
     end
   end
 
+  // Head select, decoded
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      head_way_next[k] = (head_select[1] == (k >= 4)) && pc_next[1:0] == 2'(k % 4);
+    end
+  end
+
   // Thread state
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -145,6 +155,7 @@ module fetch_thread
       head_hit <= 1'b0;
       head_buffer <= 1'b0;
       head_ready <= 1'b0;
+      head_way <= 8'd1;
       next_hit <= 1'b0;
       next_buffer <= 1'b0;
       fill_valid <= 1'b0;
@@ -156,6 +167,7 @@ module fetch_thread
       head_hit <= |head_select;
       head_buffer <= head_select[1];
       head_ready <= head_select[1] ? line_valid_next[1] : head_select[0] & line_valid_next[0];
+      head_way <= head_way_next;
       next_hit <= |next_select;
       next_buffer <= next_select[1];
       fill_valid <= grant;
@@ -184,8 +196,13 @@ module fetch_thread
   end
 
   // Head bundle
-  assign head_line = head_buffer ? g_buffer[1].data : g_buffer[0].data;
-  assign head_bundle = head_line[64 * pc[1:0] +: 64];
+  always_comb begin
+    head_bundle = '0;
+    for (int k = 0; k < 4; k++) begin
+      head_bundle = head_bundle | (g_buffer[0].data[64*k +: 64] & {64{head_way[k]}});
+      head_bundle = head_bundle | (g_buffer[1].data[64*k +: 64] & {64{head_way[4+k]}});
+    end
+  end
   assign head_valid = head_ready & run;
   assign head_pc = pc;
 

@@ -45,15 +45,25 @@ module lsu
   localparam logic [1:0] LS_SEND = 2'd3;
 
   logic [63:0] popped_word;
-  logic        recv_pending;
-  logic [63:0] received_word;
-  logic        received_clk;
+  logic        send_request;
   logic [3:0]  send_read;
   logic [255:0] read_words;
   logic        push;
   logic [63:0] push_word;
 
-  // Pixel FIFO
+  // SEND request of the issue cycle
+  // The grant comes late in the issue cycle, so the result FIFO counts a SEND
+  // one cycle later and leaves its place out of res_credit meanwhile. The
+  // pixel FIFO does the same with RECV.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_request <= 1'b0;
+    end else begin
+      send_request <= res_send;
+    end
+  end
+
+  // Pixel FIFO, whose popped word is written in cycle 2
   lsu_pixel_fifo u_pixel_fifo (
     .clk         (clk),
     .rst         (rst),
@@ -66,26 +76,6 @@ module lsu
     .popped_word (popped_word)
   );
 
-  // RECV word, cycle 2
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      recv_pending <= 1'b0;
-    end else begin
-      recv_pending <= pix_pop;
-    end
-  end
-
-  vpu_clock_gate u_received_gate (
-    .clk         (clk),
-    .enable      (recv_pending | rst),
-    .test_enable (scan_en),
-    .gclk        (received_clk)
-  );
-
-  always_ff @(posedge received_clk) begin
-    received_word <= popped_word;
-  end
-
   // Memories and their pipelines
   for (genvar k = 0; k < 4; k++) begin : g_store
     logic        valid_1;
@@ -94,7 +84,6 @@ module lsu
     logic [1:0]  thread_1;
     logic [2:0]  wbank_1;
     logic [5:0]  widx_1;
-    logic        stage_1_clk;
 
     logic        access_2;
     logic        write_2;
@@ -151,15 +140,8 @@ module lsu
       end
     end
 
-    // Cycle 1
-    vpu_clock_gate u_stage_1_gate (
-      .clk         (clk),
-      .enable      (ls_valid[k] | rst),
-      .test_enable (scan_en),
-      .gclk        (stage_1_clk)
-    );
-
-    always_ff @(posedge stage_1_clk) begin
+    // Cycle 1, on the free-running clock because the grant is late
+    always_ff @(posedge clk) begin
       op_1 <= ls_op[2*k +: 2];
       word_1 <= ls_word[8*k +: 8];
       thread_1 <= ls_thread[2*k +: 2];
@@ -182,7 +164,7 @@ module lsu
       widx_2 <= widx_1;
     end
 
-    assign write_word = recv_2 ? received_word : store_data[64*thread_2 +: 64];
+    assign write_word = recv_2 ? popped_word : store_data[64*thread_2 +: 64];
 
     sram_1rw_256x64 u_ram (
       .clk   (clk),
@@ -249,7 +231,7 @@ module lsu
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
-    .send      (res_send),
+    .send      (send_request),
     .credit    (res_credit),
     .push      (push),
     .push_word (push_word),

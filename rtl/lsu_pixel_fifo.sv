@@ -1,7 +1,9 @@
 // Pixel input FIFO of eight words. The port word is registered first and
 // written into the storage one cycle later; that word already counts against
 // the eight places, so pix_ready is exact. pix_valid reaches only the final
-// select of the ready flop and the gate enable of the port register.
+// select of the ready flop and the gate enable of the port register. A RECV
+// pops one cycle after its issue: the word is read and the storage freed
+// then, while avail and pix_ready already leave it out.
 module lsu_pixel_fifo
   import vpu_pkg::*;
 (
@@ -28,6 +30,9 @@ module lsu_pixel_fifo
   logic [PTR_WIDTH-1:0]   read_ptr;
   logic [COUNT_WIDTH-1:0] count;
   logic                   accept;
+  logic                   pop_pending;
+  logic                   some;
+  logic                   several;
   logic [COUNT_WIDTH-1:0] count_next;
   logic [64*DEPTH-1:0]    entries;
   logic [63:0]            port_word;
@@ -50,29 +55,36 @@ module lsu_pixel_fifo
   end
 
   // Occupancy of the storage; the port word is added when it is written
-  assign count_next = count + COUNT_WIDTH'(arrived) - COUNT_WIDTH'(pop);
+  assign count_next = count + COUNT_WIDTH'(arrived) - COUNT_WIDTH'(pop_pending);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready <= 1'b1;
       arrived <= 1'b0;
+      pop_pending <= 1'b0;
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
-      avail <= 1'b0;
+      some <= 1'b0;
+      several <= 1'b0;
     end else begin
       arrived <= accept;
-      ready <= accept ? (count_next < COUNT_WIDTH'(DEPTH - 1)) : (count_next < COUNT_WIDTH'(DEPTH));
+      pop_pending <= pop;
+      // A RECV of this cycle counts as a free place from the next one
+      ready <= (accept ? (count_next < COUNT_WIDTH'(DEPTH - 1)) : (count_next < COUNT_WIDTH'(DEPTH))) | pop;
       count <= count_next;
-      avail <= count_next != '0;
+      some <= count_next != '0;
+      several <= count_next > COUNT_WIDTH'(1);
       if (arrived) begin
         write_ptr <= write_ptr + 1'b1;
       end
-      if (pop) begin
+      if (pop_pending) begin
         read_ptr <= read_ptr + 1'b1;
       end
     end
   end
+
+  assign avail = pop_pending ? several : some;
 
   // Storage
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -93,10 +105,10 @@ module lsu_pixel_fifo
     assign entries[64*e +: 64] = word;
   end
 
-  // Word taken by RECV at the end of its issue cycle
+  // Word taken by RECV at the end of the cycle after its issue
   vpu_clock_gate u_popped_gate (
     .clk         (clk),
-    .enable      (pop | rst),
+    .enable      (pop_pending | rst),
     .test_enable (scan_en),
     .gclk        (popped_clk)
   );

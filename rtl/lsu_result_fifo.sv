@@ -1,7 +1,8 @@
 // Result output FIFO of eight words: a head register that drives res_data and
 // seven places behind it. res_ready only selects the next head word and steps
 // the counters. Credits count the words held plus the sends still on their way
-// from the local store.
+// from the local store; a SEND enters the count one cycle after its issue, and
+// credit already leaves its place out.
 module lsu_result_fifo
   import vpu_pkg::*;
 (
@@ -9,7 +10,7 @@ module lsu_result_fifo
   input  logic        rst,
   input  logic        scan_en,
 
-  input  logic        send,
+  input  logic        send,               // SEND of the previous cycle
   output logic        credit,
   input  logic        push,
   input  logic [63:0] push_word,
@@ -30,8 +31,13 @@ module lsu_result_fifo
   logic [PTR_WIDTH-1:0]   read_ptr;
   logic [COUNT_WIDTH-1:0] count;
   logic [USED_WIDTH-1:0]  used;
+  logic [USED_WIDTH-1:0]  used_next;
+  logic                   room;
+  logic                   room_two;
   logic [64*DEPTH-1:0]    entries;
   logic                   pop;
+  logic                   taken;
+  logic [USED_WIDTH-1:0]  used_sent;
   logic                   stored;
   logic                   refill_head;
   logic                   to_storage;
@@ -60,6 +66,12 @@ module lsu_result_fifo
   end
 
   // Pointers, occupancy and credits
+  // Out of reset res_valid is head_valid, so the counters take res_ready
+  // through head_valid only and the reset stays off their adders.
+  assign taken = res_ready & head_valid;
+  assign used_sent = used + USED_WIDTH'(send);
+  assign used_next = taken ? used_sent - 1'b1 : used_sent;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
@@ -67,6 +79,8 @@ module lsu_result_fifo
       read_ptr <= '0;
       count <= '0;
       used <= '0;
+      room <= 1'b1;
+      room_two <= 1'b1;
     end else begin
       head_valid <= pop ? (stored | push) : (head_valid | push);
       if (to_storage) begin
@@ -76,11 +90,13 @@ module lsu_result_fifo
         read_ptr <= (read_ptr == PTR_WIDTH'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
       count <= count + COUNT_WIDTH'(to_storage) - COUNT_WIDTH'(refill_head);
-      used <= used + USED_WIDTH'(send) - USED_WIDTH'(pop);
+      used <= used_next;
+      room <= taken ? used_sent <= USED_WIDTH'(RES_FIFO_DEPTH) : used_sent < USED_WIDTH'(RES_FIFO_DEPTH);
+      room_two <= taken ? used_sent < USED_WIDTH'(RES_FIFO_DEPTH) : used_sent < USED_WIDTH'(RES_FIFO_DEPTH - 1);
     end
   end
 
-  assign credit = used < USED_WIDTH'(RES_FIFO_DEPTH);
+  assign credit = send ? room_two : room;
 
   // Storage; the place at the write pointer is free whenever a word is
   // pushed, so it is written even when the word goes to the head instead.
