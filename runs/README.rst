@@ -38,3 +38,23 @@ Each run has a short record beside this table.
      -
      - 7,953
      - 002-first-placement.rst
+   * - 003a
+     - b73faba
+     - detailed placement
+     - -61.7
+     - -2,415
+     -
+     -
+     -
+     -
+     - 003-retiming.rst
+   * - 003d
+     - 678bf91
+     - detailed placement
+     - -34.9
+     - -34.9
+     - -1.1
+     -
+     -
+     - 8,296
+     - 003-retiming.rst

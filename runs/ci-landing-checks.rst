@@ -1,0 +1,105 @@
+CI: landing checks from a clean checkout
+========================================
+
+``make ci`` (``.ci/run``) now passes from a fresh clone with an empty HOME, at
+four cores. It runs, in this order:
+
+================================================  =====  ======================
+Step                                              Time   Result
+================================================  =====  ======================
+Sign-off: lock, design, bench, coverage, mutants  224 s  PARTIAL, 5 of 5 passed
+Floorplan check self-test                         1 s    4 passed, 0 failed
+Synthesis and the flow to global placement        128 s  landing checks passed
+Equivalence of the placed netlist                 20 s   equivalent
+Early sign-off on the placed DEF                  191 s  PARTIAL, 5 of 5 passed
+Floorplan and scan check on the placed DEF        1 s    passed
+Total                                             566 s
+================================================  =====  ======================
+
+The run shared the machine with other jobs. The flow's part includes the
+landing checks on the placed database and the netlist they write.
+
+Landing checks on the global placement
+--------------------------------------
+
+``flow/place_checks.tcl`` runs after the flow's global placement and fails
+``make ci-flow`` on any of four faults. Each was shown to fail once, on a copy
+of the placed database or of ``constraints/``, with the scripts unchanged:
+
+==============================  ==========================================  ================================================
+Fault                           Bad input                                   Result
+==============================  ==========================================  ================================================
+Query that matches nothing      ``get_ports pix_dta[*]`` added to           ``get_ports: 'pix_dta[*]' matches nothing``
+                                ``ports.sdc``
+Unconstrained endpoint          output delays of ``res_valid`` and          ``There are 65 unconstrained endpoints.``
+                                ``res_data`` removed
+Illegal macro                   a bank macro moved onto its neighbour       ``macro u_regfile.g_bank[0].u_copy1.u_macro
+                                                                            has placement faults``
+Unconnected supply (cell)       VDD pin of ``u_reset_sync.u_stage1``        ``1 supply pins of cells and macros are not on
+                                disconnected                                VDD or VSS``
+Unconnected supply (grid)       M5 straps of VSS removed                    ``supply VSS: PSM-0069``, macros cut off
+==============================  ==========================================  ================================================
+
+Every case exited with status 2 and named only its own fault. The good
+database passes all four.
+
+Standard cells are not yet legal after global placement, so check_placement
+reports every one of them off its site (48,055 faults). We keep only the
+faults that name a macro, and also require each macro to be fixed. The grid
+is checked as at the floorplan (``check_power_grid -floorplanning``) for the
+same reason: without it every cell counts as cut off from the rails. That
+each cell's supply pins sit on VDD and VSS is checked by query instead.
+
+The first run of the supply check failed on the design itself::
+
+  supply pin scan_lockup_hclk/VDD is not on VDD
+  supply pin scan_lockup_hclk/VSS is not on VSS
+
+The scan stitching adds the lockup latch after the grid's connection rules
+were applied, and the flow joins supplies again only at the final report. The
+stitching script now ends with ``global_connect``.
+
+scan_en budget
+--------------
+
+scan_en was counted from hclk as well as clk, so its paths to the clk
+registers fell under the hclk to clk crossing bound of 889 ps, less the
+500 ps hclk input budget. It is now counted from clk alone, with 20% of the
+period, and its paths to the hclk registers get one core period from the port
+by their own ``set_max_delay`` in ``flow.sdc`` (the mode files hold scan_en by
+case analysis, so the exception only exists where the flow times it). On the
+same global placement, slow corner:
+
+===========================  ==============  ==============
+Path                         Before (ps)     After (ps)
+===========================  ==============  ==============
+scan_en to clk registers     -165.9          +126.3
+scan_en to hclk registers    +1633.3         +344.5
+===========================  ==============  ==============
+
+The early sign-off run still passes its ``sdc``, ``constrained`` and
+``exceptions`` checks (21, 19 and 3 items). It reads the func and shift
+modes, where scan_en is held, so it does not judge the new exception.
+
+Equivalence
+-----------
+
+The placed netlist (about 53,000 instances, taps left out) is proved equal to
+the RTL in about 20 s at four threads. The earlier attempts ran out of their
+900 s and 300 s budgets for two reasons: their hints came from a synthesis run
+earlier than the netlist, and they required the netlist to match the RTL for
+every value of an x that the RTL holds (the read past the end of the result
+FIFO's entries). Either one alone still stops the proof after about 270 s.
+``tools/README.rst`` gives the job and the checker's lines.
+
+Repeatability
+-------------
+
+Every stage takes ``NUM_CORES`` (4 in CI) as its thread count, sign-off takes
+``-j 4``, and ``.ci/run`` sets ``OMP_NUM_THREADS``. Stages are restarted by
+the content of their inputs: each stamp holds a hash and is written only when
+the hash changes, so touching a file restarts nothing. A second ``make
+ci-flow`` with no change redoes no stage.
+
+Not checked here: timing slack at placement, which the flow reports but CI
+does not judge, and the clock tree and routing stages, which CI does not run.
