@@ -18,13 +18,34 @@ SYNTH_LIBS = \
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R
 SYNTH_UNITS = ahb_if cdc thread_ctl fetch issue regfile sad butterfly lsu
 
-$(SYNTH_DIR)/vpu.v: tools/synth.tcl tools/tools.mk $(RTL_FILES) $(VPU_SDC) $(wildcard $(dir $(VPU_SDC))*.sdc)
+# Synthesis reruns when the sources, constraints, script or settings change
+# in content. gatesyn gives the same netlist at any thread count, so that
+# count is left out of the stamp.
+$(STAMPS)/synth: STAMP_SETTINGS = $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_UNITS)
+$(STAMPS)/synth: tools/synth.tcl $(RTL_FILES) $(VPU_SDC) $(wildcard $(dir $(VPU_SDC))*.sdc) FORCE
+	$(call content_stamp,)
+
+$(SYNTH_DIR)/vpu.v: $(STAMPS)/synth
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(abspath $(SYNTH_DIR)) NUM_CORES=$(NUM_CORES) SYNTH_TOP=vpu \
 	SYNTH_SDC=$(abspath $(VPU_SDC)) SYNTH_SDC_DIRS=/opt/signoff CONSTRAINTS_DIR=$(abspath $(dir $(VPU_SDC))) SYNTH_SOURCES="$(abspath $(RTL_FILES))" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_UNITS="$(SYNTH_UNITS)" \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# Equivalence of the global placement's netlist with the RTL
+# eqcheck follows the stages of the synthesis run that made the netlist. The
+# scan chains are stitched in the flow, so scan_en is held at 0 and scan_out
+# is left out of both designs. Any exit but 0, a budget that ran out
+# included, fails.
+EQUIVALENCE_DIR = $(BUILD)/equivalence
+EQUIVALENCE_BUDGET ?= 900
+
+.PHONY: equivalence
+equivalence: $(BUILD)/placed.v $(SYNTH_DIR)/vpu.v
+	python3 tools/equivalence.py --top vpu --netlist $(BUILD)/placed.v --stages $(SYNTH_DIR)/stages \
+	  --work $(EQUIVALENCE_DIR) --libs $(SYNTH_LIBS) --sources $(RTL_FILES) --clocks clk hclk \
+	  --constants scan_en=0 --remove-ports scan_out --budget $(EQUIVALENCE_BUDGET) --threads $(NUM_CORES)
 
 # Tools that the flow needs beyond the open ones
 .PHONY: check-tools
