@@ -12,6 +12,21 @@ VPU_SDC = $(firstword $(wildcard constraints/flow.sdc) $(BUILD)/provisional.sdc)
 VPU_NETLIST = $(abspath $(SYNTH_DIR)/vpu.v)
 VPU_OUTLINE = $(abspath $(firstword $(wildcard flow/outline.mk) $(BUILD)/outline.mk))
 
+# Content stamps
+# A stage's stamp holds a hash of its inputs and is written again only when
+# that hash changes. Make still compares dates, but only the stamp's, so a file
+# that is saved or checked out again unchanged restarts nothing. The recipe
+# runs on every call and takes the stage's clean-up as its argument.
+STAMP_INPUTS = $(filter-out FORCE,$^)
+define content_stamp
+@mkdir -p $(@D)
+@{ echo '$(STAMP_SETTINGS)'; cat $(STAMP_INPUTS); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else $(strip $(1)) mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 
 # The platform sets its own list, so ours goes on the command line. RVT is only
@@ -23,7 +38,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
   VPU_NETLIST=$(VPU_NETLIST) VPU_SDC=$(abspath $(VPU_SDC)) VPU_OUTLINE=$(VPU_OUTLINE) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc \
+  $(foreach input,$(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS) $(VPU_SDC),-o $(abspath $(input)))
 
 .PHONY: synth floorplan place ci-flow cts route final picture clean-flow
 
@@ -36,40 +52,47 @@ $(abspath $(BUILD)/outline.mk): $(SYNTH_DIR)/vpu.v flow/outline.py
 
 # Netlist and constraints enter the flow as its synthesis results. The flow is
 # told to take these two as they are, so it would not notice a new copy, and
-# we remove the database made from the old one.
+# we remove the database made from the old one. A copy whose content has not
+# changed is not made.
 $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/vpu.v
 	mkdir -p $(@D)
-	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
-	cp $< $@
+	cmp -s $< $@ || { rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc; cp $< $@; }
 
-$(RESULTS)/1_2_yosys.sdc: $(VPU_SDC) $(wildcard constraints/*.sdc)
+$(RESULTS)/1_2_yosys.sdc: $(STAMPS)/constraints
 	mkdir -p $(@D)
-	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
-	cp $< $@
+	cmp -s $(VPU_SDC) $@ || { rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc; cp $(VPU_SDC) $@; }
 
-# A changed script restarts the flow at its stage
+$(STAMPS)/constraints: $(VPU_SDC) $(wildcard constraints/*.sdc) FORCE
+	$(call content_stamp,rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc;)
+
+# A changed script restarts the flow at its stage. The flow's own makefile
+# would also restart a stage whose hook is newer than its database, so it is
+# told to take these files as old.
 FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/zones.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/stage_setup.tcl $(VPU_OUTLINE)
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/global_place_def.tcl flow/place_reports.tcl
 
-$(STAMPS)/floorplan: $(FLOORPLAN_SCRIPTS)
-	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
-	mkdir -p $(@D)
-	touch $@
+$(STAMPS)/floorplan: STAMP_SETTINGS = $(DONT_USE_CELLS)
+$(STAMPS)/floorplan: $(FLOORPLAN_SCRIPTS) FORCE
+	$(call content_stamp,rm -f $(RESULTS)/2_* $(RESULTS)/3_*;)
 
-$(STAMPS)/place: $(PLACE_SCRIPTS) $(STAMPS)/floorplan
-	rm -f $(RESULTS)/3_*
-	mkdir -p $(@D)
-	touch $@
+$(STAMPS)/place: $(PLACE_SCRIPTS) $(STAMPS)/floorplan FORCE
+	$(call content_stamp,rm -f $(RESULTS)/3_*;)
 
 FLOW_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAMPS)/floorplan
 
 floorplan: $(FLOW_INPUTS)
 	$(ORFS) floorplan
 
+# The landing checks run on the global placement and fail the target: gaps in
+# the constraints, queries that match nothing, macro faults and supplies.
 ci-flow: $(FLOW_INPUTS) $(STAMPS)/place
 	$(ORFS) 3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/place_checks.tcl) RUN_LOG_NAME_STEM=3_checks > $(BUILD)/place_checks.log 2>&1 \
+	  || { grep -E "^FAIL|^Error" $(BUILD)/place_checks.log; exit 1; }
+	grep -E "^FAIL|Landing checks" $(BUILD)/place_checks.log
 	cp $(RESULTS)/3_3_place_gp.def $(BUILD)/placed.def
+	cp $(RESULTS)/3_3_place_gp.v $(BUILD)/placed.v
 
 place: $(FLOW_INPUTS) $(STAMPS)/place
 	$(ORFS) place
@@ -84,10 +107,6 @@ $(BUILD)/vpu_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 
 # Landing checks
 -include mk/*.mk
-
-cts route final:
-	@echo "$@: not yet part of the flow" >&2
-	@exit 1
 
 clean-flow:
 	rm -rf $(WORK_HOME) $(STAMPS)

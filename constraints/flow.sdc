@@ -15,3 +15,9 @@ source [file join $constraints_dir clocks.sdc]
 # at the functional clocks and the registers behind the clock gates stay timed.
 source [file join $constraints_dir ports.sdc]
 source [file join $constraints_dir crossings.sdc]
+
+# scan_en counts from clk, so its paths to the hclk registers would fall under
+# the clk to hclk crossing bound. The port only changes while both clocks run
+# in phase, so these paths get one core period from the port, as its paths to
+# the clk registers have.
+set_max_delay $clk_period -from [get_ports scan_en] -to [get_clocks hclk]

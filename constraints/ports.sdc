@@ -33,8 +33,7 @@ set_output_delay {*}$fabric -min 0 $fabric_out
 set_output_delay {*}$fabric -max 1100 $fabric_out
 
 # Scan, a fifth of the clock's period each way
-# The hclk registers head chain 0, so scan_in[0] counts from hclk. scan_en
-# reaches registers of both clocks and counts from each.
+# The hclk registers head chain 0, so scan_in[0] counts from hclk.
 set core_scan [expr {0.2 * $clk_period}]
 set fabric_scan [expr {0.2 * $hclk_period}]
 set scan_core_in [get_ports {scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
@@ -42,9 +41,12 @@ set_input_delay {*}$core -min 0 $scan_core_in
 set_input_delay {*}$core -max $core_scan $scan_core_in
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[0]}]
 set_input_delay {*}$fabric -max $fabric_scan [get_ports {scan_in[0]}]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$core -max $core_scan [get_ports scan_en]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -max $fabric_scan -add_delay [get_ports scan_en]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -max $core_scan [get_ports {scan_out[*]}]
+
+# scan_en reaches the registers of both clocks, but it only changes while the
+# tester runs them at 5 ns in phase, so we count it from clk alone. Counted from
+# hclk as well, its paths to the clk registers fell under the hclk to clk
+# crossing bound, which leaves its buffer tree a few hundred picoseconds.
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -max $core_scan [get_ports scan_en]

@@ -192,3 +192,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
 }
 close $report
 utl::info FLW 922 "Stitched $total scan flops into $chain_count chains of $base to [expr {$base + ($extra > 0)}], [llength $bus_flops] hclk flops at the head of chain 0."
+
+# The lockup latch and scan output buffers came after the grid's connection
+# rules were applied, so their supply pins are joined here.
+global_connect

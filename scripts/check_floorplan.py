@@ -31,6 +31,8 @@ SUPPLY_PIN_LAYER = "M9"
 NORTH_ORIENTS = {"N", "FN"}
 SOUTH_ORIENTS = {"S", "FS"}
 RESET_SYNCHRONIZER_FLOP = "DFFASRHQNx1_ASAP7_75t_R"
+# Port buffers, repair buffers and clock inverters can sit on a chain net
+REPEATER = re.compile(r"(BUF|HB\d|INV|CKINV)")
 
 
 class Unreadable(Exception):
@@ -387,7 +389,7 @@ def check_layers(design, report, settings):
 
 
 def trace_chains(design):
-    """Follows each chain from scan_in[i] through SI pins, the lockup latch and an output buffer to scan_out[i]."""
+    """Follows each chain from scan_in[i] through SI pins and the lockup latch to scan_out[i], across buffers and inverters."""
     pins_of = defaultdict(dict)
     port_net = {}
     for net, members in design.nets.items():
@@ -404,6 +406,25 @@ def trace_chains(design):
             on_net[net].append((instance, pin))
     master = {name: component["master"] for name, component in design.components.items()}
 
+    def next_stages(net, sink, seen):
+        """Chain inputs and the scan output that a net reaches through buffers and inverters alone."""
+        found, visited, frontier = [], {net}, [net]
+        while frontier:
+            current = frontier.pop()
+            if port_net.get(sink) == current:
+                found.append((None, sink))
+            for inst, pin in on_net[current]:
+                if inst in seen:
+                    continue
+                if pin == "SI" and master[inst].startswith("SDF") or pin == "D" and master[inst].startswith("DLL"):
+                    found.append((inst, pin))
+                elif pin == "A" and REPEATER.match(master[inst]):
+                    output = pins_of[inst].get("Y")
+                    if output and output not in visited:
+                        visited.add(output)
+                        frontier.append(output)
+        return found
+
     chains, faults = {}, []
     for index in range(CHAINS):
         source, sink = f"scan_in[{index}]", f"scan_out[{index}]"
@@ -413,25 +434,20 @@ def trace_chains(design):
             continue
         flops, seen = [], set()
         while True:
-            if port_net.get(sink) == net:
-                break
-            takers = [(inst, pin) for inst, pin in on_net[net] if inst not in seen and (
-                pin == "SI" and master[inst].startswith("SDF") or
-                pin == "D" and master[inst].startswith("DLL") or
-                pin == "A" and master[inst].startswith("BUF") and port_net.get(sink) == pins_of[inst].get("Y"))]
+            takers = next_stages(net, sink, seen)
             if len(takers) != 1:
                 faults.append(f"chain {index} {'ends' if not takers else 'forks'} at net {net} after {len(flops)} flops")
                 flops = None
                 break
             inst, pin = takers[0]
+            if inst is None:
+                break
             seen.add(inst)
             if pin == "SI":
                 flops.append(inst)
                 net = pins_of[inst].get("QN") or pins_of[inst].get("Q")
-            elif pin == "D":
-                net = pins_of[inst].get("Q")
             else:
-                net = pins_of[inst].get("Y")
+                net = pins_of[inst].get("Q")
             if net is None:
                 faults.append(f"chain {index} stops at {inst}, whose output has no net")
                 flops = None
