@@ -73,6 +73,11 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  # A synchronizer's second stage is placed in the chain behind its first
+  if {[string match *.q\$* [$inst getName]] && [$block findInst [string map {.q$ .stage1$} [$inst getName]]] ne "NULL"} {
+    set second_stage([string map {.q$ .stage1$} [$inst getName]]) $inst
+    continue
+  }
   set port [clock_port [$inst findITerm CLK]]
   if {$port eq "hclk"} {
     lappend bus_flops $inst
@@ -82,7 +87,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 920 "Scan flop [$inst getName] is clocked from '$port'."
   }
 }
-set total [expr {[llength $core_flops] + [llength $bus_flops]}]
+set total [expr {[llength $core_flops] + [llength $bus_flops] + [array size second_stage]}]
 set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
 for {set i 0} {$i < $chain_count} {incr i} {
@@ -130,13 +135,17 @@ if {[llength $bus_flops] > 0} {
   set chain(0) [concat $bus_flops [list $lockup] $chain(0)]
 }
 
-# No chain ends on the first stage of a synchronizer, whose output would
-# then reach a scan port in the same cycle it samples an asynchronous input.
+# The first stage of a synchronizer may feed only its second stage, so the
+# second stage follows it in the chain, and no chain ends on a first stage.
 for {set i 0} {$i < $chain_count} {incr i} {
-  set last [lindex $chain($i) end]
-  if {[string match *stage1* [$last getName]]} {
-    set chain($i) [lreplace $chain($i) end-1 end $last [lindex $chain($i) end-1]]
+  set ordered {}
+  foreach inst $chain($i) {
+    lappend ordered $inst
+    if {[info exists second_stage([$inst getName])]} {
+      lappend ordered $second_stage([$inst getName])
+    }
   }
+  set chain($i) $ordered
 }
 
 # Stitching
