@@ -1,4 +1,6 @@
-include = "signoff/vpu.limits.toml"
+# The power sources are the SoC's bumps over the block, as written by
+# scripts/power_sources.py from the grid's M9 straps.
+include = ["signoff/vpu.limits.toml", "signoff/vpu.power.toml"]
 design = "design.json"
 
 [files]
@@ -106,8 +108,8 @@ reason = "every request, acknowledge and status level between clk and hclk enter
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.*", "u_cdc.*", "u_thread.*"]
-reason = "command, state and halt event data are held stable until the synchronised request or acknowledge that reads them"
+from = ["u_ahb.*", "u_cdc.*"]
+reason = "command data from the AHB staging and launch registers, and state and halt event data held in cdc, stay stable until the synchronised request or acknowledge that reads them"
 
 # Structure
 [[allow]]
@@ -119,3 +121,13 @@ reason = "lockup latch between the hclk registers and the clk registers of scan 
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
 reason = "AHB-Lite inputs that the subordinate accepts and ignores, since every burst is taken as single transfers"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[24]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "only the ID register drives read data bits 31 to 24, and these bits of its value 0x56505501 are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the subordinate tells a transfer (NONSEQ or SEQ) from IDLE or BUSY by bit 1 alone, and takes SEQ like NONSEQ"
