@@ -51,3 +51,25 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_reports.tcl
 # Signal layers, with M8 and M9 left to the grid
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# The trunk and the regional trees are built by hand around the tree
+# builder, and repair waits until the constraints are read again.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(VPU_SDC)
+export HOLD_SLACK_MARGIN = 5
+
+# Global and detailed route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_hold.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Final report and GDS
+# The flow's own drop analysis feeds every top strap, so we leave IR to sign-off.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

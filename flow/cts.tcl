@@ -1,0 +1,170 @@
+# Clock trunk from the west pin to a regional tree in each zone
+
+source $::env(FLOW_DIR)/zones.tcl
+global db middle_y hand_cells macro_clock_pins trunk_nets tap_nets
+
+set db [ord::get_db]
+set clock_net [$block findNet clk]
+set middle_y [expr {($core_y0 + $core_y1) / 2}]
+
+# Clock wires are estimated as routed on M5 and M6, not at the platform's
+# 51 ohm/um, which would make the tree builder stack buffers.
+set_wire_rc -clock -layers {M6 M5}
+
+proc new_buffer {name master_name x y} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc zone_of {x} {
+  global zone zone_names
+  foreach name $zone_names {
+    if {$x < $zone($name,x1)} {
+      return $name
+    }
+  }
+  return [lindex $zone_names end]
+}
+
+# Macro clock pins off the net
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# far ahead of their flops. We take them off here and hang them on the
+# regional trees once these are built.
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+utl::info FLW 930 "Took [llength $macro_clock_pins] macro clock pins off clk."
+
+# Clock gates beside their registers, at a stronger size
+# The placer leaves a gate where its enable logic pulls it, at times a zone
+# away from the registers that it clocks, and the wire from there costs the
+# gated tree a level. The x1 RVT gate of the wrapper is slow for loads of up
+# to a thousand registers, so we take the x3 SLVT cell of the same function.
+set gate_master [$db findMaster ICGx3_ASAP7_75t_SL]
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  $inst swapMaster $gate_master
+  if {$count > 0} {
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    incr moved_gates
+  }
+}
+utl::info FLW 933 "Moved $moved_gates clock gates to the middle of their registers."
+
+# Sinks by zone
+foreach name $zone_names {
+  set zone_sinks($name) {}
+}
+foreach iterm [$clock_net getITerms] {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  lappend zone_sinks([zone_of $x]) $iterm
+}
+
+# Trunk along the middle of the strip
+# A buffer at the pin drives one wide net east along the whole strip, and two
+# stages on it, a quarter and three quarters of the way, drive the zones' taps.
+# Every tap is then the same three stages from the pin, where a chain of
+# stages would leave zone E some 120 ps behind zone A, and one more stage in
+# the middle of the strip cost 40 ps after routing.
+set root_master BUFx24_ASAP7_75t_SL
+set trunk_master BUFx16f_ASAP7_75t_SL
+set tap_master BUFx12f_ASAP7_75t_SL
+set hand_cells {}
+
+proc trunk_stage {name master x in_net} {
+  global middle_y hand_cells
+  set stage [new_buffer clock_trunk_$name $master $x $middle_y]
+  set out_net [new_clock_net clock_trunk_${name}_out]
+  [$stage findITerm A] connect $in_net
+  [$stage findITerm Y] connect $out_net
+  lappend hand_cells [$stage getName]
+  return $out_net
+}
+
+set strip_middle [expr {($core_x0 + $core_x1) / 2}]
+set root [trunk_stage root $root_master [expr {($zone(A,x0) + $zone(A,x1)) / 2}] $clock_net]
+set branch(west) [trunk_stage west $trunk_master [expr {($core_x0 + $strip_middle) / 2}] $root]
+set branch(east) [trunk_stage east $trunk_master [expr {($strip_middle + $core_x1) / 2}] $root]
+set trunk_nets [list clk [$root getName] [$branch(west) getName] [$branch(east) getName]]
+
+# A tap for each zone
+set tap_nets {}
+foreach name $zone_names {
+  set x [expr {($zone($name,x0) + $zone($name,x1)) / 2}]
+  set side [expr {$x < $strip_middle ? "west" : "east"}]
+  set tap [new_buffer clock_tap_$name $tap_master $x [expr {$middle_y - 1.08}]]
+  set tap_net [new_clock_net clock_zone_$name]
+  foreach iterm $zone_sinks($name) {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  [$tap findITerm A] connect $branch($side)
+  [$tap findITerm Y] connect $tap_net
+  lappend tap_nets [$tap_net getName]
+  lappend hand_cells [$tap getName]
+  utl::info FLW 931 [format "Zone %s: tap at x %.1f um on the %s branch, %d sinks." $name $x $side [llength $zone_sinks($name)]]
+}
+
+# Trunk on M6 and M7 at the first wide width
+# The kit's width table on M6 and M7 skips double width (0.064 um), which the
+# router would taper back to the least width, so the trunk takes 0.16 um with
+# the wide wires' spacing. At 0.288 um the root buffer's load made the tree
+# 70 ps later.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+set_dont_touch [get_cells $hand_cells]
+set_dont_touch [get_nets [lrange $trunk_nets 1 end]]
+
+# Nets below the clock gates
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+utl::info FLW 932 "Regional trees: [llength $tap_nets] zones, [llength $gated_nets] gated nets and hclk."
+
+# Trees below the clock gates come first, so that the zone trees, built by
+# the stage after this hook, see the latency behind each gate and balance
+# their other flops against it.
+set tree_options [list \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr none \
+  -max_skew 30]
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+set ::env(CTS_ARGS) [list -clk_nets [concat $tap_nets hclk] {*}$tree_options]
