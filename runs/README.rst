@@ -58,3 +58,43 @@ Each run has a short record beside this table.
      -
      - 8,296
      - 003-retiming.rst
+   * - 004a
+     - b73faba
+     - clock tree, chain trunk
+     - -1,315.5
+     - -3,283,080
+     - -1,562.1
+     -
+     -
+     - 9,463
+     - 004-first-route.rst
+   * - 004b
+     - 6e91433
+     - GDS, first route
+     - +26.4
+     - 0
+     - +4.7
+     - 1,300
+     - 0
+     - 8,909
+     - 004-first-route.rst
+   * - 004c
+     - 6e91433
+     - GDS, sign-off full2
+     - +30.8 (sign-off)
+     - 0
+     - -13.7 (sign-off, FF)
+     - 1,343
+     - 0
+     - 8,959
+     - 004-first-route.rst
+   * - 004d
+     - 6e91433
+     - GDS, hold repaired on global routes
+     - +29.9 (sign-off)
+     - 0
+     - +3.6 (sign-off, FF)
+     - 1,343
+     - 0
+     - 9,027
+     - 004-first-route.rst
