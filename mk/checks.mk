@@ -22,6 +22,7 @@ checks:
 	echo "checks passed"
 
 check-clock-tree:
+	@mkdir -p $(CHECKS_BUILD)
 	python3 scripts/check_clock_tree.py --def $(CHECK_DEF) --spef $(CHECK_SPEF) --keep $(CHECKS_BUILD)/clock_arrivals.tsv
 
 check-hold-buffers:
