@@ -18,6 +18,11 @@ registers is specified in the Haridwar-VPU interface document; this page
 covers the internal organisation, the floorplan, the clocking and the budgets
 that the implementation is held to.
 
+The RTL was frozen at commit ``678bf91`` with ``NUM_MULT`` = 16, after the
+first synthesis (44,610 cells) and the first routed layout. A later change of
+the RTL needs a reason from a report, a review or a failing test, and is
+recorded in runs/.
+
 Units
 -----
 
