@@ -1,11 +1,11 @@
 # The project's own checks of what sign-off does not measure, on the final layout
 
-include tools/checks.mk
-
 CHECK_DEF ?= $(BUILD)/final.def
 CHECK_SPEF ?= $(RESULTS)/6_final.spef
 CHECK_LOGS ?= $(WORK_HOME)/logs/asap7/vpu/base
 CHECKS_BUILD ?= $(BUILD)/checks
+
+include tools/checks.mk
 
 CHECK_TARGETS = check-clock-tree check-hold-buffers check-slvt check-scan-chains check-utilization \
   check-scan-shift check-reset-x

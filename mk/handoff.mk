@@ -82,7 +82,7 @@ SIGNOFF_LOG = $(SIGNOFF_OUT).log
 .PHONY: signoff signoff-run
 
 signoff:
-	$(MAKE) --no-print-directory synth final
+	$(MAKE) --no-print-directory synth final power-sources
 	@failed=""; \
 	for target in signoff-run checks handoff; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
