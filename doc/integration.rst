@@ -117,8 +117,26 @@ over the block on layers above M9 only.
 Hand-off views
 --------------
 
-``make handoff`` writes the routed block's GDS, the netlist, the constraints of
-each mode, an abstract LEF, a Liberty timing model for each corner and the
-parasitics into build/handoff/. The insertion delay and skew of the core clock
-are reported for each macro group (register banks, local store, firmware
-memory, scaling memory, flops).
+``make handoff`` writes the routed block's views into build/flow/handoff/:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``vpu.gds``, ``vpu.v``
+     - layout and netlist
+   * - ``vpu.lef``
+     - abstract, 375.84 x 95.04 um, supply pins on M9
+   * - ``vpu_slow.lib``, ``vpu_typical.lib``, ``vpu_fast.lib``
+     - timing model of each corner, each written with only that corner loaded
+   * - ``vpu_slow.spef``, ``vpu_typical.spef``, ``vpu_fast.spef``
+     - parasitics; the kit has one set of RC rules, so the three are equal
+   * - ``vpu_func.sdc``, ``vpu_shift.sdc``
+     - constraints of each mode, with the port budgets as numbers
+   * - ``vpu_clock_slow.txt`` and the other corners
+     - insertion delay and skew of the core clock for each macro group
+       (register banks, local store, firmware memory, scaling memory, flops)
+
+The timing models and clock figures rest on the typical-only views of the
+SRAM macros and are estimates.

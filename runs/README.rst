@@ -98,3 +98,13 @@ Each run has a short record beside this table.
      - 0
      - 9,027
      - 004-first-route.rst
+   * - 006
+     - 390a9c6
+     - GDS, outline frozen
+     - +11.3
+     - 0
+     - +7.5 (FF)
+     -
+     - 0
+     -
+     - 006-outline-freeze.rst
