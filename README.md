@@ -21,7 +21,9 @@ E, under the M1 to M7 signal wiring.*
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit `678bf91`
-(`NUM_MULT` = 16, 44,610 cells at synthesis). The full RTL passes its
+(`NUM_MULT` = 16, 44,610 cells at synthesis), and the outline with it: die
+375.84 x 95.04 um (35,720 um2), core 371.52 x 90.72 um at 52% utilization
+(run 006, `flow/outline.mk`). The full RTL passes its
 testbench, coverage and mutant checks, and the flow runs from synthesis to GDS.
 The first full sign-off run (run 004) failed on static IR drop, and on two
 structure and crossing items that have since been fixed in the configuration
