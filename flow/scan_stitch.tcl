@@ -67,6 +67,9 @@ proc net_of {iterm name} {
 }
 
 # Flops by clock domain
+# The hook runs inside a procedure, so the map of second stages is made global
+# for the weight procedure below.
+global second_stage
 set core_flops {}
 set bus_flops {}
 foreach inst [$block getInsts] {
@@ -114,12 +117,30 @@ proc u_order {flops} {
   return [concat $upper $lower]
 }
 
+# A flop counts twice where its synchronizer's second stage will follow it
+proc weight {inst} {
+  global second_stage
+  return [expr {[info exists second_stage([$inst getName])] ? 2 : 1}]
+}
+
+set bus_weight 0
+foreach inst $bus_flops {
+  incr bus_weight [weight $inst]
+}
+
 set core_flops [lsort -command by_y $core_flops]
-set start 0
+set next 0
 for {set i 0} {$i < $chain_count} {incr i} {
-  set count [expr {$size($i) - ($i == 0 ? [llength $bus_flops] : 0)}]
-  set chain($i) [u_order [lrange $core_flops $start [expr {$start + $count - 1}]]]
-  incr start $count
+  set wanted [expr {$size($i) - ($i == 0 ? $bus_weight : 0)}]
+  set band {}
+  set filled 0
+  while {$next < [llength $core_flops] && ($filled < $wanted || $i == $chain_count - 1)} {
+    set inst [lindex $core_flops $next]
+    lappend band $inst
+    incr filled [weight $inst]
+    incr next
+  }
+  set chain($i) [u_order $band]
 }
 
 # The hclk flops lead chain 0, behind a lockup latch clocked like the last of them
