@@ -15,30 +15,34 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 
-# M9 pairs under the SoC's bumps
-# Each rail's bumps stand on a 50 um grid centred on the core, the other
-# rail's grid offset by half a pitch, so bump columns of either rail fall
-# every 25 um from the core's middle. A VDD and VSS pair is centred on every
-# column, which puts a strap of each rail under every 16 um pad.
+# M8 and M9 mesh
+# Signals stop at M7, so the mesh takes most of M8 and M9. The VSS bumps
+# stand in one row in the middle of the block and the VDD bumps in two rows
+# over the macro rows, so VSS current runs about 30 um further on M9 to
+# reach the bank macros. Each group of three straps is therefore VSS, VSS,
+# VDD, which evened the two rails' drop. A second single-net stripe set on a
+# layer is dropped without a message, so one set lists the nets in order.
+add_pdn_stripe -grid core -layer M8 -nets {VSS VSS VDD} -width 2.0 -spacing 1.0 -pitch 9.0 -offset 1.5
+
+# M9 under the SoC's bumps
+# Each rail's 16 um bumps stand on a 50 um grid centred on the core, the VSS
+# grid offset by half a pitch. At a pitch of a sixth of the bump pitch a VSS
+# pair is centred under every VSS bump and two VDD straps fall under every
+# VDD bump.
 set bump_pitch 50.0
-set pair_pitch [expr {$bump_pitch / 2}]
-set strap_width 1.6
-set strap_spacing 1.0
-# The offset places the VDD strap's centre line, and VSS follows one width and one spacing later
-set pair_half [expr {($strap_width + $strap_spacing) / 2}]
+set bump_pad 16.0
+set m9_width 1.76
+set m9_spacing 1.0
+set m9_pitch [expr {round($bump_pitch / 6 * 1000) / 1000.0}]
 set core_middle [expr {($core_x0 + $core_x1) / 2}]
-set first_column [expr {$core_middle - $pair_pitch * floor(($core_middle - $core_x0 - $pair_half) / $pair_pitch)}]
-set m9_offset [expr {$first_column - $pair_half - $core_x0}]
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $pair_pitch -offset $m9_offset
-
-# Zone C carries the 16 bank macros, 24 mW in 115 um, so a second set of M9
-# pairs halfway between the columns doubles the metal there.
-set zone_c_first [expr {$first_column + $pair_pitch * (ceil(($zone(C,x0) - $first_column) / $pair_pitch - 0.5) + 0.5)}]
-set zone_c_pairs [expr {int(($zone(C,x1) - $zone_c_first) / $pair_pitch) + 1}]
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $pair_pitch \
-  -offset [expr {$zone_c_first - $pair_half - $core_x0}] -number_of_straps $zone_c_pairs
+set bump_count [expr {int(($core_x1 - $core_x0 - $bump_pad) / $bump_pitch) + 1}]
+set vss_bump [expr {$core_middle - ($bump_count - 1) * $bump_pitch / 2 + $bump_pitch / 2}]
+# The offset places the first strap's centre line
+set vss_pair_first [expr {$vss_bump - ($m9_width + $m9_spacing) / 2 - $core_x0}]
+set m9_offset [expr {$vss_pair_first - $m9_pitch * floor(($vss_pair_first - 2.0) / $m9_pitch)}]
+add_pdn_stripe -grid core -layer M9 -nets {VSS VSS VDD} -width $m9_width -spacing $m9_spacing \
+  -pitch $m9_pitch -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -48,7 +52,22 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro grids, M4 supply pins to the M5 straps
+# Bank macros
+# A bank macro draws about 8 mW over 8.4 by 28 um, through M4 rails across its
+# width. M5 and M7 pairs over each one take that current straight up to the
+# M8 mesh, where the core grid left it to run along thin M5 and M6. M6 is the
+# busiest signal layer, so it gets only two and a half times the core's straps.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.0 0.5 1.0 0.5} \
+  -orient {R0 R180 MX MY}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid banks -layers {M7 M8}
+
+# Other macros, M4 supply pins to the core's M5 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 0.5 1.0 0.5} \
   -orient {R0 R180 MX MY}
 add_pdn_connect -grid macros -layers {M4 M5}
