@@ -300,8 +300,16 @@ Power grid
 
 M1 and M2 carry the followpins, M5 straps reach the macros' M4 pins, and an
 M8/M9 mesh carries the current, with the block's supply pins on M9. Signals
-route on M1 to M7. The bank rows draw 24 mW in 115 um of strip, so the M8 and
-M9 straps are widened over zone C.
+route on M1 to M7, so M8 and M9 are given over to the mesh: groups of three
+straps (2.0 um on M8 every 9.0 um, 1.76 um on M9 every 8.33 um, a sixth of the
+bump pitch), each ordered VSS, VSS, VDD. The VSS bumps stand in one row along
+the middle of the strip while the VDD bumps stand over the macro rows, so VSS
+current travels further on M9 and gets the double share. The M9 groups are
+placed from the bump grid, so that every pad has straps of its rail under it.
+Each bank macro has a grid of its own from its M4 rails up to M8 (M5 every
+1.08 um, M6 every 4.32 um, M7 every 2.7 um), because an 8.4 um wide macro
+otherwise meets only one or two core straps and its current runs sideways on
+thin M5 and M6 (run 005).
 
 For the static drop check the sources are the SoC's bumps over the block:
 16 um pads on a 50 um pitch for each rail, each fed as points along the M9

@@ -108,3 +108,13 @@ Each run has a short record beside this table.
      - 0
      -
      - 006-outline-freeze.rst
+   * - 005
+     - 21f653b
+     - GDS, power grid
+     - +13.1
+     - 0
+     - +3.8 (FF)
+     - 1,824
+     - 0
+     -
+     - 005-power-grid.rst
