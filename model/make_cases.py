@@ -445,8 +445,40 @@ def case_ops():
     s.check_maps()
     s.drain()
 
+    quant_corners(s)
     probes(s, rng)
     return [s]
+
+
+# Quantizer corners: every lane meets multiplicands with bit 14 set and scaling entries
+# whose Booth digits are +-2, the top digit included, at shifts that keep the result unsaturated
+QUANT_X = [-32768, 32767, 16384, -16384, -1, -2, 0x4AAA, 0x7FFE, 0x5555, 0x6AAA, -0x2AAB, -0x5556, 1, 0, 0x4001,
+           -0x3334]
+QUANT_S = [-6554, 8190, -8190, 8191, -8192, 6144, -6145, 7000, -7000, 2, -2, -5462, 5461, -6144, 1, 0x0666]
+QUANT_SHIFTS = [15, 14, 13, 15, 12, 15, 1, 15]
+
+
+def quant_corners(s):
+    for line in range(40, 48):
+        entries = []
+        for half in range(2):
+            group = 2 * (line - 40) + half
+            entries += [QUANT_S[(k + group) % 16] for k in range(8)]
+        s.load_scaling(line, entries)
+    pairs = {p: pack_pair([QUANT_X[(k + 3 * p) % 16] for k in range(8)]) for p in range(16)}
+    load(s, 2, pairs)
+    for first in (0, 8):
+        text = []
+        for group in range(first, first + 8):
+            for p in range(4):
+                pair = (4 * (group % 4) + p) % 16
+                shift = QUANT_SHIFTS[(group + p) % 8]
+                text.append(f"quant sh={shift} g={80 + group} dst={16 + 4 * (group - first) + p} src={pair}")
+        text.append("| halt")
+        s.program("\n".join(text), 0x00)
+        s.launch(2, 0x00, *s.model.threads[2].banks, expect=True)
+        s.run_and_wait(2)
+        dump(s, 2, 16, 32)
 
 
 def probes(s, rng):
@@ -1142,7 +1174,64 @@ def case_contention():
     s.op("CHECK_GAP", 0, 1, 3 | (3 << 16) | (1 << 24) | (15 << 28), 6)
     s.read(STATUS, s.model.status())
     dump(s, 0, 0, 16)
+    fetch_runs(s)
     return [s]
+
+
+def fetch_runs(s):
+    """Thread 0 runs straight through six lines with jumps into the held next line, then
+    times a loop over two lines while two threads jump between lines at every bundle."""
+    s.op("RES_MODE", 1)
+    fill(s, 0, 0x3C0, [0x0F00_0000_0000_0000 | (0x1111 * i) for i in range(32)])
+
+    # straight run: every bundle sends its own word, so a bundle from a wrong line shows
+    text = ["| seti rd=3 imm=0x3C0"]
+    for i in range(1, 24):
+        text.append(f"| send ra=3 imm={i}")
+    text[5] = "| jmp target=0x47"
+    text[9] = "| jmp target=0x4C"
+    text[14] = "| loop step0=0 step1=0 count=3 target=0x4B"
+    text[19] = "| jmp target=0x56"
+    text.append("| halt")
+    s.program("\n".join(text), 0x40)
+    s.launch(0, 0x40, *s.model.threads[0].banks, res=True, expect=True)
+    s.run_and_wait(0)
+
+    # two-line loop from the last bundle of line 0: the jump back refetches line 0, and line 1,
+    # held before the jump, must stay held, so the other threads' fetches cost the loop nothing
+    # and an iteration takes its four bundles and a two-cycle refetch, as with no other thread
+    iterations = 32
+    s.program(f"""
+            | seti rd=3 imm=0x3C0
+            | nop
+            | send ra=3 imm=0 inc
+        back:
+            | nop
+            | nop
+            | nop
+            | loop step0=0 step1=0 count={iterations} target=back
+            | send ra=3 imm=0 inc
+            | halt
+    """, 0x00)
+    for t in (1, 2):
+        first = 0x20 + 0x10 * (t - 1)
+        s.program(f"""
+            x{t}: | loop step0=0 step1=0 count=0 target=y{t}
+                | halt
+            @{first + 8}
+            y{t}: | loop step0=0 step1=0 count=0 target=x{t}
+                | halt
+        """, first)
+    s.drain()
+    s.op("RES_MARK")
+    for t in (1, 2):
+        s.launch(t, 0x20 + 0x10 * (t - 1), *s.model.threads[t].banks, expect=True)
+    s.launch(0, 0x00, *s.model.threads[0].banks, res=True, expect=True)
+    for t in (0, 1, 2):
+        s.run(t)
+    for t in (0, 1, 2):
+        s.wait_halt(t)
+    s.op("CHECK_GAP", 0, 1, (6 * iterations - 16) | (15 << 28), 7)
 
 
 # Sustained workload with every thread busy
