@@ -118,3 +118,13 @@ Each run has a short record beside this table.
      - 0
      -
      - 005-power-grid.rst
+   * - 007
+     - ee7c942
+     - GDS, whole sign-off: PASS
+     - +28.5 (sign-off)
+     - 0
+     - +3.7 (sign-off, FF)
+     -
+     - 0
+     - 9,127
+     - 007-signoff.rst
