@@ -20,35 +20,55 @@ E, under the M1 to M7 signal wiring.*
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit `678bf91`
-(`NUM_MULT` = 16, 44,610 cells at synthesis), and the outline with it: die
-375.84 x 95.04 um (35,720 um2), core 371.52 x 90.72 um at 52% utilization
-(run 006, `flow/outline.mk`). The full RTL passes its
-testbench, coverage and mutant checks, and the flow runs from synthesis to GDS.
-The first full sign-off run (run 004) failed on static IR drop, and on two
-structure and crossing items that have since been fixed in the configuration
-and the scan stitching but not yet confirmed by a whole run. Open items stand
-in `signoff/pending`. The design is one flat level, so there is no flat timing
-across a hierarchy to check.
+The whole sign-off run of run 007 gives **SIGNOFF PASS** (28 checks passed,
+none pending), and the project's own checks all pass on the same layout. The
+RTL is frozen at commit `678bf91` (`NUM_MULT` = 16, 44,610 cells at
+synthesis), and the outline with it: die 375.84 x 95.04 um (35,720 um2), core
+371.52 x 90.72 um at 52% utilization (run 006, `flow/outline.mk`). The design
+is one flat level, so there is no flat timing across a hierarchy to check.
+`make signoff` repeats the whole run from a clean checkout; the pending list
+holds only one row of the project's own, on the locked planned size.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup, func and shift, SS with 5% OCV | >= 0 ps | +29.9 ps | 004, 6e91433 (sign-off) |
-| Hold, func and shift, FF | >= 0 ps | +3.6 ps | 004, 6e91433 (sign-off) |
-| Core clock skew, flops and macro pins | <= 80 ps | 79 ps | 004, 6e91433 (own check) |
-| Core insertion delay | <= 350 ps | 337 ps | 004, 6e91433 (own check) |
-| Hold buffers | < 10% of cell area | 6.8% | 004, 6e91433 (own check) |
-| SLVT share | <= 32% of cells | 11.6% | 004, 6e91433 (own check) |
-| Static IR drop per rail | <= 3% | 14.9% VDD, 17.4% VSS (not met) | 004, 6e91433 (sign-off) |
-| Scan chain lengths | within 5% | 893 to 894 flops (0.1%) | 004, 6e91433 (own check) |
-| SAD, cycles per 16x16 candidate | <= 32 | 32 | bench workload, 678bf91 |
-| Transform cycles x multipliers | <= 512 | 32 x 16 = 512 | bench workload, 678bf91 |
+| Setup, func, SS with 5% OCV | >= 0 ps | +28.5 ps | 007, ee7c942 (sign-off) |
+| Setup, shift, SS | >= 0 ps | +2,394.8 ps | 007, ee7c942 (sign-off) |
+| Hold, func and shift, FF | >= 0 ps | +3.7 ps | 007, ee7c942 (sign-off) |
+| Core clock skew, flops and macro pins | <= 80 ps | 69 ps | 007, ee7c942 (own check) |
+| Core insertion delay | <= 350 ps | 329 ps | 007, ee7c942 (own check) |
+| Hold buffers | < 10% of cell area | 7.3% | 007, ee7c942 (own check) |
+| SLVT share | <= 32% of cells | 18.5% | 007, ee7c942 (own check) |
+| Static IR drop per rail | <= 3% | 2.33% VDD, 2.38% VSS | 007, ee7c942 (sign-off) |
+| Scan chain lengths | within 5% | 893 to 894 flops (0.1%) | 007, ee7c942 (own check) |
+| SAD, cycles per 16x16 candidate | <= 32 | 32 | 007, bench workload |
+| Transform cycles x multipliers | <= 512 | 32 x 16 = 512 | 007, bench workload |
 | Multipliers | 8 to 16 | 16 | |
 
-Timing figures rest on the typical-only views of the SRAM macros and are
-estimates. The IR drop includes, for every macro, both its own Liberty power
-and the specification's assumed power, which the sign-off command adds; see
-run 004 and the pending list.
+Insertion delay by macro group at SS (own check, run 007): register banks
+259.7 to 285.3 ps, local store 274.7 to 280.8 ps, firmware memory 276.4 ps,
+scaling memory 268.4 ps, flops 269.2 to 329.1 ps.
+
+Timing and power figures that involve the SRAM macros rest on their
+typical-only views and abstract power, and are estimates. The IR drop counts,
+for every macro, both its own Liberty power and the specification's assumed
+power, which the sign-off command adds (171 mW in all).
+
+### Known weaknesses
+
+- The mutant check passes its bars with survivors that no test has yet
+  caught: a Booth partial-product bit of one multiplier, the buffer select of
+  thread 0's fetch, and the reset of a fetch flag that every launch also
+  clears, for which no test at the ports was found.
+- The testbench runs at `NUM_MULT` = 16 only. Its generated cases assume the
+  latencies at 16, so the butterfly's bound of 8 cycles at 8 multipliers was
+  checked only by a unit-level simulation during design, not by the bench.
+- The bench sees only the ports, so the bound of 8 cycles on butterfly results
+  is measured on probe bundles at the result port; other butterfly bundles are
+  checked through their data and the register interlock.
+- The clock trunk has the default width: the kit's width table has no double
+  width on M6 and M7, and the router tapered the wider rule back (run 004).
+- The kit's DRC deck runs on a sample of 76 of the die's 380 windows, and
+  markers in rules that stock blocks also break are not judged.
 
 ## Layout of the repository
 
