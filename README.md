@@ -11,9 +11,9 @@ north edge and results leave for the entropy coder on the south edge. The
 block is one flat ASAP7 macro of about 45,000 standard cells and 22 SRAM
 macros, with its core clock at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Routed block, run 004](doc/images/vpu_routed.png)
+![Routed block, run 007](doc/images/vpu_routed.png)
 
-*Routed block (run 004), 371.5 x 90.7 um of core: the firmware memory at the
+*Routed block (run 007), 371.5 x 90.7 um of core: the firmware memory at the
 north-west, the sixteen bank macros along both edges of zone C, the scaling
 memory on the south edge of zone D and the four local-store memories in zone
 E, under the M1 to M7 signal wiring.*
