@@ -55,5 +55,8 @@ specification's figures alone our own analysis gave 1.25% (run 005). The
 kit's DRC deck ran on 76 of the die's 380 windows, and 64,282 markers in rules
 that stock blocks also break are not judged. The mutant check passed its bars
 with three survivors (a multiplier's Booth term, thread 0's fetch buffer
-select, and a reset of a fetch flag that a launch also clears), which are
-listed in the verification notes of the README.
+select, and a reset of a fetch flag that a launch also clears). The bench then
+gained a quantizer corner sweep and a timed fetch loop (commit ``53ce463``),
+and a run of bench, coverage and mutants on that commit
+(build/signoff/mut-final) caught the first two; the third is listed among the
+README's known weaknesses.

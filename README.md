@@ -55,10 +55,14 @@ power, which the sign-off command adds (171 mW in all).
 
 ### Known weaknesses
 
-- The mutant check passes its bars with survivors that no test has yet
-  caught: a Booth partial-product bit of one multiplier, the buffer select of
-  thread 0's fetch, and the reset of a fetch flag that every launch also
-  clears, for which no test at the ports was found.
+- The mutant check passes its bars with one survivor in the default draw: the
+  reset of a fetch flag that every launch also clears, for which no test at
+  the ports was found after resets at more than 40 phases. Other draws
+  (`--seed 2`) left survivors that were not all examined.
+- One fetch test bounds a loop's cycle count by this RTL's own figure (191
+  cycles for 32 passes), since the specification gives the cost of a refetch
+  only as a few cycles; it catches a fetch buffer select fault that changes
+  timing alone.
 - The testbench runs at `NUM_MULT` = 16 only. Its generated cases assume the
   latencies at 16, so the butterfly's bound of 8 cycles at 8 multipliers was
   checked only by a unit-level simulation during design, not by the bench.
