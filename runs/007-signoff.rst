@@ -60,3 +60,19 @@ gained a quantizer corner sweep and a timed fetch loop (commit ``53ce463``),
 and a run of bench, coverage and mutants on that commit
 (build/signoff/mut-final) caught the first two; the third is listed among the
 README's known weaknesses.
+
+Repeated from a clean checkout
+------------------------------
+
+``make signoff NUM_CORES=8`` in a fresh clone of commit ``c017fa4`` (the
+layout scripts and RTL above, with this run's figures in runs/signoff.csv),
+with its own empty build folder, rebuilt the block from synthesis to GDS, ran
+the whole sign-off with four jobs, the project's checks and the hand-off
+views, and ended::
+
+  SIGNOFF PASS vpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff: sign-off, checks and hand-off views passed
+
+The ``record`` check, which compares the main figures with runs/signoff.csv,
+passed too, so the rebuild came out within 2% of this run. The own checks gave
+the same figures as above. The whole target took 44 minutes.

@@ -26,8 +26,11 @@ RTL is frozen at commit `678bf91` (`NUM_MULT` = 16, 44,610 cells at
 synthesis), and the outline with it: die 375.84 x 95.04 um (35,720 um2), core
 371.52 x 90.72 um at 52% utilization (run 006, `flow/outline.mk`). The design
 is one flat level, so there is no flat timing across a hierarchy to check.
-`make signoff` repeats the whole run from a clean checkout; the pending list
-holds only one row of the project's own, on the locked planned size.
+`make signoff` from a clean checkout of commit `c017fa4` repeated the whole
+run with the same verdict (29 checks passed, the record check included) and
+passed every own check, so the block is signed off at its targets inside its
+fixed outline. The pending list holds one row of the project's own, on the
+locked planned size.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
