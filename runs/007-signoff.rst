@@ -75,4 +75,4 @@ views, and ended::
 
 The ``record`` check, which compares the main figures with runs/signoff.csv,
 passed too, so the rebuild came out within 2% of this run. The own checks gave
-the same figures as above. The whole target took 44 minutes.
+the same figures as above. The whole target took 43 minutes.
