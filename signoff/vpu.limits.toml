@@ -85,3 +85,8 @@ max = 512
 figure = "bench_multipliers"
 min = 8
 max = 16
+
+# Outline fixed at RTL freeze: 4:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35720
