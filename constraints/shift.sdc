@@ -1,4 +1,4 @@
-# Scan shift, both clocks at 5 ns in phase
+# Scan shift and capture, both clocks at 5 ns in phase from the tester
 
 # The flow names this folder when it reads a copy of the file elsewhere
 if {[info exists ::env(CONSTRAINTS_DIR)]} {
@@ -11,15 +11,27 @@ set clk_period 5000
 set hclk_period 5000
 source [file join $constraints_dir clocks.sdc]
 
-# Shift holds scan_en at 1, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-# The tester holds rst_n released while it shifts, so the asynchronous path
-# into the reset synchroniser is idle in this mode.
+# The tester holds rst_n released while it shifts and captures, so the
+# asynchronous path into the reset synchroniser is idle in this mode.
 set_case_analysis 1 [get_ports rst_n]
 
+# scan_en is an input here, with the scan ports' budget from ports.sdc, since
+# the tester toggles it between shift and capture at the shift clock.
 source [file join $constraints_dir ports.sdc]
 
-# The functional crossings keep their bounds here. With scan_en at 1 the only
-# path that the chains take between the clocks runs through the lockup latch
-# at the end of the hclk registers, which holds for half a cycle.
-source [file join $constraints_dir crossings.sdc]
+# Functional crossings in test
+# clk and hclk are one clock here, so the chain 0 path from the last hclk
+# register through the lockup latch, and scan_en into the hclk registers, are
+# timed as synchronous paths. Capture pulses one clock at a time, so no
+# functional path between the two sides launches and captures in the same
+# test cycle. These paths keep their functional bound of one core period from
+# the edge-triggered registers of each side, and no hold check. The lockup
+# latch is level-sensitive and stays out of the list.
+set hclk_launch [all_registers -clock hclk -edge_triggered -clock_pins]
+set clk_launch [all_registers -clock clk -edge_triggered -clock_pins]
+set_max_delay 889 -ignore_clock_latency -from $hclk_launch -to [get_clocks clk]
+# Capture never pulses both clocks together, see the comment above.
+set_false_path -hold -from $hclk_launch -to [get_clocks clk]
+set_max_delay 889 -ignore_clock_latency -from $clk_launch -to [get_clocks hclk]
+# Capture never pulses both clocks together, see the comment above.
+set_false_path -hold -from $clk_launch -to [get_clocks hclk]
