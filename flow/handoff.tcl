@@ -65,6 +65,22 @@ foreach group {flops banks store firmware scaling} {
   puts $report [format "%-9s %5d pins, insertion delay %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
     $group [llength $arrivals] $earliest $latest [mean $arrivals] [expr {$latest - $earliest}]]
 }
+
+# Port reference of each clock
+# The port budgets count from the register nearest the mean clock arrival,
+# which the top cannot name, so we give its early and late arrival as numbers.
+# Input -max and output -min delays count from the late one and the others
+# from the early one, as -reference_pin does within the block.
+puts $report "\n$corner corner, port reference of each clock"
+foreach clock {clk hclk} {
+  set words [at_mean_arrival $clock]
+  if {[llength $words] != 4} {
+    error "no reference register for $clock: $words"
+  }
+  set pin [lindex $words 3]
+  puts $report [format "port reference %s: %s, early %.2f ps, late %.2f ps" $clock [get_full_name $pin] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
 close $report
 
 # Abstract, the same at every corner

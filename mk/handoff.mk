@@ -24,51 +24,151 @@ outline-freeze: $(SYNTH_DIR)/cells_flat.txt flow/outline.py
 # written flat from the routed tree, since their port budgets count from a
 # clock pin that only the layout knows.
 HANDOFF_WORK = $(BUILD)/handoff_work
-HANDOFF_VIEWS = $(HANDOFF)/vpu.gds $(HANDOFF)/vpu.v $(HANDOFF)/vpu.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vpu_$(corner).lib $(HANDOFF)/vpu_$(corner).spef) \
-  $(HANDOFF)/vpu_func.sdc $(HANDOFF)/vpu_shift.sdc
+HANDOFF_MODES = func shift
+HANDOFF_VIEWS = $(HANDOFF)/vpu.gds $(HANDOFF)/vpu.v $(HANDOFF)/vpu.lef $(HANDOFF)/vpu_all_corners.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vpu_$(corner).lib $(HANDOFF)/vpu_clock_$(corner).txt) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/vpu_$(mode).sdc)
 HANDOFF_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(HANDOFF_SCRIPT) flow/clock_report.tcl flow/zones.tcl
 
+# The kit has one set of RC rules, so one parasitics file serves every corner.
+# Copies under corner names would read as three RC corners, so the target
+# removes any that an earlier hand-off left.
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
-	@ls -l $(HANDOFF_VIEWS) $(HANDOFF)/vpu_clock_*.txt
+	rm -f $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vpu_$(corner).spef)
+	test "$$(ls $(HANDOFF)/*.spef)" = "$(HANDOFF)/vpu_all_corners.spef"
+	@ls -l $(HANDOFF_VIEWS)
 
-$(HANDOFF)/vpu.gds: $(BUILD)/final.gds
+$(HANDOFF)/vpu.gds: $(RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/vpu.v: $(BUILD)/final.v
+$(HANDOFF)/vpu.v: $(RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-# The platform's extraction rules hold one process corner, so every corner
-# gets the flow's own extraction under its name.
-$(HANDOFF)/vpu_%.spef: $(RESULTS)/6_final.spef
+$(HANDOFF)/vpu_all_corners.spef: $(RESULTS)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
 # Constraints of the views: the mode files with no set_driving_cell
+# The copy is replaced only when its content changes, so that a constraint
+# file saved again unchanged starts no session.
 $(HANDOFF_WORK)/views/func.sdc: $(wildcard constraints/*.sdc)
-	rm -rf $(@D) && mkdir -p $(@D)
-	cp constraints/*.sdc $(@D)/
-	sed -i '/^[[:space:]]*set_driving_cell/d' $(@D)/*.sdc
-	! grep -n set_driving_cell $(@D)/*.sdc
+	rm -rf $(@D).new && mkdir -p $(@D).new
+	cp constraints/*.sdc $(@D).new/
+	sed -i '/^[[:space:]]*set_driving_cell/d' $(@D).new/*.sdc
+	! grep -n set_driving_cell $(@D).new/*.sdc
+	if diff -r $(@D).new $(@D) > /dev/null 2>&1; then rm -rf $(@D).new; else rm -rf $(@D) && mv $(@D).new $(@D); fi
+
+# The flow's own folders for logs and reports stay untouched: each session
+# logs into the hand-off's work folder.
+HANDOFF_ORFS = $(ORFS) LOG_DIR=$(abspath $(HANDOFF_WORK))/logs REPORTS_DIR=$(abspath $(HANDOFF_WORK))/reports \
+  OBJECTS_DIR=$(abspath $(HANDOFF_WORK))/objects
 
 handoff_session = mkdir -p $(HANDOFF) $(HANDOFF_WORK) && \
   HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_TASK=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(abspath $(3)) HANDOFF_MODE=$(4) \
-  $(ORFS) run RUN_SCRIPT=$(abspath $(HANDOFF_SCRIPT)) RUN_LOG_NAME_STEM=handoff_$(1)_$(2)$(4) \
+  $(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath $(HANDOFF_SCRIPT)) RUN_LOG_NAME_STEM=handoff_$(1)_$(2)$(4) \
   > $(HANDOFF_WORK)/$(1)_$(2)$(4).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)$(4).log; exit 1; }
 
-$(HANDOFF)/vpu_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_WORK)/views/func.sdc
+# Clock report of a corner: zones, macro groups and the port reference
+HANDOFF_CLOCK_GROUP = pins, insertion delay [0-9.]+ to [0-9.]+ ps, mean [0-9.]+ ps, skew [0-9.]+ ps$$
+handoff_clock_complete = grep -qE '^clk: [0-9]+ sinks, insertion delay' $(1) && \
+  test "$$(grep -cE '^zone [A-E]: ' $(1))" = 5 && \
+  test "$$(grep -cE '^macros (firmware|scaling|banks|store) ' $(1))" = 4 && \
+  for group in flops banks store firmware scaling; do \
+    grep -qE "^$$group +[0-9]+ $(HANDOFF_CLOCK_GROUP)" $(1) || { echo "$(1): no $$group line"; exit 1; }; \
+  done && \
+  grep -qE '^port reference clk: .*, early -?[0-9.]+ ps, late -?[0-9.]+ ps$$' $(1) && \
+  grep -qE '^port reference hclk: .*, early -?[0-9.]+ ps, late -?[0-9.]+ ps$$' $(1)
+
+$(HANDOFF)/vpu_%.lib $(HANDOFF)/vpu_clock_%.txt: $(HANDOFF_INPUTS) $(HANDOFF_WORK)/views/func.sdc
 	$(call handoff_session,views,$*,$(HANDOFF_WORK)/views/func.sdc,)
-	test -s $@
+	test -s $(HANDOFF)/vpu_$*.lib
+	$(call handoff_clock_complete,$(HANDOFF)/vpu_clock_$*.txt)
 
 $(HANDOFF)/vpu.lef: $(HANDOFF)/vpu_slow.lib
 	test -s $@
 
+# A mode file that still sourced a script or named an install path would not
+# stand alone at the top.
+HANDOFF_FOREIGN = (^|[^[:alnum:]_.])/(opt|usr|home|root|work|var|tmp|nix)/|^[[:space:]]*source[[:space:]]|mean_arrival|mean_clock_arrival
+
 $(HANDOFF)/vpu_%.sdc: $(HANDOFF_INPUTS) constraints/%.sdc $(wildcard constraints/*.sdc)
 	$(call handoff_session,constraints,slow,constraints/$*.sdc,$*)
 	test -s $@
+	! grep -nE '$(HANDOFF_FOREIGN)' $@
+
+# Views against the block
+# At each corner the timing model is read as the only cell of a small top, and
+# the routed block flat with that corner's libraries, both with one SDC: the
+# functional mode's port budgets, counted from the port reference of the
+# corner's clock report. The first variant keeps the block's 5% derates on
+# both sides, as the top's sign-off has them; the second has none.
+HANDOFF_COMPARE = $(HANDOFF_WORK)/compare
+HANDOFF_COMPARE_SCRIPT = flow/handoff_compare.tcl
+HANDOFF_VARIANTS = derated no_derate
+HANDOFF_COMPARE_REPORTS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,top flat,$(foreach variant,$(HANDOFF_VARIANTS), \
+  $(HANDOFF_COMPARE)/$(corner)/$(side)_$(variant).txt)))
+
+# Arguments: folder, corner, side, variant, model
+compare_session = HANDOFF_CORNER=$(2) HANDOFF_COMPARE_SIDE=$(3) \
+  HANDOFF_COMPARE_SDC=$(abspath $(1)/$(2)/ports_$(4).sdc) HANDOFF_COMPARE_REPORT=$(abspath $(1)/$(2)/$(3)_$(4).txt) \
+  HANDOFF_COMPARE_MODEL=$(abspath $(5)) HANDOFF_COMPARE_WRAPPER=$(abspath $(1)/$(2)/vpu_top.v) \
+  $(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath $(HANDOFF_COMPARE_SCRIPT)) RUN_LOG_NAME_STEM=compare_$(3)_$(2)_$(4) \
+  > $(1)/$(2)/$(3)_$(4).log 2>&1 || { tail -20 $(1)/$(2)/$(3)_$(4).log; exit 1; }
+
+.PRECIOUS: $(HANDOFF_COMPARE)/%/vpu_top.v $(HANDOFF_COMPARE)/%/ports_derated.sdc $(HANDOFF_COMPARE)/%/ports_no_derate.sdc
+
+$(HANDOFF_COMPARE)/%/vpu_top.v: $(HANDOFF)/vpu_%.lib scripts/handoff_prepare.py
+	mkdir -p $(@D)
+	python3 scripts/handoff_prepare.py wrapper $< --output $@
+
+$(HANDOFF_COMPARE)/%/ports_derated.sdc $(HANDOFF_COMPARE)/%/ports_no_derate.sdc: \
+    $(HANDOFF)/vpu_func.sdc $(HANDOFF)/vpu_clock_%.txt scripts/handoff_prepare.py
+	mkdir -p $(@D)
+	python3 scripts/handoff_prepare.py constraints $(HANDOFF)/vpu_func.sdc $(HANDOFF)/vpu_clock_$*.txt \
+	  --derates design --output $(@D)/ports_derated.sdc
+	python3 scripts/handoff_prepare.py constraints $(HANDOFF)/vpu_func.sdc $(HANDOFF)/vpu_clock_$*.txt \
+	  --derates none --output $(@D)/ports_no_derate.sdc
+
+HANDOFF_COMPARE_INPUTS = $(HANDOFF_COMPARE)/%/ports_derated.sdc $(HANDOFF_COMPARE)/%/ports_no_derate.sdc \
+  $(HANDOFF_COMPARE)/%/vpu_top.v $(HANDOFF_COMPARE_SCRIPT)
+
+$(HANDOFF_COMPARE)/%/top_derated.txt $(HANDOFF_COMPARE)/%/top_no_derate.txt: $(HANDOFF_COMPARE_INPUTS) $(HANDOFF)/vpu_%.lib
+	$(foreach variant,$(HANDOFF_VARIANTS),$(call compare_session,$(HANDOFF_COMPARE),$*,top,$(variant),$(HANDOFF)/vpu_$*.lib) && ) true
+
+$(HANDOFF_COMPARE)/%/flat_derated.txt $(HANDOFF_COMPARE)/%/flat_no_derate.txt: $(HANDOFF_COMPARE_INPUTS) $(HANDOFF_INPUTS)
+	$(foreach variant,$(HANDOFF_VARIANTS),$(call compare_session,$(HANDOFF_COMPARE),$*,flat,$(variant),$(HANDOFF)/vpu_$*.lib) && ) true
+
+# Both checks run, and the target fails at the end if either did
+.PHONY: handoff-compare handoff-compare-self-test
+handoff-compare: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE_REPORTS) $(RESULTS)/6_final.def scripts/handoff_timing.py scripts/handoff_pins.py
+	@status=0; \
+	python3 scripts/handoff_pins.py --lef $(HANDOFF)/vpu.lef --def $(RESULTS)/6_final.def \
+	  $(foreach corner,$(HANDOFF_CORNERS),--model $(HANDOFF)/vpu_$(corner).lib) --output $(HANDOFF)/compare_pins.txt || status=1; \
+	python3 scripts/handoff_timing.py --work $(HANDOFF_COMPARE) --corners $(HANDOFF_CORNERS) \
+	  --variants $(HANDOFF_VARIANTS) --output $(HANDOFF)/compare_timing.txt || status=1; \
+	exit $$status
+
+# Bad inputs
+# Each must make the check fail: copies of the abstract with one pin moved or
+# on another layer, broken reports, and the fast model timed as the slow one.
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+
+handoff-compare-self-test: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF_COMPARE)/slow/vpu_top.v \
+    $(HANDOFF_COMPARE)/slow/ports_derated.sdc
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/wrong_corner/slow
+	python3 scripts/handoff_pins.py --self-test $(HANDOFF_BAD)/lef --lef $(HANDOFF)/vpu.lef --def $(RESULTS)/6_final.def
+	python3 scripts/handoff_timing.py --self-test $(HANDOFF_BAD)/reports --work $(HANDOFF_COMPARE) --corners slow \
+	  --variants derated
+	cp $(HANDOFF_COMPARE)/slow/vpu_top.v $(HANDOFF_COMPARE)/slow/ports_derated.sdc $(HANDOFF_COMPARE)/slow/flat_derated.txt \
+	  $(HANDOFF_BAD)/wrong_corner/slow/
+	$(call compare_session,$(HANDOFF_BAD)/wrong_corner,slow,top,derated,$(HANDOFF)/vpu_fast.lib)
+	! python3 scripts/handoff_timing.py --work $(HANDOFF_BAD)/wrong_corner --corners slow --variants derated \
+	  --output $(HANDOFF_BAD)/wrong_corner/compare_timing.txt > $(HANDOFF_BAD)/wrong_corner/compare.log
+	@sed -n 's/^Faults: \(.*\)/PASS  bad model, the fast one timed as the slow one: \1 faults/p' \
+	  $(HANDOFF_BAD)/wrong_corner/compare_timing.txt
 
 # Full sign-off
 # The layout is rebuilt from the checkout up to GDS first, since every later
@@ -79,12 +179,15 @@ $(HANDOFF)/vpu_%.sdc: $(HANDOFF_INPUTS) constraints/%.sdc $(wildcard constraints
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOG = $(SIGNOFF_OUT).log
 
+# A release run adds the release bars: make signoff-run SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-run
 
 signoff:
 	$(MAKE) --no-print-directory synth final power-sources
 	@failed=""; \
-	for target in signoff-run checks handoff; do \
+	for target in signoff-run checks handoff handoff-compare; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff missed:$$failed"; exit 1; fi; \
@@ -93,5 +196,5 @@ signoff:
 signoff-run:
 	@test "$(BUILD)" = build/flow || { echo "sign-off reads build/flow, not $(BUILD)"; exit 1; }
 	mkdir -p $(dir $(SIGNOFF_OUT))
-	nohup signoff run signoff/vpu.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) < /dev/null > $(SIGNOFF_LOG) 2>&1; \
+	nohup signoff run signoff/vpu.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) < /dev/null > $(SIGNOFF_LOG) 2>&1; \
 	status=$$?; tail -1 $(SIGNOFF_LOG); exit $$status
