@@ -4,8 +4,10 @@ Haridwar-VPU design review
 The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. They worked concrete cases through it
 and reported the faults they could show. A second reading of the plan later
-added cases S1 to S5. Each row gives the failing case, its severity, what was
-changed, and the bench run (``+test=NAME``) or flow run that covers it.
+added cases S1 to S5, and a reading of the constraints and records against the
+signed-off layout added S6 and S7. Each row gives the failing case, its
+severity, what was changed, and the bench run (``+test=NAME``) or flow run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +155,23 @@ changed, and the bench run (``+test=NAME``) or flow run that covers it.
      - Each accepted launch sets the thread's ports afresh; unowned ports can be
        taken by any launch.
      - bench ``exchange``
+   * - S6
+     - In sign-off's ``shift`` mode the crossing exceptions between ``clk``
+       and ``hclk`` also covered the chain 0 path through the lockup latch,
+       so its hold at FF was never checked, though in shift both clocks come
+       from the tester in phase.
+     - serious
+     - In ``shift`` the two clocks are timed as one synchronous pair; only
+       functional crossings keep their bound, excepted by register clock pin.
+     - run 008: lockup latch paths at SS and FF
+   * - S7
+     - ``scan_en`` was a constant in both sign-off modes, so its tree to about
+       10,700 scan-enable and test-enable pins had no setup, hold or slew
+       check; a slow or racing enable would break the first shift or capture.
+     - serious
+     - ``scan_en`` is a timed input of the ``shift`` mode with the scan ports'
+       budget.
+     - run 008: ``scan_en`` paths at SS and FF
 
 The second reading left open, and the specification now settles, the unit
 latencies (4, 5 and 4 + 32 / ``NUM_MULT``) and the FIFO depths (8 words each).

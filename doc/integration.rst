@@ -1,10 +1,99 @@
 Haridwar-VPU integration notes
 ==============================
 
-The block is one flat hard macro with its ports on three edges: the pixel port
-on the north edge facing the frame-buffer DMA, the result port on the south
-edge facing the entropy coder, and AHB-Lite, interrupt, clocks, resets and scan
-on the west edge. The SoC places four copies.
+Haridwar-VPU is one flat hard macro of 375.84 x 95.04 um, a 4:1 strip with
+its long edges north and south. The pixel port is on the north edge facing the
+frame-buffer DMA, the result port on the south edge facing the entropy coder,
+and AHB-Lite, the interrupt, clocks, resets and scan on the west edge. The SoC
+places four copies. These notes give what is needed to place, power, clock and
+test the block. Its behaviour at the ports and registers is in the
+Haridwar-VPU interface document. The figures below come from run 008, the
+release run (runs/).
+
+Pins
+----
+
+Signal pins are 24 x 84 nm rectangles on the routing tracks, on M5 along the
+north and south edges and on M4 along the west edge. Positions are pin centres
+in um from the die's lower-left corner, along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position (um)
+     - Least pitch (um)
+   * - North
+     - ``pix_valid``, ``pix_data[63:0]``, ``pix_ready`` (66)
+     - M5
+     - x 314.124 to 334.860
+     - 0.096
+   * - South
+     - ``res_valid``, ``res_data[63:0]``, ``res_ready`` (66)
+     - M5
+     - x 326.988 to 345.132
+     - 0.096
+   * - West
+     - ``ahb_*`` (98), ``irq``, ``hresetn``
+     - M4
+     - y 0.780 to 94.188
+     - 0.096
+   * - West
+     - ``clk`` at y 47.532, ``scan_en`` at y 47.820, ``hclk`` at y 17.196,
+       ``rst_n`` at y 84.684
+     - M4
+     - as given
+     -
+   * - West
+     - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - M4
+     - y 3.660 to 86.988
+     - 0.288
+
+The pixel and result pins sit over zone E, where the FIFOs are, so the DMA
+and the entropy coder must reach the eastern fifth of the strip. The exact
+position of every pin is in the abstract LEF. The east edge has no pins.
+
+Power
+-----
+
+The supply pins are the M9 straps themselves: 43 ``VDD`` and 88 ``VSS``
+straps, 1.76 um wide, running the full height of the core (90.74 um). They
+stand in groups of three (two ``VSS``, one ``VDD``) every 8.33 um, a sixth of
+the assumed bump pitch, and the SoC connects to them from its bumps.
+
+The static drop figure of the block (2.33% on ``VDD`` and 2.38% on ``VSS`` of
+the 0.63 V supply at SS, run 008) assumes the following bumps over the block,
+each a 16 um pad on a 50 um grid per rail and fed as four points along every
+M9 strap of its rail under the pad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Centres (um, die coordinates)
+   * - ``VDD``
+     - 16, two rows of eight
+     - x = 12.92 + 50 i (i = 0 to 7), y = 22.52 and 72.52
+   * - ``VSS``
+     - 7, one row
+     - x = 37.92 + 50 i (i = 0 to 6), y = 47.52
+
+The drop limit of 3% per rail is the block's own. The SoC's grid above the
+bumps adds its drop on top, and the two must be shared out at the SoC level.
+Macro power in the figure is the specification's assumption (3.5 mW for each
+256x64 or 64x256 macro, 1.5 mW for each 64x64 macro), so the figure is an
+estimate.
+
+Layers
+------
+
+Signals use M1 to M7. M8 and M9 carry the block's power grid, so the block
+uses every layer of the kit's stack and no SoC wiring may cross it. The SoC
+reaches the block only at its edge pins and at the M9 straps.
 
 Clocks
 ------
@@ -19,45 +108,92 @@ Clocks
    * - ``clk``
      - 889 ps (1.125 GHz)
      - core
-     - middle of the west edge
+     - west edge, y 47.532 um
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - asynchronous to ``clk``
-     - west edge
-   * - both, scan shift
+     - west edge, y 17.196 um
+   * - both, scan
      - 5 ns (200 MHz)
-     - in phase
+     - in phase, from the tester
      - as above
 
 Every path between ``clk`` and ``hclk`` inside the block goes through its own
 synchronizers. The SoC must not time the two clocks against each other at the
-block's boundary.
+block's boundary in functional use.
 
-Resets
-------
+Insertion delay of ``clk`` from the pin to the registers and macro clock pins,
+with extracted parasitics and the 5% late derate, from the hand-off clock
+reports of run 008. The pin has no driver in these reports, since the SoC
+brings its own. With the BUFx4 driver of the port budgets, as the block's own
+clock check times it, the slow figures are about 18 ps higher (329 ps at most,
+against the specification's 350 ps).
 
 .. list-table::
    :header-rows: 1
 
-   * - Reset
-     - Assertion
-     - Release
-     - Minimum width
-   * - ``rst_n``
-     - asynchronous, active low
-     - any time; synchronized inside
-     - 4 ``clk`` cycles with ``clk`` running
-   * - ``hresetn``
-     - active low, sampled on ``hclk``
-     - on an ``hclk`` edge, as AMBA requires of the fabric
-     - 4 ``hclk`` cycles with ``hclk`` running
+   * - Group
+     - Pins
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - flops
+     - 10,313
+     - 250.7 to 310.9
+     - 198.2 to 244.2
+     - 170.8 to 209.8
+   * - register banks
+     - 32
+     - 241.3 to 266.9
+     - 189.7 to 215.9
+     - 163.8 to 189.4
+   * - local store
+     - 4
+     - 256.4 to 262.4
+     - 207.1 to 211.8
+     - 181.5 to 185.4
+   * - firmware memory
+     - 1
+     - 257.9
+     - 204.2
+     - 176.6
+   * - scaling memory
+     - 1
+     - 250.0
+     - 200.5
+     - 174.4
 
-Most flops of the block reset synchronously, because the kit's scan flops have
-no reset pin, so the clocks must run while a reset is held. Either reset may be
-applied alone. The effects of each are given in the interface document,
-section "Resets": in short, a core reset stops both streaming ports at the next
-``clk`` edge and answers AHB commands with ERROR until the AHB side has seen
-it, while an AHB reset leaves the core running and its halt events waiting.
+The macro clock pins are placed ahead of the flops beside them on purpose
+(Haridwar-VPU specification, section "Clock tree"). The abstract macros
+carry no internal clock latency, so these figures stop at the macro clock
+pins and are estimates.
+
+Resets
+------
+
+Either reset can be applied alone, and the block's response to each is given
+in the interface document, section "Resets". Most flops reset synchronously,
+because the kit's scan flops have no reset pin, so the sequences below keep
+the clocks running.
+
+Core reset alone (``rst_n``):
+
+#. Keep ``clk`` running. ``rst_n`` may fall at any time; it is synchronized
+   inside, and the streaming ports stop at the next ``clk`` edge.
+#. Hold ``rst_n`` low for at least four ``clk`` cycles.
+#. Release ``rst_n`` at any time. The core leaves reset three to four ``clk``
+   cycles later. AHB commands to the core end in ERROR until the AHB side
+   has seen the reset, after which a LAUNCH is accepted again.
+
+AHB reset alone (``hresetn``):
+
+#. Keep ``hclk`` running. Assert ``hresetn`` on an ``hclk`` edge.
+#. Hold it low for at least four ``hclk`` cycles.
+#. Release it on an ``hclk`` edge, as AMBA requires of the fabric. A transfer
+   may start in the first cycle after release.
+
+At power-up, assert both, run both clocks for four cycles of each, and release
+them in either order.
 
 Port timing
 -----------
@@ -80,63 +216,198 @@ Port timing
      - 330 ps
      - 330 ps
      - BUFx4_ASAP7_75t_R, 4 fF
-   * - ``ahb_*``, ``irq``
+   * - ``ahb_*``, ``irq``, ``hresetn``
      - ``hclk``
      - 1.1 ns
      - 1.1 ns
      - BUFx4_ASAP7_75t_R, 4 fF
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``clk`` (``scan_in[0]``: ``hclk``)
+     - a fifth of the period
+     - a fifth of the period
+     - BUFx4_ASAP7_75t_R, 4 fF
 
 Port delays count from the mean arrival of the clock at the block's port
-registers. Every port input goes to a register next to its pin and every output
-comes from one.
+registers, and the minimum delays are 0. Every port input goes to a register
+next to its pin and every output comes from one.
 
 Scan
 ----
 
-``scan_en`` selects shift for every scan flop, and ``scan_in[11:0]`` and
-``scan_out[11:0]`` carry 12 chains of equal length to within one flop. The
-``hclk`` flops head one chain behind a lockup latch. In shift both clocks must
-run at 5 ns in phase. The kit's scan flops have an inverting output, so a chain
-may invert the shifted data; the scan shift simulation of the project gives
-the polarity of each chain. ``scan_en`` must be 0 in functional mode.
+Scan is full: 10,724 scan flops in 12 chains between ``scan_in[n]`` and
+``scan_out[n]``. The kit's scan flop (SDFHx1) has only an inverting output, so
+a chain of an odd number of flops inverts.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block's supply pins ``VDD`` and ``VSS`` are on M9. The SoC's bumps are
-assumed over the block, 16 um pads on a 50 um pitch for each rail. The
-static drop within the block is held to 3% of the supply; the SoC grid's own
-drop comes on top.
+   * - Chains
+     - Length (flops)
+     - Polarity
+   * - 0
+     - 894: 410 ``hclk`` flops, the lockup latch, 484 ``clk`` flops
+     - non-inverting
+   * - 1 to 7
+     - 894
+     - non-inverting
+   * - 8 to 11
+     - 893
+     - inverting
 
-Routing
--------
+The protocol:
 
-Signals use M1 to M7. M8 and M9 carry the power grid, and the SoC may route
-over the block on layers above M9 only.
+- ``rst_n`` and ``hresetn`` are held high (released) through shift and
+  capture. The two reset synchronizer stages of ``rst_n`` are not scanned.
+- Shift: ``scan_en`` = 1, both clocks at 5 ns in phase. Chain 0 starts with
+  the ``hclk`` flops, so ``scan_in[0]`` is timed against ``hclk``. A DLLx1
+  lockup latch, transparent while ``hclk`` is low, sits between the last
+  ``hclk`` flop and the first ``clk`` flop, so that chain 0 shifts correctly
+  across the two clock trees.
+- ``scan_en`` is timed as an input against ``clk``, with a fifth of the 5 ns
+  period (1 ns) and a minimum of 0, and reaches every scan flop and the test
+  enable of every clock gate. It may change only in the cycle between the
+  last shift and the capture pulse, and back.
+- Capture: ``scan_en`` = 0 and one clock pulses at a time. Paths between
+  ``clk`` and ``hclk`` are functional crossings, which are not timed as
+  synchronous paths in either mode, so a capture that pulsed both clocks
+  together could catch an unknown value across them.
+- ``scan_en`` must be 0 in functional use.
+
+The project's scan shift simulation (``make checks``) shifts a random pattern
+through every chain of the routed netlist at 5 ns and gives the polarities
+above.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the routed block's views into build/flow/handoff/:
+``make handoff`` writes the views of the routed block into build/flow/handoff/.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
-   * - ``vpu.gds``, ``vpu.v``
-     - layout and netlist
+     - Corner and mode
+   * - ``vpu.gds``
+     - layout, with the macros as their LEF abstracts
+     - all
+   * - ``vpu.v``
+     - netlist of the routed block, scan included
+     - all
    * - ``vpu.lef``
-     - abstract, 375.84 x 95.04 um, supply pins on M9
-   * - ``vpu_slow.lib``, ``vpu_typical.lib``, ``vpu_fast.lib``
-     - timing model of each corner, each written with only that corner loaded
-   * - ``vpu_slow.spef``, ``vpu_typical.spef``, ``vpu_fast.spef``
-     - parasitics; the kit has one set of RC rules, so the three are equal
-   * - ``vpu_func.sdc``, ``vpu_shift.sdc``
-     - constraints of each mode, with the port budgets as numbers
-   * - ``vpu_clock_slow.txt`` and the other corners
-     - insertion delay and skew of the core clock for each macro group
+     - abstract, 375.84 x 95.04 um, signal pins on M4 and M5, supply pins on
+       M9, every layer up to M9 obstructed
+     - all
+   * - ``vpu_slow.lib``
+     - timing model
+     - SS, 0.63 V, 100 C, ``func``
+   * - ``vpu_typical.lib``
+     - timing model
+     - TT, 0.7 V, 25 C, ``func``
+   * - ``vpu_fast.lib``
+     - timing model
+     - FF, 0.77 V, 0 C, ``func``
+   * - ``vpu_all_corners.spef``
+     - parasitics of the routed block
+     - the kit's one set of RC rules, for every corner
+   * - ``vpu_func.sdc``
+     - constraints, flat, port budgets as numbers against the routed tree
+     - ``func``
+   * - ``vpu_shift.sdc``
+     - constraints, flat
+     - ``shift`` (scan shift and capture at 5 ns)
+   * - ``vpu_clock_slow.txt``, ``vpu_clock_typical.txt``,
+       ``vpu_clock_fast.txt``
+     - insertion delay and skew of ``clk`` per zone and per macro group
        (register banks, local store, firmware memory, scaling memory, flops)
+     - each corner, ``func``
 
-The timing models and clock figures rest on the typical-only views of the
-SRAM macros and are estimates.
+Each timing model is written in a session that has only its corner's
+libraries loaded, and from constraints without the input driver, so that the
+SoC adds its own drivers.
+
+Views against the block
+-----------------------
+
+``make handoff-compare`` reads each corner's timing model as the only cell of
+a small top and times it against the routed block, flat, with that corner's
+libraries and one shared SDC: the ``func`` port budgets with the block's 5%
+derates and no driving cell. The budgets count from the port reference that
+each corner's clock report names (the register nearest the mean clock
+arrival; at the slow corner 245.5 ps early and 283.0 ps late for ``clk``,
+60.9 and 72.2 ps for ``hclk``). Worst slack per port group, and the range of
+clock-to-output delay, in ps as model / block (run 008):
+
+===============================  ====================  ==============  ===============  ===============
+Group                            Quantity              Slow            Typical          Fast
+===============================  ====================  ==============  ===============  ===============
+``pix_*``                        input setup           154.0 / 154.0   235.7 / 235.7    281.4 / 281.4
+``pix_*``                        input hold            69.0 / 69.0     45.3 / 45.3      25.6 / 25.6
+``pix_*``                        output setup          104.8 / 105.4   200.6 / 201.1    256.6 / 256.9
+``pix_*``                        output hold           201.1 / 201.6   145.3 / 145.3    112.8 / 112.8
+``pix_*``                        clock to output, min  494.1 / 494.6   377.2 / 377.2    312.7 / 312.7
+``pix_*``                        clock to output, max  599.7 / 599.1   451.8 / 451.3    368.7 / 368.3
+``res_*``                        input setup           60.5 / 60.5     189.4 / 189.4    245.8 / 245.8
+``res_*``                        input hold            67.1 / 67.1     45.5 / 45.5      28.1 / 28.1
+``res_*``                        output setup          89.3 / 89.5     209.8 / 210.4    277.4 / 277.8
+``res_*``                        output hold           44.5 / 44.5     28.1 / 28.1      16.9 / 17.0
+``res_*``                        clock to output, min  337.5 / 337.5   260.1 / 260.1    216.8 / 216.9
+``res_*``                        clock to output, max  685.2 / 685.0   512.5 / 511.9    417.9 / 417.5
+``ahb_*``, ``irq``, ``hresetn``  input setup           865.3 / 865.3   1015.8 / 1015.8  1098.8 / 1098.8
+``ahb_*``, ``irq``, ``hresetn``  input hold            28.9 / 28.9     15.1 / 15.1      7.5 / 7.5
+``ahb_*``, ``irq``, ``hresetn``  output setup          882.8 / 883.3   1026.3 / 1026.8  1108.0 / 1108.4
+``ahb_*``, ``irq``, ``hresetn``  output hold           84.8 / 84.8     56.4 / 56.4      38.9 / 38.9
+``ahb_*``, ``irq``, ``hresetn``  clock to output, min  167.0 / 167.0   122.5 / 122.5    96.3 / 96.4
+``ahb_*``, ``irq``, ``hresetn``  clock to output, max  548.0 / 547.5   391.4 / 391.0    302.7 / 302.4
+``scan_*``                       input setup           481.1 / 481.1   537.2 / 537.2    566.9 / 566.9
+``scan_*``                       input hold            21.7 / 21.7     14.0 / 14.0      7.1 / 7.1
+``scan_*``                       output setup          263.8 / 263.9   388.8 / 389.2    458.1 / 458.1
+``scan_*``                       output hold           101.6 / 101.7   65.8 / 65.9      43.8 / 43.8
+``scan_*``                       clock to output, min  394.6 / 394.6   297.7 / 297.9    243.7 / 243.7
+``scan_*``                       clock to output, max  663.0 / 662.8   485.7 / 485.3    389.4 / 389.3
+``rst_n``                        input setup           1095.9 / 875.1  1053.9 / 878.9   1032.4 / 880.9
+===============================  ====================  ==============  ===============  ===============
+
+Every port group agrees within 0.7 ps. The differences that remain come from
+the reference: a ``-reference_pin`` earns the block a little clock
+reconvergence credit at its outputs that a number in the top's SDC cannot
+carry. Two differences are larger and matter to the SoC:
+
+- ``rst_n`` reads 151 to 221 ps better in the models. The block bounds this
+  asynchronous input to one core period, ignoring clock latency; the model
+  turns that bound into a setup check against ``clk``, which adds the clock's
+  insertion delay to the slack. The SoC should bound ``rst_n`` itself as an
+  asynchronous reset and not rely on this arc.
+- Without any derate on either side (a second run of the same comparison)
+  the models' input checks read 4 to 32 ps worse than the block. The models
+  keep the block's 5% derates inside their input checks but carry none on
+  their output arcs, so the SoC must derate the block instance by 5%, as the
+  block itself is timed, or its outputs read about 5% optimistic.
+
+The abstract LEF against the routed DEF, pin by pin (name, direction, layer,
+edge and shapes within 5 nm), and the three models' ports against the DEF:
+
+=====  =====  ========  ========
+Edge   Layer  LEF pins  DEF pins
+=====  =====  ========  ========
+West   M4     128       128
+South  M5     66        66
+North  M5     66        66
+Over   M9     2         2
+All           262       262
+=====  =====  ========  ========
+
+No pin differs. ``make handoff-compare-self-test`` shows both comparisons
+failing on a LEF with one pin moved or put on another layer, and on the fast
+model timed as the slow one.
+
+What the models leave out:
+
+- The internal crossings between ``hclk`` and ``clk``. The models hold only
+  the arcs from each port to its clock, so the SoC sees neither the crossing
+  bounds nor the synchronizers.
+- Real SRAM timing. The macros have one typical view for every corner, so
+  every arc that passes through a macro (none of the port arcs does) and
+  every clock figure at a macro pin is an estimate.
+- The ``shift`` mode. The models are written in ``func``; the scan ports'
+  arcs are there, at the functional periods.

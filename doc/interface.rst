@@ -608,5 +608,5 @@ that ``STATUS``, ``BANK_MAP`` and ``PORT_MAP`` are correct again within about 12
 ``hclk`` cycles; a LAUNCH or line commit written meanwhile waits for that to
 finish.
 
-Both clocks must run for at least four cycles of their own while their reset is
-asserted.
+The reset sequence that the SoC must follow, with the clocks running, is
+given in the integration notes, section "Resets".

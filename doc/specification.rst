@@ -18,8 +18,12 @@ registers is specified in the Haridwar-VPU interface document; this page
 covers the internal organisation, the floorplan, the clocking and the budgets
 that the implementation is held to.
 
-The RTL was frozen at commit ``678bf91`` with ``NUM_MULT`` = 16, after the
-first synthesis (44,610 cells) and the first routed layout. A later change of
+The planned size is about 50,000 standard cells. The specification's locked
+figure for the synthesized size is 100,000 cells, twice the plan on purpose,
+because synthesis settings alone move the count by half, and sign-off's size
+check allows 1.5 times that figure. The RTL was frozen at commit ``678bf91``
+with ``NUM_MULT`` = 16, after the first synthesis (44,610 cells, 89% of the
+plan) and the first routed layout. A later change of
 the RTL needs a reason from a report, a review or a failing test, and is
 recorded in runs/.
 
@@ -219,8 +223,9 @@ logic sees the output of that flop, so the core reset asserts and releases on a
 ``clk`` edge (design review case S3). ``hresetn`` is released on an ``hclk``
 edge by the fabric and is used directly as a synchronous reset, so a transfer
 in the first cycle after release is sampled. Every other flop resets
-synchronously or not at all, because ASAP7's scan flops have no reset pin, and
-both clocks must run for at least four of their own cycles during their reset.
+synchronously or not at all, because ASAP7's scan flops have no reset pin, so
+the clocks must run while a reset is held (integration notes, section
+"Resets").
 
 The core reset is ORed into every clock-gate enable, so gated state resets too,
 and it gates ``pix_ready`` and ``res_valid``. A reset of one side drives its
@@ -237,10 +242,18 @@ thread's state, with the test enable on ``scan_en``.
 
 Scan is full, with 12 chains balanced to within one flop where possible and
 stitched by location after the first global placement. The ``hclk`` flops sit
-at the head of one chain behind a DLLx1 lockup latch. In the ``shift`` mode both
-clocks run at 5 ns in phase and ``scan_en`` is 1. The implementation flow's
-constraints leave ``scan_en`` free, so that shift paths get hold repair and
-gated registers stay timed, and sign-off's ``shift`` mode holds it at 1.
+at the head of one chain behind a DLLx1 lockup latch, which holds the last
+``hclk`` flop's bit through the low half of the clock. In the ``shift`` mode
+both clocks run at 5 ns in phase from the tester, so they are timed there as
+one synchronous pair: the path through the lockup latch and ``scan_en`` into
+the ``hclk`` registers get ordinary setup and hold checks. Capture pulses one
+clock at a time, so the functional crossings keep their one-period bound and
+no hold check in that mode too. ``scan_en`` is a timed input in ``shift``,
+with the scan ports' budget of a fifth of the period, since the tester
+switches it between shift and capture at the shift clock. Its buffer tree
+reaches about 10,700 scan-enable and clock-gate test-enable pins. The
+implementation flow's constraints also leave it free, at the functional
+clocks, and the ``func`` mode holds it at 0.
 
 Floorplan
 ---------
@@ -323,13 +336,58 @@ Clock tree
 ~~~~~~~~~~
 
 The clock enters at the middle of the west edge and runs east on a buffered
-trunk on M6/M7 with a double-width rule, tapped into a regional tree for each
-zone. Macro clock pins are taken off the macro tree and hung on the regional
-trees about 30 ps ahead of the flops beside them (about 18 ps at FF). The read
-path from every macro gains that offset, and the 50 ps of hold at every macro
-input is eased by it: inputs launched in the same zone need about two delay
-cells and inputs launched from another zone up to four. The skew budget of
-80 ps covers the offset.
+trunk on M6/M7, tapped into a regional tree for each zone. The trunk has the
+default width, since the kit's width table holds no double width on these
+layers. The tree builder would put the SRAMs on a macro tree of their own,
+far ahead of their flops, so the flow takes the macro clock pins off before
+the tree is built and afterwards gives each macro a buffer of its own, fed
+from the regional tree net that brings its clock pins about 30 ps ahead of
+the flops within 30 um of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro group
+     - Clock pins
+     - Target
+     - Measured at SS, run 008
+   * - register banks
+     - 32
+     - 30 ps
+     - 19 to 50 ps
+   * - local store
+     - 4
+     - 30 ps
+     - 18 to 24 ps
+   * - firmware memory
+     - 1
+     - 30 ps
+     - 21 ps
+   * - scaling memory
+     - 1
+     - 30 ps
+     - 35 ps
+
+The figures are the distance from the macro's clock pins to the mean arrival
+at the flops within 30 um, from the hand-off clock report.
+
+The reason is the read paths launched from the macros. The bank read through
+the read select network into the operand registers is the longest path of the
+design, and every macro clocked early starts its read early by the same
+amount. The offset shrinks with the tree's delay, to 3 to 28 ps at FF
+(run 008), where hold rather than setup binds. In return the macro inputs
+are captured early, so the 50 ps of hold that every macro input needs is met
+with about two delay cells when the input is launched in the same zone and
+up to four from another zone, and the setup of paths into the macros loses
+the offset. The skew budget of 80 ps covers it.
+
+The abstract macros carry no internal clock latency: their Liberty views have
+no clock-tree path arcs, and the kit gives one typical view for every corner.
+The insertion delay and skew figures of this block are therefore taken at the
+macro clock pins, so "macro latency included" adds nothing to them, and every
+figure that involves a macro clock pin is an estimate. A real SRAM's internal
+clock latency would move its launch later by that latency and its hold
+requirement with it, and the offsets above would be set again from its views.
 
 Budgets
 -------

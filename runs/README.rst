@@ -98,16 +98,6 @@ Each run has a short record beside this table.
      - 0
      - 9,027
      - 004-first-route.rst
-   * - 006
-     - 390a9c6
-     - GDS, outline frozen
-     - +11.3
-     - 0
-     - +7.5 (FF)
-     -
-     - 0
-     -
-     - 006-outline-freeze.rst
    * - 005
      - 21f653b
      - GDS, power grid
@@ -118,6 +108,16 @@ Each run has a short record beside this table.
      - 0
      -
      - 005-power-grid.rst
+   * - 006
+     - 390a9c6
+     - GDS, outline frozen
+     - +11.3
+     - 0
+     - +7.5 (FF)
+     -
+     - 0
+     -
+     - 006-outline-freeze.rst
    * - 007
      - ee7c942
      - GDS, whole sign-off: PASS
