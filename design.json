@@ -25,7 +25,8 @@
       "+test=contention",
       "+test=workload",
       "+test=hazards",
-      "+test=events"
+      "+test=events",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

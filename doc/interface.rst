@@ -568,6 +568,10 @@ Where requests meet
      - the commit takes the memory and the fetch is repeated later; a thread
        that fetches the line in the cycle of the commit gets either the old or
        the new line, and the order is free
+   * - Firmware line commit to a line that a running thread already holds
+     - the thread keeps running the copy it holds, as its current line or its
+       prefetched next line, and sees the new line only when it fetches that
+       line again
    * - Scaling line commit and QUANT
      - the commit takes the scaling memory in the slot of a QUANT issued in
        that cycle, and no QUANT issues in that cycle

@@ -1,5 +1,6 @@
 # Landing checks: sign-off's quick groups, the flow through global placement,
-# equivalence on that netlist, the early constraint run and the floorplan check
+# equivalence on that netlist, the early constraint run, the floorplan check
+# and the whole bench at 8 multipliers
 
 PLACED_DEF = $(BUILD)/placed.def
 CI_SIGNOFF_OUT ?= build/signoff/vpu.ci
@@ -7,7 +8,7 @@ CI_EARLY_OUT ?= build/signoff/vpu.early
 
 .PHONY: ci ci-signoff ci-early ci-floorplan ci-floorplan-self-test
 
-ci: ci-signoff ci-floorplan-self-test ci-flow equivalence ci-early ci-floorplan
+ci: ci-signoff ci-floorplan-self-test ci-flow equivalence ci-early ci-floorplan bench8
 
 ci-signoff:
 	signoff run signoff/vpu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_SIGNOFF_OUT)

@@ -1,5 +1,6 @@
 """Writes the bench's scripts and expected data into tests/cases."""
 
+import argparse
 import copy
 import os
 import random
@@ -10,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from assembler import assemble, bundle, compute_raw, control_raw, quant, recv, sad, send, st, tr1, tr2  # noqa: E402
 from scenario import *  # noqa: E402,F403
 from vpu_model import Either, MASK64, pack_pair  # noqa: E402
+from corner_cases import case_corners  # noqa: E402
 
 LOADER, DUMPER, STORE_DUMP, FILLER = 0x80, 0xA0, 0xC0, 0xD0
 
@@ -1278,8 +1280,10 @@ def case_workload():
             | halt
     """, 0x50)
 
-    # thread 3: local-store copy with loads and stores, then quantize
-    s.program("""
+    # thread 3: local-store copy with loads and stores, then quantize. We launch
+    # the quantize loop only once thread 1 has halted, since a quantize inside
+    # the transform window holds the butterfly and would count as transform time.
+    thread3 = s.program("""
             | seti rd=2 imm=0x200
             | seti rd=3 imm=0x280
             | nop
@@ -1289,6 +1293,7 @@ def case_workload():
             | ld bank=1 reg=6 ra=2 imm=0 inc
             | st bank=0 reg=5 ra=3 imm=0 inc
             | st bank=1 reg=6 ra=3 imm=0 inc | loop step0=0 step1=0 count=60 target=copy
+            | halt
         qt:
             quant sh=1 g=126 dst=32 src=0 x | loop step0=1 step1=1 count=0 target=qt
             | halt
@@ -1303,6 +1308,8 @@ def case_workload():
     s.launch(0, 0x00, 0, 1, pix=True, expect=True)
     s.feed([rand_word(rng) for _ in range(candidates)])
     s.run_and_wait(1)
+    s.run_and_wait(3)
+    s.launch(3, thread3["qt"], 6, 7, expect=True)
     s.run_and_wait(0)
     s.run_and_wait(2)
     s.run_and_wait(3)
@@ -1321,14 +1328,25 @@ def case_workload():
 
 HAZARD_PAIRS = [(0x0B, 0x0A), (0x16, 0x14), (0x25, 0x21), (0x1B, 0x13), (0x33, 0x23), (0x2D, 0x0D)]
 HAZARD_Q, HAZARD_Z, HAZARD_Y, HAZARD_W, HAZARD_A, HAZARD_B = 60, 61, 58, 57, 56, 54
-HAZARD_GAP = 76
-HAZARD_WAW_GAP = 89
+
+
+# Marker gaps of the hazard loops, from the butterfly latency: a turn of the first
+# loop waits for its quantize to land, a turn of the second for its quantize and
+# then for its load (76 and 89 at 16 multipliers)
+def set_multipliers(count):
+    global HAZARD_GAP, HAZARD_WAW_GAP
+    latency = 4 + 32 // count
+    HAZARD_GAP = 4 + 8 * (latency + 3)
+    HAZARD_WAW_GAP = 41 + 8 * latency
+
+
+set_multipliers(16)
 
 
 def hazard_loop(label, bank, written, other):
     """One line: a load of 'written' in flight while 'other' is read (no wait), then 'written'
-    itself is read (waits for the load). The body takes 9 cycles, so eight turns put the
-    load's landing cycle at every position modulo 8."""
+    itself is read (waits for the load). The body takes LAT_BFLY + 3 cycles, 9 or 11, so eight
+    turns put the load's landing cycle at every position modulo 8."""
     return [f"{label}: | ld bank={bank} reg={written} ra=2 imm=0 inc",
             f"quant sh=0 g={IDENTITY_GROUP} dst={HAZARD_Z} src={other} | st bank={bank} reg={other} ra=1 imm=0 inc",
             f"| st bank={bank} reg={written} ra=1 imm=0 inc",
@@ -1646,11 +1664,17 @@ def case_random(seed):
 
 
 CASES = [case_regs, case_ops, case_exchange, case_core_reset, case_ahb_reset, case_contention,
-         case_workload, case_hazards, case_events, lambda: case_random(1), lambda: case_random(2)]
+         case_workload, case_hazards, case_events, lambda: case_random(1), lambda: case_random(2),
+         case_corners]
 
 
 def main():
-    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    parser = argparse.ArgumentParser(description="Writes the bench's scripts and expected data.")
+    parser.add_argument("--multipliers", type=int, choices=(8, 16), default=16, help="NUM_MULT of the build")
+    parser.add_argument("--output", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    arguments = parser.parse_args()
+    set_multipliers(arguments.multipliers)
+    folder = arguments.output
     os.makedirs(folder, exist_ok=True)
     for builder in CASES:
         for scenario in builder():

@@ -4,6 +4,8 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${VPU_TB_BUILD:-/var/cache/vpu-build/tb}
 period=${PERIOD_NS:-0.889}
+package=${VPU_TB_PACKAGE:-rtl/vpu_pkg.sv}
+cases=${VPU_TB_CASES:-tests/cases}
 mkdir -p "$build"
 cd "$root"
 
@@ -12,7 +14,7 @@ if [ "${SKIP_CASES:-0}" != 1 ]; then
   python3 model/make_cases.py || exit 1
 fi
 
-files="rtl/vpu_pkg.sv $(ls rtl/*.sv | grep -v vpu_pkg.sv) tb/models/*.v tb/vpu_tb.sv"
+files="$package $(ls rtl/*.sv | grep -v vpu_pkg.sv) tb/models/*.v tb/vpu_tb.sv"
 if [ "${SKIP_BUILD:-0}" != 1 ]; then
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module vpu_tb \
     -j 4 --Mdir "$build/obj" -o vpu_tb $files > "$build/build.log" 2>&1 \
@@ -31,6 +33,7 @@ runs=(
   "+test=workload"
   "+test=hazards"
   "+test=events"
+  "+test=corners"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -42,7 +45,7 @@ for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/vpu_tb" $run +period_ns=$period > "$build/$name.log" 2>&1
+  "$build/obj/vpu_tb" $run +period_ns=$period +cases="$cases" > "$build/$name.log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v "^- " "$build/$name.log" | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$build/$name.log"; then

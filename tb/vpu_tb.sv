@@ -42,6 +42,7 @@ module vpu_tb;
   localparam int OP_IRQ_RISES   = 33;
   localparam int OP_WRITE_UNTIL = 34;
   localparam int OP_REPEAT      = 35;
+  localparam int OP_WAIT_RST    = 36;
 
   localparam int SCRIPT_LINES = 16384;
   localparam int DATA_LINES   = 8192;
@@ -230,11 +231,14 @@ module vpu_tb;
   end
 
   // Reset checks: from the first clk edge after rst_n falls both stream outputs stay low
-  int core_reset_edges = 0;
-  bit reset_checks = 0;
+  int      core_reset_edges = 0;
+  bit      reset_checks = 0;
+  realtime core_reset_time = 0.0;
 
+  // We skip an edge in the same step as the fall, since that edge is not after
+  // it and the design may take the next one
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n && $realtime > core_reset_time)
       core_reset_edges <= core_reset_edges + 1;
     else
       core_reset_edges <= 0;
@@ -410,6 +414,7 @@ module vpu_tb;
       begin
         repeat (delay_clk) @(posedge clk);
         #(phase_ps / 1000.0);
+        core_reset_time = $realtime;
         rst_n = 1'b0;
         repeat (width_clk) @(posedge clk);
         #(phase_ps / 1000.0);
@@ -549,13 +554,18 @@ module vpu_tb;
             fail($sformatf("line %0d: irq is %b, expected %0d", line, irq, a[0]));
         end
 
+        // We skip a zero delay: rst_n changed after #0 can leave the
+        // simulator's copy of logic fed by it stale until the next clk edge
         OP_CORE_ASSERT: begin
-          #(a / 1000.0);
+          if (a != 0)
+            #(a / 1000.0);
+          core_reset_time = $realtime;
           rst_n = 1'b0;
         end
 
         OP_CORE_RELEASE: begin
-          #(a / 1000.0);
+          if (a != 0)
+            #(a / 1000.0);
           rst_n = 1'b1;
         end
 
@@ -720,6 +730,13 @@ module vpu_tb;
         end
 
         OP_REPEAT: ahb_repeat(a[15:0], b, c);
+
+        // rst_n reaching a level, for a reset pulse running beside the script
+        OP_WAIT_RST: begin
+          wait (rst_n === a[0]);
+          @(posedge hclk);
+          #(0.1);
+        end
 
         default: fail($sformatf("line %0d: unknown script operation %0d", line, op));
       endcase
