@@ -56,11 +56,11 @@ proc section {title args} {
 }
 
 if {$corner eq "slow"} {
-  section "worst setup path" -path_delay max
+  section "worst setup path of each group" -path_delay max -sort_by_slack
   section "worst setup path into a bank macro" -path_delay max -to $bank_pins_in
   section "worst setup path out of a bank macro" -path_delay max -from $bank_clock_pins
 } else {
-  section "worst hold path" -path_delay min
+  section "worst hold path of each group" -path_delay min -sort_by_slack
   section "worst hold path into a bank macro" -path_delay min -to $bank_pins_in
   section "worst hold path out of a bank macro" -path_delay min -from $bank_clock_pins
 }
