@@ -8,89 +8,100 @@ load/store slots share a local store. Eight register banks, two per thread,
 can be handed between threads at launch. The controller loads firmware and
 launches threads over AHB-Lite; pixels arrive from the frame-buffer DMA on the
 north edge and results leave for the entropy coder on the south edge. The
-block is one flat ASAP7 macro of about 45,000 standard cells and 22 SRAM
-macros, with its core clock at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
+block is one flat ASAP7 macro of 44,610 standard cells at synthesis and 22
+SRAM macros, with its core clock at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Routed block, run 007](doc/images/vpu_routed.png)
+![Floorplan of the routed block, run 008](doc/images/vpu_floorplan.png)
 
-*Routed block (run 007), 371.5 x 90.7 um of core: the firmware memory at the
-north-west, the sixteen bank macros along both edges of zone C, the scaling
-memory on the south edge of zone D and the four local-store memories in zone
-E, under the M1 to M7 signal wiring.*
+*Run 008, 375.84 x 95.04 um: placed cells coloured by zone (A to E, west to
+east), macros outlined, routing left out. The firmware memory sits in zone B,
+the sixteen bank macros along both edges of zone C, the scaling memory on the
+south edge of zone D and the four local-store memories in zone E, below the
+`pix_` pins (north) and above the `res_` pins (south). AHB, clocks, resets and
+scan enter on the west edge.*
+
+## Targets
+
+Release 1.0 is the commit tagged `v1.0`. Every figure below comes
+from run 008, the release run: `make signoff` and
+`signoff run signoff/vpu.toml --release` from a clean checkout of that commit
+(runs/008-release.rst).
+
+| Target | Limit | Run 008 |
+| --- | --- | --- |
+| Setup, func, SS with 5% OCV | >= 0 ps | +28.5 ps |
+| Setup, shift, SS | >= 0 ps | +467.5 ps (a crossing held to one core period) |
+| Hold, func and shift, FF | >= 0 ps | +3.7 ps |
+| Core clock skew, flops and macro clock pins | <= 80 ps | 69 ps (estimate at macro pins) |
+| Core insertion delay | <= 350 ps | 329 ps |
+| Hold buffers | < 10% of cell area | 7.3% |
+| SLVT share | <= 32% of cells | 18.5% |
+| Static IR drop per rail | <= 3% | 2.33% VDD, 2.38% VSS (estimate) |
+| Scan chain lengths | within 5% | 893 to 894 flops (0.1%) |
+| Die area, outline frozen at RTL freeze | <= 35,720 um2 | 35,720 um2 (375.84 x 95.04 um) |
+| Standard cells at synthesis | planned about 50,000 | 44,610 |
+| SAD, cycles per 16x16 candidate | <= 32 | 32 |
+| Transform cycles x multipliers | <= 512 | 32 x 16 = 512 (64 x 8 = 512 in the 8-multiplier bench) |
+| Multipliers | 8 to 16 | 16 |
+
+The sign-off command judges the timing, IR drop, outline and throughput rows;
+the project's own checks (`make checks`) judge skew, insertion delay, hold
+buffers, SLVT and chains. The locked cell figure of the specification is
+100,000, a ceiling at twice the plan, and sign-off's size check allows 1.5
+times that.
 
 ## Status
 
-The whole sign-off run of run 007 gives **SIGNOFF PASS** (28 checks passed,
-none pending), and the project's own checks all pass on the same layout. The
-RTL is frozen at commit `678bf91` (`NUM_MULT` = 16, 44,610 cells at
-synthesis), and the outline with it: die 375.84 x 95.04 um (35,720 um2), core
-371.52 x 90.72 um at 52% utilization (run 006, `flow/outline.mk`). The design
-is one flat level, so there is no flat timing across a hierarchy to check.
-`make signoff` from a clean checkout of commit `c017fa4` repeated the whole
-run with the same verdict (29 checks passed, the record check included) and
-passed every own check, so the block is signed off at its targets inside its
-fixed outline. The pending list holds one row of the project's own, on the
-locked planned size.
+Closed: the block is signed off at its targets inside its fixed outline. Run
+008 gives SIGNOFF PASS in the normal and the release run, with nothing
+pending, and every own check passes. The RTL is frozen at `678bf91` and the
+outline with it (run 006). The design is one flat level, so there is no flat
+timing across a hierarchy to check.
 
-| Target | Limit | Measured | Run, commit |
-| --- | --- | --- | --- |
-| Setup, func, SS with 5% OCV | >= 0 ps | +28.5 ps | 007, ee7c942 (sign-off) |
-| Setup, shift, SS | >= 0 ps | +2,394.8 ps | 007, ee7c942 (sign-off) |
-| Hold, func and shift, FF | >= 0 ps | +3.7 ps | 007, ee7c942 (sign-off) |
-| Core clock skew, flops and macro pins | <= 80 ps | 69 ps | 007, ee7c942 (own check) |
-| Core insertion delay | <= 350 ps | 329 ps | 007, ee7c942 (own check) |
-| Hold buffers | < 10% of cell area | 7.3% | 007, ee7c942 (own check) |
-| SLVT share | <= 32% of cells | 18.5% | 007, ee7c942 (own check) |
-| Static IR drop per rail | <= 3% | 2.33% VDD, 2.38% VSS | 007, ee7c942 (sign-off) |
-| Scan chain lengths | within 5% | 893 to 894 flops (0.1%) | 007, ee7c942 (own check) |
-| SAD, cycles per 16x16 candidate | <= 32 | 32 | 007, bench workload |
-| Transform cycles x multipliers | <= 512 | 32 x 16 = 512 | 007, bench workload |
-| Multipliers | 8 to 16 | 16 | |
+Open, each with its reason:
 
-Insertion delay by macro group at SS (own check, run 007): register banks
-259.7 to 285.3 ps, local store 274.7 to 280.8 ps, firmware memory 276.4 ps,
-scaling memory 268.4 ps, flops 269.2 to 329.1 ps.
-
-Timing and power figures that involve the SRAM macros rest on their
-typical-only views and abstract power, and are estimates. The IR drop counts,
-for every macro, both its own Liberty power and the specification's assumed
-power, which the sign-off command adds (171 mW in all).
-
-### Known weaknesses
-
-- The mutant check passes its bars with one survivor in the default draw: the
-  reset of a fetch flag that every launch also clears, for which no test at
-  the ports was found after resets at more than 40 phases. Other draws
-  (`--seed 2`) left survivors that were not all examined.
+- Mutants. Of the default draw and the draws of seeds 2 and 3, five
+  survivors remain for which no test at the ports was found, each because
+  the mutated signal cannot change what the ports show: a fetch flag's reset
+  that every reset cycle after the first also clears
+  (`rtl/fetch_thread.sv:149`), a thread-state clock-gate enable stuck open
+  where every change of that state already opens it (`issue_thread.sv:80`),
+  a fetch head flag that ignores `run` where issue ANDs it with `run`
+  (`fetch_thread.sv:206`), a staging write that also writes word 7, which
+  the committing write reloads (`ahb_if.sv:233`), and a core-reset flag
+  whose only effect is ERROR instead of OKAY for a launch in a window of two
+  `hclk` cycles, where the interface allows either (`cdc.sv:218`). The other
+  survivors of those draws are caught by the bench run `corners`.
+- Every figure that involves an SRAM macro is an estimate. The kit gives the
+  macros one typical view for every corner and abstract power, and their
+  Liberty has no internal clock latency, so skew and insertion delay stop at
+  the macro clock pins. Sign-off adds the specification's macro power to each
+  macro's own Liberty power in the IR drop.
+- The 8-cycle bound on butterfly results is measured at the ports on probe
+  bundles (QUANT, a pass-2 row right after pass 1), at 16 and at 8
+  multipliers; other butterfly bundles are checked through their data and the
+  register interlock.
 - One fetch test bounds a loop's cycle count by this RTL's own figure (191
   cycles for 32 passes), since the specification gives the cost of a refetch
-  only as a few cycles; it catches a fetch buffer select fault that changes
-  timing alone.
-- The testbench runs at `NUM_MULT` = 16 only. Its generated cases assume the
-  latencies at 16, so the butterfly's bound of 8 cycles at 8 multipliers was
-  checked only by a unit-level simulation during design, not by the bench.
-- The bench sees only the ports, so the bound of 8 cycles on butterfly results
-  is measured on probe bundles at the result port; other butterfly bundles are
-  checked through their data and the register interlock.
+  only as a few cycles.
 - The clock trunk has the default width: the kit's width table has no double
-  width on M6 and M7, and the router tapered the wider rule back (run 004).
-- The kit's DRC deck runs on a sample of 76 of the die's 380 windows, and
-  markers in rules that stock blocks also break are not judged.
+  width on M6 and M7.
+- The kit's DRC deck runs on a sample of the die's windows (76 of 380), and markers in rules that stock
+  blocks also break are not judged.
+- The timing models leave out the crossings between `hclk` and `clk`, carry
+  no derate on their output arcs (the SoC derates the instance by 5%), and
+  read `rst_n` up to 221 ps optimistic (integration notes, "Views against the
+  block").
 
-## Layout of the repository
+## Hand-off
 
-| Folder | Contents |
-| --- | --- |
-| `rtl/` | SystemVerilog, one module per file, with wrappers for SRAMs, clock gates and synchronizers |
-| `tb/` | self-checking top-level testbench and the simulation models of the macros |
-| `model/` | Python reference model, microcode assembler and the generator of `tests/cases/` |
-| `constraints/` | SDC by clock and interface; `func.sdc`, `shift.sdc` and the flow's `flow.sdc` |
-| `flow/` | floorplan, power grid, scan, placement and later stages, as OpenROAD scripts and flow settings |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools: make include, synthesis script, versions |
-| `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan and scan settings, clock tree, hold buffers, SLVT, chains, utilization, scan shift) and the power sources |
-| `doc/` | specification, interface, integration notes, design review |
-| `runs/` | table of runs and a record of each run that decided something |
+`make handoff` writes the views of the routed block into build/flow/handoff/:
+GDS, netlist, the abstract LEF, a Liberty timing model at the slow, typical
+and fast corner, one SPEF (the kit has one set of RC rules), flat SDC for
+`func` and `shift`, and a clock report with insertion delay and skew per macro
+group at each corner. `make handoff-compare` checks the models and the LEF
+against the routed block. doc/integration.rst lists each view and gives the
+pins, power, clocks, resets, scan protocol and the comparison.
 
 ## Building and testing
 
@@ -99,22 +110,34 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the sign-off command's quick groups (lock, design, bench, coverage,
-mutants), the flow through global placement with its checks for unconstrained
-endpoints, unmatched constraints, illegal macros and unconnected supplies,
-the equivalence proof of that netlist against the RTL, the early sign-off run
-on the placed DEF, and the floorplan and scan settings check.
+mutants), the whole bench again at 8 multipliers (`make bench8`), the flow
+through global placement with its checks for unconstrained endpoints,
+unmatched constraints, illegal macros and unconnected supplies, the
+equivalence proof of that netlist against the RTL, the early sign-off run on
+the placed DEF, and the floorplan and scan settings check.
 
-Other targets: `make synth`, `make place`, `make final` (clock tree, routing,
-GDS), `make checks` (the project's own checks of clock insertion delay and
-skew per macro group, hold buffer share, SLVT share, scan chain lengths,
-utilization, a scan shift simulation through every chain and a four-state
-reset simulation), `make handoff` (GDS, netlist, constraints, abstract LEF,
-Liberty and parasitics per corner) and `make signoff`, which rebuilds every
-result from a clean checkout and runs the full sign-off, the project's own
-checks and the hand-off views. `build/` is a scratch folder (a link to a folder under
-/var/cache on the development machines).
+`make signoff` rebuilds the block from a clean checkout to GDS and runs the
+whole sign-off, the project's own checks (`make checks`), the hand-off views
+and their comparison with the block; `make signoff-run
+SIGNOFF_FLAGS=--release` repeats the sign-off with the release bars. Other
+targets: `make synth`, `make place`, `make final`, `make record-paths` (the
+worst paths for a run record), `make picture-floorplan`. `build/` is a
+scratch folder.
 
-The project needs the installed `signoff` command (the sign-off checks),
-OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Verilator, Yosys
-with read_slang, OpenSTA and KLayout, plus the four tools listed in
-`tools/README.rst`, which also says which tool runs each step.
+The project needs the installed `signoff` command, OpenROAD-flow-scripts with
+its ASAP7 platform (`$FLOW_HOME`), Verilator, Yosys with read_slang, OpenSTA
+and KLayout, plus the tools listed in `tools/README.rst`, which also says
+which tool runs each step.
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file, with wrappers for SRAMs, clock gates and synchronizers |
+| `tb/` | self-checking top-level testbench and the simulation models of the macros |
+| `model/` | Python reference model, microcode assembler and the generator of `tests/cases/` |
+| `constraints/` | SDC by clock and interface: `func.sdc`, `shift.sdc` and the flow's `flow.sdc` |
+| `flow/` | floorplan, power grid, scan, clock tree, routing, hand-off and picture scripts |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `signoff/` | sign-off configuration and the specification's locked limits |
+| `scripts/` | the project's own checks, the power sources and the hand-off comparison |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | table of runs and a record of each run that decided something |
