@@ -289,14 +289,15 @@ Hand-off views
      - Content
      - Corner and mode
    * - ``vpu.gds``
-     - layout, with the macros as their LEF abstracts
+     - layout; the SRAM macros are empty cells of their own names, since the
+       kit has no layout for them
      - all
    * - ``vpu.v``
      - netlist of the routed block, scan included
      - all
    * - ``vpu.lef``
      - abstract, 375.84 x 95.04 um, signal pins on M4 and M5, supply pins on
-       M9, every layer up to M9 obstructed
+       M9, M1 to M9 obstructed over the whole block
      - all
    * - ``vpu_slow.lib``
      - timing model

@@ -515,13 +515,13 @@ slots, and rb+1 of SAD) is illegal (error 2). An illegal bundle does not issue.
 Result latencies, from the issue cycle to the cycle in which the write lands
 in the bank:
 
-========  ==============================================
-Op        Latency (cycles)
-========  ==============================================
-SAD       4
-LD        5
+==========  ==============================================
+Op          Latency (cycles)
+==========  ==============================================
+SAD         4
+LD          5
 TR2, QUANT  4 + 32 / ``NUM_MULT`` (6 at 16, 8 at 8)
-========  ==============================================
+==========  ==============================================
 
 Every butterfly result lands at most 8 cycles after issue. A register written
 in cycle w can be read by a bundle issued in cycle w + 1. A TR2 of a block can

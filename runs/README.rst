@@ -128,3 +128,13 @@ Each run has a short record beside this table.
      - 0
      - 9,127
      - 007-signoff.rst
+   * - 008
+     - c232027
+     - GDS, release run: PASS
+     - +28.5 (sign-off)
+     - 0
+     - +3.7 (sign-off, FF)
+     -
+     - 0
+     - 9,127
+     - 008-release.rst

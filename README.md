@@ -22,7 +22,7 @@ scan enter on the west edge.*
 
 ## Targets
 
-Release 1.0 is the commit tagged `v1.0`. Every figure below comes
+Release 1.0 is commit `c232027`, tagged `v1.0`. Every figure below comes
 from run 008, the release run: `make signoff` and
 `signoff run signoff/vpu.toml --release` from a clean checkout of that commit
 (runs/008-release.rst).
