@@ -159,7 +159,10 @@ What this run does not show
 Every figure that involves an SRAM macro rests on its typical-only view and
 abstract power and is an estimate; the macros have no internal clock latency,
 so skew and insertion delay stop at their clock pins. The kit's DRC deck ran
-on 76 of the die's 380 windows in both runs, and markers in rules that stock blocks also break are not
+on 76 of the die's 380 windows in both runs. Two more draws on the same
+layout (``signoff run --only drc --seed 2`` and ``--seed 3``, in
+build/signoff/drc-s2 and drc-s3) passed as well, but the draws may overlap, so part of the
+die was never checked; markers in rules that stock blocks also break are not
 judged. The mutant check in these runs uses the default draw; the draws of
 seeds 2 and 3 were run separately on the bench of this commit (28/30 and
 30/30 of all mutants, 19/20 of control mutants each), and their survivors are

@@ -86,8 +86,10 @@ Open, each with its reason:
   only as a few cycles.
 - The clock trunk has the default width: the kit's width table has no double
   width on M6 and M7.
-- The kit's DRC deck runs on a sample of the die's windows (76 of 380), and markers in rules that stock
-  blocks also break are not judged.
+- The kit's DRC deck runs on a sample of 76 of the die's 380 windows. Two
+  more draws (`--only drc --seed 2` and `--seed 3`) on the same GDS passed
+  too, but draws may overlap, so part of the die was never checked. Markers
+  in rules that stock blocks also break are not judged.
 - The timing models leave out the crossings between `hclk` and `clk`, carry
   no derate on their output arcs (the SoC derates the instance by 5%), and
   read `rst_n` up to 221 ps optimistic (integration notes, "Views against the
