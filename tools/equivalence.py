@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--work", required=True, help="working folder, emptied first")
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--sources", nargs="+", required=True)
+    parser.add_argument("--defines", nargs="*", default=[], help="NAME=VALUE macros of the sources")
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--constants", nargs="*", default=[], help="NAME=VALUE inputs held")
     parser.add_argument("--remove-ports", nargs="*", default=[], help="outputs left out of both designs")
@@ -64,6 +65,8 @@ def main():
         command += ["--lib", os.path.realpath(library)]
     for port in args.remove_ports:
         command += ["--remove-port", port]
+    for define in args.defines:
+        command += ["-D", define]
     command += [os.path.realpath(source) for source in args.sources]
     with open(work / "ref.log", "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:

@@ -10,6 +10,9 @@ set_tie_cells -per_port -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L 
 set_port_buffer BUFx2_ASAP7_75t_L
 
 # Sources
+foreach define $::env(SYNTH_DEFINES) {
+  read_rtl -define $define
+}
 read_rtl -top $::env(SYNTH_TOP) -ignore_assertions {*}$::env(SYNTH_SOURCES)
 
 # Registers as written

@@ -21,17 +21,29 @@ SYNTH_UNITS = ahb_if cdc thread_ctl fetch issue regfile sad butterfly lsu
 # Synthesis reruns when the sources, constraints, script or settings change
 # in content. gatesyn gives the same netlist at any thread count, so that
 # count is left out of the stamp.
-$(STAMPS)/synth: STAMP_SETTINGS = $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_UNITS)
+$(STAMPS)/synth: STAMP_SETTINGS = $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_UNITS) $(SYNTH_DEFINES)
 $(STAMPS)/synth: tools/synth.tcl $(RTL_FILES) $(VPU_SDC) $(wildcard $(dir $(VPU_SDC))*.sdc) FORCE
 	$(call content_stamp,)
 
-$(SYNTH_DIR)/vpu.v: $(STAMPS)/synth
-	mkdir -p $(SYNTH_DIR)
-	SYNTH_OUT=$(abspath $(SYNTH_DIR)) NUM_CORES=$(NUM_CORES) SYNTH_TOP=vpu \
+# Arguments: output folder, defines
+synthesize = mkdir -p $(1) && \
+	SYNTH_OUT=$(abspath $(1)) NUM_CORES=$(NUM_CORES) SYNTH_TOP=vpu \
 	SYNTH_SDC=$(abspath $(VPU_SDC)) SYNTH_SDC_DIRS=/opt/signoff CONSTRAINTS_DIR=$(abspath $(dir $(VPU_SDC))) SYNTH_SOURCES="$(abspath $(RTL_FILES))" \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_UNITS="$(SYNTH_UNITS)" \
-	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_UNITS="$(SYNTH_UNITS)" SYNTH_DEFINES="$(2)" \
+	  gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+
+$(SYNTH_DIR)/vpu.v: $(STAMPS)/synth
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DEFINES))
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# The release's function, for the metal-only change
+$(STAMPS)/eco_synth: STAMP_SETTINGS = $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_UNITS)
+$(STAMPS)/eco_synth: tools/synth.tcl $(RTL_FILES) $(VPU_SDC) $(wildcard $(dir $(VPU_SDC))*.sdc) FORCE
+	$(call content_stamp,)
+
+$(ECO_SYNTH_DIR)/vpu.v: $(STAMPS)/eco_synth
+	$(call synthesize,$(ECO_SYNTH_DIR),)
+	grep -E "FLOW-040|PROOF-001" $(ECO_SYNTH_DIR)/synth.log
 
 # Equivalence of the global placement's netlist with the RTL
 # eqcheck follows the stages of the synthesis run that made the netlist. The
@@ -44,7 +56,7 @@ EQUIVALENCE_BUDGET ?= 900
 .PHONY: equivalence
 equivalence: $(BUILD)/placed.v $(SYNTH_DIR)/vpu.v
 	python3 tools/equivalence.py --top vpu --netlist $(BUILD)/placed.v --stages $(SYNTH_DIR)/stages \
-	  --work $(EQUIVALENCE_DIR) --libs $(SYNTH_LIBS) --sources $(RTL_FILES) --clocks clk hclk \
+	  --work $(EQUIVALENCE_DIR) --libs $(SYNTH_LIBS) --sources $(RTL_FILES) --defines $(SYNTH_DEFINES) --clocks clk hclk \
 	  --constants scan_en=0 --remove-ports scan_out --budget $(EQUIVALENCE_BUDGET) --threads $(NUM_CORES)
 
 # Tools that the flow needs beyond the open ones
