@@ -366,19 +366,29 @@ Group                            Quantity              Slow            Typical  
 ``scan_*``                       output hold           101.6 / 101.7   65.8 / 65.9      43.8 / 43.8
 ``scan_*``                       clock to output, min  394.6 / 394.6   297.7 / 297.9    243.7 / 243.7
 ``scan_*``                       clock to output, max  663.0 / 662.8   485.7 / 485.3    389.4 / 389.3
-``rst_n``                        input setup           1095.9 / 875.1  1053.9 / 878.9   1032.4 / 880.9
+``rst_n``                        input setup           875.1 / 875.1   878.9 / 878.9    880.9 / 880.9
 ===============================  ====================  ==============  ===============  ===============
 
 Every port group agrees within 0.7 ps. The differences that remain come from
 the reference: a ``-reference_pin`` earns the block a little clock
 reconvergence credit at its outputs that a number in the top's SDC cannot
-carry. Two differences are larger and matter to the SoC:
+carry. Two points matter to the SoC:
 
-- ``rst_n`` reads 151 to 221 ps better in the models. The block bounds this
-  asynchronous input to one core period, ignoring clock latency; the model
-  turns that bound into a setup check against ``clk``, which adds the clock's
-  insertion delay to the slack. The SoC should bound ``rst_n`` itself as an
-  asynchronous reset and not rely on this arc.
+- ``rst_n`` reaches only the set and clear pins of the two reset synchronizer
+  stages, and the block bounds it to one core period with clock latency
+  ignored. The models hold that bound as a setup check of ``rst_n`` against
+  ``clk`` that counts no clock latency inside the block: 13.9, 10.1 and
+  8.1 ps at the slow, typical and fast corners, the input buffer's delay plus
+  the synchronizer's recovery time. The SoC bounds ``rst_n`` the same way,
+  ``set_max_delay 889 -ignore_clock_latency`` to each instance's ``rst_n``
+  and no hold check, and then reads the slack that flat timing would give.
+  Timed as a synchronous input against ``clk`` instead, the check is
+  pessimistic by the synchronizer's clock arrival, which is safe. Only the
+  release is checked; the assertion acts on the set and clear pins without a
+  clock, and neither the block nor the models time it. The models of release
+  1.0 took that clock arrival (220.8, 175.0 and 151.5 ps) off the check and
+  read ``rst_n`` that much optimistic: with those views, bound ``rst_n`` to
+  668, 714 and 737 ps at the three corners instead of 889 ps.
 - Without any derate on either side (a second run of the same comparison)
   the models' input checks read 4 to 32 ps worse than the block. The models
   keep the block's 5% derates inside their input checks but carry none on

@@ -32,10 +32,74 @@ if {$task eq "constraints"} {
   exit
 }
 
+# Span of one pin group in a Liberty text, from its name to its closing brace
+proc pin_group_span {text pin} {
+  set head "pin(\"$pin\") \{"
+  set start [string first $head $text]
+  if {$start < 0 || [string last $head $text] != $start} {
+    error "the timing model has no single pin group for $pin"
+  }
+  set depth 0
+  for {set index [expr {$start + [string length $head] - 1}]} {$index < [string length $text]} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" { incr depth }
+      "\}" {
+        if {[incr depth -1] == 0} {
+          return [list $start $index]
+        }
+      }
+    }
+  }
+  error "the pin group for $pin has no end"
+}
+
+proc read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
 # Timing model
 # write_timing_model would count an input driver into every arc, so the views'
 # constraints leave set_driving_cell out and the top adds its own drivers.
-write_timing_model -library_name vpu_$corner -cell_name vpu $out/vpu_$corner.lib
+set model_draft $::env(OBJECTS_DIR)/vpu_${corner}_draft.lib
+write_timing_model -library_name vpu_$corner -cell_name vpu $model_draft
+
+# rst_n checks without clock latency
+# The block bounds rst_n to one core period with clock latency ignored.
+# write_timing_model keeps no exception: it turns each such path into a setup
+# check against clk and takes the synchronizer's clock arrival off it, so the
+# top read rst_n by that arrival optimistic. We write the model once more with
+# zero latency at the clock pins of those checks, which leaves their slew as
+# routed, and take rst_n's pin group from it.
+set reset_clock_pins {}
+foreach path_end [find_timing_paths -from [get_ports rst_n] -group_path_count 100 -endpoint_path_count 1] {
+  set clock_pin [get_property $path_end endpoint_clock_pin]
+  if {$clock_pin eq ""} {
+    error "rst_n reaches [get_full_name [get_property $path_end endpoint]], which no clock checks"
+  }
+  puts [format "rst_n check at %s: clock arrival %.2f ps early, %.2f ps late, left out of the model" \
+    [get_full_name [get_property $path_end endpoint]] \
+    [get_property $clock_pin arrival_min_rise] [get_property $clock_pin arrival_max_rise]]
+  lappend reset_clock_pins $clock_pin
+}
+if {[llength $reset_clock_pins] == 0} {
+  error "no timed path from rst_n"
+}
+set reset_draft $::env(OBJECTS_DIR)/vpu_${corner}_reset.lib
+set_clock_latency 0 $reset_clock_pins
+write_timing_model -library_name vpu_$corner -cell_name vpu $reset_draft
+unset_clock_latency $reset_clock_pins
+
+set model [read_text $model_draft]
+set reset_model [read_text $reset_draft]
+lassign [pin_group_span $model rst_n] first last
+lassign [pin_group_span $reset_model rst_n] reset_first reset_last
+set channel [open $out/vpu_$corner.lib w]
+puts -nonewline $channel [string replace $model $first $last [string range $reset_model $reset_first $reset_last]]
+close $channel
+file delete $model_draft $reset_draft
 
 # Clock report of the flow
 source $::env(FLOW_DIR)/zones.tcl

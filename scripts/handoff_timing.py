@@ -36,9 +36,6 @@ GROUP_QUANTITIES = {"``rst_n``": ("input setup",)}
 # Differences over the tolerance that are understood, each with the range of
 # model minus block that it covers, in ps
 EXPLANATIONS = (
-    {"variant": "*", "group": "``rst_n``", "quantity": "input setup", "range": (0.0, 350.0),
-     "text": "the block bounds rst_n to one core period with clock latency ignored; the model holds the bound as "
-             "a setup check on clk, which adds the clock's insertion delay to the slack"},
     {"variant": "no_derate", "group": "*", "quantity": "input setup|input hold", "range": (-40.0, 0.0),
      "text": "the model keeps its input checks with the block's 5 % derates, which this variant leaves off the "
              "block; its output arcs carry none and follow the SDC's derates like the block"},
@@ -270,9 +267,20 @@ def self_test(work, corner, variant, bad_work):
         count = sum(line.startswith("port ") for line in kept)
         return kept[:-1] + [f"end {count} ports"]
 
+    # Release 1.0's models read rst_n optimistic by the synchronizer's clock arrival
+    def reset_with_latency(lines):
+        shifted = []
+        for line in lines:
+            match = re.match(r"^port rst_n input (\S+) (\S+)$", line)
+            if match:
+                line = f"port rst_n input {float(match.group(1)) + 220.78:.2f} {match.group(2)}"
+            shifted.append(line)
+        return shifted
+
     cases = (("report cut short", cut_short, "top", "cut short"),
              ("line that no rule reads", unread_line, "top", "unread line"),
-             ("scan_ group missing", no_scan_group, "both", "group ``scan_*``: no ports"))
+             ("scan_ group missing", no_scan_group, "both", "group ``scan_*``: no ports"),
+             ("rst_n with the clock latency", reset_with_latency, "top", "group ``rst_n``, input setup"))
     failed = 0
     for number, (label, breaking, sides, expected) in enumerate(cases, 1):
         folder = Path(bad_work) / f"case{number}" / corner
