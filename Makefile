@@ -7,6 +7,13 @@ WORK_HOME = $(abspath $(BUILD)/orfs)
 RESULTS = $(WORK_HOME)/results/asap7/vpu/base
 STAMPS = $(BUILD)/stamps
 
+# The base layout carries the function of metal revision 1, and the release's
+# metal-only change brings it to the RTL's own revision
+SYNTH_DEFINES = VPU_REVISION=1
+ECO_BUILD ?= build/eco
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+ECO_WORK = $(ECO_BUILD)/patch
+
 RTL_FILES = rtl/vpu_pkg.sv $(filter-out rtl/vpu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 VPU_SDC = $(firstword $(wildcard constraints/flow.sdc) $(BUILD)/provisional.sdc)
 VPU_NETLIST = $(abspath $(SYNTH_DIR)/vpu.v)
@@ -70,7 +77,7 @@ $(STAMPS)/constraints: $(VPU_SDC) $(wildcard constraints/*.sdc) FORCE
 # told to take these files as old.
 FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/zones.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/stage_setup.tcl $(VPU_OUTLINE)
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/global_place_def.tcl flow/place_reports.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/spares.tcl flow/global_place_def.tcl flow/place_reports.tcl
 
 $(STAMPS)/floorplan: STAMP_SETTINGS = $(DONT_USE_CELLS)
 $(STAMPS)/floorplan: $(FLOORPLAN_SCRIPTS) FORCE

@@ -46,6 +46,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_def.tcl
+# Spare cells for metal-only changes join the global placement ahead of its DEF
+export SPARE_CELLS_TCL = $(FLOW_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_reports.tcl
 
 # Signal layers, with M8 and M9 left to the grid

@@ -56,6 +56,24 @@ report_checks -unconstrained -path_delay max -format end -group_path_count 20 > 
 set setup_file [open $reports/3_checks_setup.txt]
 set setup_text [string trim [read $setup_file]]
 close $setup_file
+
+# Spare flops have their clock pins tied low, so the timer lists them as
+# unclocked; we take them off that list, and the warning if nothing is left.
+set groups {}
+foreach line [split $setup_text \n] {
+  if {[llength $groups] == 0 || [regexp {^\S} $line]} {
+    lappend groups [list $line]
+  } elseif {![regexp {^\s+spare_[A-Z]\d+_flop\d+/CLK$} $line]} {
+    lset groups end [concat [lindex $groups end] [list $line]]
+  }
+}
+set kept {}
+foreach group $groups {
+  if {[llength $group] > 1 || ![string match "*unclocked register/latch pins*" [lindex $group 0]]} {
+    lappend kept [join $group \n]
+  }
+}
+set setup_text [string trim [join $kept \n]]
 if {$setup_text ne ""} {
   lappend faults "constraints leave gaps: [lindex [split $setup_text \n] 0]"
 }

@@ -20,6 +20,9 @@ BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_(L|SL|R)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(L|SL|R)$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_(L|SL|R)$")
 LOCKUP_LATCH = re.compile(r"^DLLx\d_ASAP7_75t_(L|SL|R)$")
+# Spare cells for metal-only changes, spare_<zone><cluster>_<kind><index>,
+# which the checks count apart from the function's cells
+SPARE = re.compile(r"^spare_[A-Z]\d+_[a-z]+\d+$")
 
 
 def verdict(name, passed, text):
@@ -45,6 +48,12 @@ def standard_cells(design, blocks):
     """Instances that are neither macros nor row fillers."""
     return {name: component["master"] for name, component in design.components.items()
             if component["master"] not in blocks and not PHYSICAL_ONLY.match(component["master"])}
+
+
+def without_spares(cells):
+    """Cells that serve the function, and the spares apart."""
+    spares = {name: master for name, master in cells.items() if SPARE.match(name)}
+    return {name: master for name, master in cells.items() if name not in spares}, spares
 
 
 def area_of(masters, sizes):

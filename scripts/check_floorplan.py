@@ -31,6 +31,8 @@ SUPPLY_PIN_LAYER = "M9"
 NORTH_ORIENTS = {"N", "FN"}
 SOUTH_ORIENTS = {"S", "FS"}
 RESET_SYNCHRONIZER_FLOP = "DFFASRHQNx1_ASAP7_75t_R"
+# Spare cells for metal-only changes; their flops stay off the chains
+SPARE = re.compile(r"^spare_[A-Z]\d+_[a-z]+\d+$")
 # Port buffers, repair buffers and clock inverters can sit on a chain net
 REPEATER = re.compile(r"(BUF|HB\d|INV|CKINV)")
 
@@ -470,13 +472,18 @@ def check_scan(design, report):
 
     chained = {inst for flops in chains.values() for inst in flops}
     flops = {name for name, component in design.components.items() if re.match(r"(S?DFF|SDF|DHL|DLL)", component["master"])}
+    spare_flops = {name for name in flops if SPARE.match(name)}
+    flops -= spare_flops
     scan_flops = {name for name in flops if design.components[name]["master"].startswith("SDF")}
     plain = sorted(name for name in flops - scan_flops if design.components[name]["master"] not in (RESET_SYNCHRONIZER_FLOP,)
                    and not design.components[name]["master"].startswith("DLL"))
     loose = sorted(scan_flops - chained)
-    report.line("full_scan", not plain and not loose,
-                f"{len(chained)} of {len(scan_flops)} scan flops on a chain; only the reset synchroniser is left out"
-                + (f"; plain flops: {', '.join(plain[:3])}" if plain else "") + (f"; unchained: {', '.join(loose[:3])}" if loose else ""))
+    chained_spares = sorted(spare_flops & chained)
+    report.line("full_scan", not plain and not loose and not chained_spares,
+                f"{len(chained & scan_flops)} of {len(scan_flops)} scan flops on a chain; only the reset synchroniser "
+                f"and {len(spare_flops - chained)} spare flops are left out"
+                + (f"; plain flops: {', '.join(plain[:3])}" if plain else "") + (f"; unchained: {', '.join(loose[:3])}" if loose else "")
+                + (f"; spare flops on a chain: {', '.join(chained_spares[:3])}" if chained_spares else ""))
 
 
 def read_settings(paths):

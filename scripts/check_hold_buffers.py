@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from check_common import Unreadable, area_of, read_layout, run_cases, standard_cells, verdict
+from check_common import Unreadable, area_of, read_layout, run_cases, standard_cells, verdict, without_spares
 
 LIMIT = 0.10
 
@@ -42,7 +42,8 @@ def main():
         design, sizes, blocks = read_layout(args.def_path)
     except Unreadable as error:
         return verdict("hold_buffers", False, f"cannot read the layout: {error}")
-    cells = standard_cells(design, blocks)
+    # The share is of the function's cells, spares aside
+    cells, spares = without_spares(standard_cells(design, blocks))
     if not cells:
         return verdict("hold_buffers", False, "the layout has no standard cells")
 
@@ -53,7 +54,8 @@ def main():
     share = hold_area / total_area
 
     text = (f"{share:.1%} of {total_area:.0f} um2 of cells: {len(named)} holdN cells and "
-            f"{len(delay)} other delay cells, {hold_area:.1f} um2 (target under {LIMIT:.0%})")
+            f"{len(delay)} other delay cells, {hold_area:.1f} um2 (target under {LIMIT:.0%}; "
+            f"{len(spares)} spares, {area_of(spares.values(), sizes):.1f} um2, not counted)")
     if args.logs:
         count = logged_count(args.logs)
         text += "; the logs report no hold repair" if count is None else f"; the logs report {count} inserted"

@@ -5,7 +5,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from check_common import (BUFFER, INVERTER, LOCKUP_LATCH, SCAN_FLOP, Unreadable, connections,
+from check_common import (BUFFER, INVERTER, LOCKUP_LATCH, SCAN_FLOP, SPARE, Unreadable, connections,
                           read_layout, run_cases, verdict)
 
 CHAINS = 12
@@ -118,9 +118,17 @@ def main():
               f"{'inverting' if chain.inverts else 'non-inverting'}")
     lengths = [len(chain.flops) for chain in chains.values()]
     spread = max(lengths) / min(lengths) - 1 if lengths and min(lengths) else 1.0
+
+    # Spare flops come after the chains are stitched, and stay off them
+    spare_flops = [name for name, component in design.components.items()
+                   if SPARE.match(name) and SCAN_FLOP.match(component["master"])]
+    chained_spares = sorted(inst for chain in chains.values() for inst in chain.flops if SPARE.match(inst))
+    if chained_spares:
+        faults.append(f"spare flops on a chain: {', '.join(chained_spares[:3])}")
+
     passed = len(chains) == args.chains and not faults and spread <= SPREAD
     text = (f"{len(chains)} of {args.chains} chains traced, {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
-            f"{spread:.1%} apart (target within {SPREAD:.0%})")
+            f"{spread:.1%} apart (target within {SPREAD:.0%}); {len(spare_flops) - len(chained_spares)} spare flops off the chains")
     if faults:
         text += "; " + "; ".join(faults[:4])
     return verdict("scan_chains", passed, text)

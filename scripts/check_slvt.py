@@ -7,7 +7,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-from check_common import Unreadable, read_layout, run_cases, standard_cells, verdict
+from check_common import Unreadable, read_layout, run_cases, standard_cells, verdict, without_spares
 
 LIMIT = 0.32
 FLAVOR = re.compile(r"_ASAP7_75t_(L|SL|R)$")
@@ -27,7 +27,8 @@ def main():
         design, sizes, blocks = read_layout(args.def_path)
     except Unreadable as error:
         return verdict("slvt_share", False, f"cannot read the layout: {error}")
-    cells = standard_cells(design, blocks)
+    # Spares stand apart: they are RVT for leakage, and would dilute the share
+    cells, spares = without_spares(standard_cells(design, blocks))
     flavors = Counter()
     unknown = []
     for name, master in cells.items():
@@ -38,11 +39,14 @@ def main():
             unknown.append(master)
     if unknown or not cells:
         return verdict("slvt_share", False, f"no threshold flavor in {', '.join(sorted(set(unknown))[:4]) or 'an empty layout'}")
+    fast_spares = sorted(name for name, master in spares.items() if not master.endswith("_ASAP7_75t_R"))
 
     share = flavors["SL"] / len(cells)
-    return verdict("slvt_share", share <= LIMIT,
-                   f"{share:.1%} of {len(cells)} cells are SLVT ({flavors['L']} LVT, {flavors['R']} RVT; "
-                   f"taps and fillers not counted; target at most {LIMIT:.0%})")
+    text = (f"{share:.1%} of {len(cells)} cells are SLVT ({flavors['L']} LVT, {flavors['R']} RVT; "
+            f"taps, fillers and {len(spares)} spares not counted; target at most {LIMIT:.0%})")
+    if fast_spares:
+        text += f"; spares not in RVT: {', '.join(fast_spares[:4])}"
+    return verdict("slvt_share", share <= LIMIT and not fast_spares, text)
 
 
 if __name__ == "__main__":
