@@ -15,7 +15,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=regs",
+      "+test=regs +revision=2",
       "+test=ops",
       "+test=exchange",
       "+test=random +seed=1",

@@ -128,8 +128,8 @@ wait state.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x56505501
-     - block identifier
+     - 0x56505502
+     - [31:8] block identifier 0x565055; [7:0] metal revision of the layout
    * - 0x0004
      - ``STATUS``
      - RO
@@ -165,6 +165,11 @@ wait state.
      - 0
      - [0] pixel port owned, [2:1] its owner; [3] result port owned, [5:4]
        its owner
+   * - 0x001C
+     - ``IRQ_STATUS``
+     - RO
+     - 0
+     - [7:0] ``IRQ_PENDING[7:0]`` AND ``IRQ_ENABLE[7:0]``; [31:8] 0
    * - 0x0020 + 4t
      - ``THREAD_INFO[t]``
      - RO
@@ -184,6 +189,12 @@ wait state.
 
 After reset the bank map is the identity pairing: thread t owns bank 2t as its
 logical bank 0 and bank 2t+1 as its logical bank 1. No thread owns a port.
+
+The metal revision in ``ID[7:0]`` names the layout: 0x01 is the layout of
+release 1.0 and 0x02 that of release 1.1. A change that is made in the metal
+layers only moves this byte, so software can tell the two apart. The
+differences between the two revisions are listed under "Changes from release
+1.0" below.
 
 ``STATUS``, ``BANK_MAP`` and ``PORT_MAP`` are copies, in the ``hclk`` domain, of
 state held in the core. They are brought up to date by every answer of the core
@@ -259,6 +270,23 @@ with a nonzero code it sets ``IRQ_PENDING[4+t]``. The event also sets
 ``IRQ_PENDING & IRQ_ENABLE`` is set. Writing ones to ``IRQ_PENDING`` clears
 those bits. If an event sets a bit in the same cycle as a write clears it, the
 bit stays set.
+
+``IRQ_STATUS`` shows which pending bits drive ``irq``, so that an interrupt
+handler needs one read. It is read like every other register, from the
+register values at the data phase of the read, with no wait state. A halt event
+that sets a bit of ``IRQ_PENDING`` in the data phase of a read of
+``IRQ_STATUS`` is not seen by that read and is seen by the next one. A read
+that follows a write of ``IRQ_PENDING`` or ``IRQ_ENABLE`` directly (its address
+phase in the write's data phase) sees the written value: the cleared bits are 0
+and the new enables apply. ``irq`` itself rises one ``hclk`` cycle after the
+bit is set in ``IRQ_STATUS``, since it is a register.
+
+Example: with ``IRQ_ENABLE`` = 0x0F, thread 2 halts with error code 0 and sets
+``IRQ_PENDING[2]``. ``IRQ_STATUS`` reads 0x00000004 and ``irq`` is high. A
+write of 0x04 to ``IRQ_PENDING`` clears the bit, and a read of ``IRQ_STATUS``
+right after it returns 0. A halt of thread 1 with error code 3 sets
+``IRQ_PENDING[5]``, which ``IRQ_ENABLE`` masks: ``IRQ_STATUS`` stays 0 and
+``irq`` stays low.
 
 Thread states in ``STATUS`` change to running when the core accepts a launch and
 to a halted state when the halt event arrives in the ``hclk`` domain.
@@ -579,7 +607,10 @@ Where requests meet
      - the launch is judged on the state at the start of the cycle and the
        halting thread counts as running
    * - ``IRQ_PENDING`` clear and a new event on the same bit
-     - the bit stays set
+     - the bit stays set, and ``IRQ_STATUS`` shows it if it is enabled
+   * - A read of ``IRQ_STATUS`` or ``IRQ_PENDING`` and a halt event in its
+       data phase
+     - the read returns the value before the event
    * - ST and LD of one local-store address by any threads
      - they take effect in issue order; in one cycle they use one memory and
        cannot meet
@@ -601,16 +632,43 @@ reads 1, every LAUNCH, FIRMWARE word 7 or SCALING word 7 write ends in ERROR
 with no effect, and a command that was waiting when the reset came is answered
 ERROR and is never executed. The other AHB registers stay readable. When the
 AHB side sees the core reset it sets its copies of ``STATUS``, ``BANK_MAP`` and
-``PORT_MAP`` to their reset values. ``IRQ_PENDING`` and ``THREAD_INFO`` are kept.
+``PORT_MAP`` to their reset values. ``IRQ_PENDING``, ``IRQ_ENABLE`` and
+``THREAD_INFO`` are kept, so ``IRQ_STATUS`` and ``irq`` read the same before,
+during and after a core reset, and in the first cycle after it ends.
 
 ``hresetn`` (AHB). It is sampled on ``hclk`` edges. While it is low the AHB
 registers take their reset values, ``ahb_hreadyout`` is high and ``irq`` is low.
 The core runs on. A halt event raised meanwhile waits in the core domain and is
 delivered after ``hresetn`` rises. A transfer may start in the first cycle after
-``hresetn`` rises. After release, the AHB side asks the core for its state, so
+``hresetn`` rises. ``IRQ_PENDING``, ``IRQ_ENABLE`` and so ``IRQ_STATUS`` read 0
+in that cycle, and ``IRQ_STATUS`` stays 0 until software writes
+``IRQ_ENABLE``. After release, the AHB side asks the core for its state, so
 that ``STATUS``, ``BANK_MAP`` and ``PORT_MAP`` are correct again within about 12
 ``hclk`` cycles; a LAUNCH or line commit written meanwhile waits for that to
 finish.
 
 The reset sequence that the SoC must follow, with the clocks running, is
 given in the integration notes, section "Resets".
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 is a change of the metal layers of release 1.0's base layout. It
+differs at the ports in two registers only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Release 1.0 (revision 0x01)
+     - Release 1.1 (revision 0x02)
+   * - 0x0000 ``ID``
+     - reads 0x56505501
+     - reads 0x56505502
+   * - 0x001C
+     - not a register: every transfer is answered with the two-cycle ERROR
+       response and has no effect
+     - ``IRQ_STATUS``: word reads return ``IRQ_PENDING & IRQ_ENABLE`` with no
+       wait state; word writes are ignored and answered OKAY; byte and
+       halfword transfers are answered ERROR
+

@@ -49,10 +49,11 @@ def case_regs():
     s = Scenario("regs")
     rng = random.Random(11)
     s.op("RES_MODE", 2)
-    s.read(ID, 0x56505501)
+    s.check_id()
     s.read(STATUS, 0)
     s.read(IRQ_PENDING, 0, 0xFF)
     s.read(IRQ_ENABLE, 0, 0xFF)
+    s.read_revised(IRQ_STATUS)
     s.read(LAUNCH, 0, 0x3FFFF)
     s.check_maps()
     for t in range(4):
@@ -61,7 +62,7 @@ def case_regs():
     # read-only registers ignore writes
     for address in (ID, STATUS, BANK_MAP, PORT_MAP, thread_info(0), thread_info(3)):
         s.write(address, 0xFFFFFFFF, OKAY)
-    s.read(ID, 0x56505501)
+    s.check_id()
     s.read(STATUS, 0)
     s.check_maps()
     s.read(thread_info(0), 0, 0xFFF)
@@ -71,7 +72,11 @@ def case_regs():
         s.read(address, 0)
 
     # unlisted addresses and narrow transfers end in ERROR with no effect
-    for address in (0x001C, 0x0030, 0x003C, 0x0100, 0x0800, 0x0FFC, 0x1800, 0x2800, 0x3000, 0x8000, 0xFFFC):
+    def unmapped_in_revision_1(revision):
+        s.write_register(IRQ_STATUS, 0x12345678)
+        s.check_register(IRQ_STATUS)
+    s.by_revision(unmapped_in_revision_1)
+    for address in (0x0030, 0x003C, 0x0100, 0x0800, 0x0FFC, 0x1800, 0x2800, 0x3000, 0x8000, 0xFFFC):
         s.write(address, 0x12345678, ERR)
         s.op("READ_SIZE", address, 2, ERR)
     s.write(IRQ_ENABLE, 0x3C)
@@ -180,6 +185,7 @@ def case_regs():
     s.model.irq_pending = 0
     s.op("WAIT_IRQ", 0, 100)
     s.write(IRQ_ENABLE, 0)
+    irq_status_register(s)
 
     # LAUNCH reads back the last word written, accepted or rejected; line commits leave it alone
     s.launch(2, 0x50, 4, 5, expect=True)
@@ -221,6 +227,98 @@ def case_regs():
     dump(s, 1, 8, 3)
     s.drain()
     return [s]
+
+
+def irq_halts(s, origin, codes):
+    """Each thread t halts with codes[t] (0, or 3 by a receive without the pixel port) and
+    sets its pending bit; none is cleared."""
+    s.program("| halt\n| nop\n| nop\n| nop\n| recv ra=0 imm=0x3F0", origin)
+    for t, code in enumerate(codes):
+        s.launch(t, origin + (4 if code else 0), *s.model.threads[t].banks, expect=True)
+        s.run(t)
+        assert s.model.threads[t].halt_code == code
+        s.wait_halt(t, clear=False)
+
+
+def irq_status_register(s):
+    """IRQ_STATUS against pending bits and enables, its decode, writes and transfer sizes. A
+    revision 1 bench answers every transfer to 0x1C with ERROR and no effect."""
+    origin = 0x60
+    for codes in ((0, 3, 0, 3), (3, 0, 3, 0)):
+        s.clear_pending(0xFF)
+        irq_halts(s, origin, codes)
+        pending = s.model.irq_pending
+        assert pending == (0xA5 if codes[0] == 0 else 0x5A)
+
+        # each enable bit alone and some patterns, each read right after its write
+        for enable in [1 << k for k in range(8)] + [0xFF, 0x00, pending ^ 0xFF, pending, 0x3C]:
+            irq = s.model.irq()
+            s.by_revision(lambda revision: s.pipe(IRQ_ENABLE, enable, IRQ_STATUS if revision > 1 else IRQ_PENDING,
+                                                  irq=(irq, int(bool(pending & enable)))))
+            s.model.irq_enable = enable
+            s.op("CHECK_IRQ", s.model.irq())
+
+        # the addresses one bit away from 0x1C keep their own meaning
+        s.write_register(IRQ_ENABLE, 0x2D if codes[0] == 0 else 0x1B)
+        s.read_revised(IRQ_STATUS)
+        for bit in range(2, 16):
+            s.read_revised(IRQ_STATUS ^ (1 << bit))
+        s.read_revised(IRQ_STATUS)
+
+        # word writes leave every register alone, even back to back with a read
+        for value in (0xFFFFFFFF, 0xFF, pending, pending ^ 0xFF, 0):
+            s.by_revision(lambda revision: s.pipe(IRQ_STATUS, value, IRQ_PENDING))
+            s.by_revision(lambda revision: s.pipe(IRQ_STATUS, value, IRQ_ENABLE))
+            s.by_revision(lambda revision: s.pipe(IRQ_STATUS, value, IRQ_STATUS))
+        s.read(LAUNCH, s.model.last_launch, 0x3FFFF)
+        s.check_maps()
+        for address in (ID, STATUS, BANK_MAP, PORT_MAP) + tuple(thread_info(t) for t in range(4)):
+            s.write_register(address, 0xFFFFFFFF)
+            s.by_revision(lambda revision: s.pipe(address, 0xFFFFFFFF, IRQ_STATUS if revision > 1 else IRQ_ENABLE))
+        s.read(IRQ_PENDING, pending)
+
+        # byte, halfword and doubleword transfers end in ERROR and leave every register alone
+        for address, size in ((0x1C, 0), (0x1D, 0), (0x1E, 0), (0x1F, 0), (0x1C, 1), (0x1E, 1), (0x1C, 3)):
+            s.op("READ_SIZE", address, size, ERR)
+            s.write_register(address, 0xFFFFFFFF, size)
+        s.read(IRQ_PENDING, pending)
+        s.read_revised(IRQ_ENABLE)
+        s.read_revised(IRQ_STATUS)
+
+        # a clear read right after its write, bit by bit; irq falls with the last enabled bit
+        s.write_register(IRQ_ENABLE, 0xFF)
+        s.op("WAIT_IRQ", 1, 10)
+        for bit in range(8):
+            if pending & (1 << bit):
+                irq_after = int(bool(s.model.irq_pending & ~(1 << bit)))
+                s.by_revision(lambda revision: s.pipe(IRQ_PENDING, 1 << bit,
+                                                      IRQ_STATUS if revision > 1 else IRQ_PENDING,
+                                                      irq=(1, irq_after)))
+        s.read_revised(IRQ_STATUS)
+        s.write_register(IRQ_ENABLE, 0)
+
+    # the interface's example: thread 2 halts, the bit is cleared, then an error halt of
+    # thread 1 sets a masked bit
+    s.write_register(IRQ_ENABLE, 0x0F)
+    s.launch(2, origin, *s.model.threads[2].banks, expect=True)
+    s.run(2)
+    s.wait_halt(2, clear=False)
+    s.read_revised(IRQ_STATUS)
+    s.op("CHECK_IRQ", 1)
+    s.by_revision(lambda revision: s.pipe(IRQ_PENDING, 0x04, IRQ_STATUS if revision > 1 else IRQ_PENDING,
+                                          irq=(1, 0)))
+    s.model.irq_pending = 0
+    s.launch(1, origin + 4, *s.model.threads[1].banks, expect=True)
+    s.run(1)
+    s.wait_halt(1, clear=False)
+    assert s.model.irq_pending == 0x20
+    s.read_revised(IRQ_STATUS)
+    s.op("CHECK_IRQ", 0)
+    s.op("IDLE_HCLK", 4)
+    s.op("CHECK_IRQ", 0)
+    s.clear_pending(0xFF)
+    s.write_register(IRQ_ENABLE, 0)
+    s.read_revised(IRQ_STATUS)
 
 
 # Every bundle class, every error code, latencies
@@ -913,7 +1011,58 @@ def case_core_reset():
     s.launch(2, 0x7C, 4, 5, expect=True)
     s.run_and_wait(2)
     s.read(thread_info(2), 0x07F, 0xFFF)
+    irq_status_core_reset(s)
     return [s]
+
+
+def spinners(s, threads, origin=0x40):
+    """Threads that run the long loop at origin, as traffic that a core reset cuts."""
+    for t in threads:
+        s.launch(t, origin, *s.model.threads[t].banks, expect=True)
+
+
+def irq_status_core_reset(s):
+    """IRQ_STATUS and irq hold through core resets: reads in every cycle across resets cut
+    into running threads, and a first read in the first cycle after rst_n rises."""
+    address_of = {1: IRQ_PENDING, 2: IRQ_STATUS}
+    s.clear_pending(0xFF)
+    s.program("| nop\n| nop\n| nop\n| halt\n| recv ra=0 imm=0x3F0", 0x7C)
+    for t, start in ((0, 0x7C), (2, 0x7C), (1, 0x80)):
+        s.launch(t, start, *s.model.threads[t].banks, expect=True)
+        s.run(t)
+        s.wait_halt(t, clear=False)
+    assert s.model.irq_pending == 0x25
+    s.write_register(IRQ_ENABLE, 0x0F)
+    s.read_revised(IRQ_STATUS)
+    s.op("WAIT_IRQ", 1, 10)
+
+    for start, length, phase in ((6, 1, 370), (9, 3, 1230), (4, 8, 2010), (7, 2, 10)):
+        spinners(s, (0, 1, 3))
+        s.reset_stream(address_of, False, start, length, 40, phase)
+        s.poll(STATUS, 0, 0x1FF)
+        s.read_revised(IRQ_STATUS)
+        s.op("CHECK_IRQ", 1)
+
+    # the first transfer after a quiet reset reads IRQ_STATUS; a late rise of rst_n comes
+    # beside the read's address phase
+    for hold, delay in ((2, 0), (6, 1100), (3, 0x8000_0000 | 2300), (1, 650), (2, 0x8000_0000 | 1400)):
+        spinners(s, (1, 3))
+        s.op("CORE_ASSERT", (delay * 7 + 190) % 1100)
+        s.idle(hold)
+        s.read_revised(IRQ_STATUS)
+        s.op("CHECK_IRQ", 1)
+        s.op("CORE_RELEASE", delay)
+        s.read_revised(IRQ_STATUS)
+        s.op("CHECK_IRQ", 1)
+        s.model.core_reset()
+        s.read_revised(IRQ_STATUS)
+        s.poll(STATUS, 0, 0x1FF)
+        s.read_revised(IRQ_STATUS)
+        s.read(IRQ_PENDING, 0x25)
+        s.op("CHECK_IRQ", 1)
+    s.clear_pending(0xFF)
+    s.write_register(IRQ_ENABLE, 0)
+    s.read_revised(IRQ_STATUS)
 
 
 # AHB reset
@@ -938,7 +1087,7 @@ def case_ahb_reset():
     s.op("AHB_ASSERT")
     s.idle(4)
     s.op("AHB_RELEASE")
-    s.read(ID, 0x56505501)
+    s.check_id()
     s.model.ahb_reset()
     s.staging = [None] * 8
 
@@ -1025,7 +1174,66 @@ def case_ahb_reset():
     s.wait_halt(0)
     s.op("WAIT_IRQ", 0, 100)
     s.check_maps()
+    irq_status_ahb_reset(s)
     return [s]
+
+
+def irq_status_ahb_reset(s):
+    """IRQ_STATUS around AHB resets: nonzero before, 0 in the first cycle after release, and
+    0 while a halt event raised during the reset arrives, until IRQ_ENABLE is written."""
+    address_of = {1: IRQ_ENABLE, 2: IRQ_STATUS}
+    s.program("| halt\n| nop\n| nop\n| nop\n| recv ra=0 imm=0x3F0", 0x78)
+    s.program("s: | loop step0=0 step1=0 count=200 target=s\n| halt", 0x60)
+
+    def pending_bits():
+        s.clear_pending(0xFF)
+        for t, start in ((3, 0x78), (2, 0x7C)):
+            s.launch(t, start, *s.model.threads[t].banks, expect=True)
+            s.run(t)
+            s.wait_halt(t, clear=False)
+        assert s.model.irq_pending == 0x48
+        s.write_register(IRQ_ENABLE, 0x0F)
+        s.read_revised(IRQ_STATUS)
+        s.op("WAIT_IRQ", 1, 10)
+
+    # a quiet reset, and the first transfer after it reads IRQ_STATUS
+    for hold in (1, 4):
+        pending_bits()
+        s.op("AHB_ASSERT")
+        s.idle(hold)
+        s.op("AHB_RELEASE")
+        s.model.ahb_reset()
+        s.staging = [None] * 8
+        s.read_revised(IRQ_STATUS)
+        s.read(IRQ_PENDING, 0)
+        s.read(IRQ_ENABLE, 0)
+        s.check_id()
+        s.op("CHECK_IRQ", 0)
+
+    # hresetn cuts reads in every cycle, and a halt event raised while it is low arrives
+    # after release without showing in IRQ_STATUS
+    pending_bits()
+    s.launch(0, 0x60, *s.model.threads[0].banks, expect=True)
+    s.reset_stream(address_of, True, 6, 200, 60)
+    s.run(0)
+    s.poll(IRQ_PENDING, 0x01, 0xFF)
+    s.read(thread_info(0), s.model.thread_info[0], 0xFFF)
+    s.read_revised(IRQ_STATUS)
+    s.op("CHECK_IRQ", 0)
+    s.op("IDLE_HCLK", 3)
+    s.op("CHECK_IRQ", 0)
+    s.by_revision(lambda revision: s.pipe(IRQ_ENABLE, 0x01, IRQ_STATUS if revision > 1 else IRQ_PENDING,
+                                          irq=(0, 1)))
+    s.by_revision(lambda revision: s.pipe(IRQ_PENDING, 0x01, IRQ_STATUS if revision > 1 else IRQ_PENDING,
+                                          irq=(1, 0)))
+    s.write_register(IRQ_ENABLE, 0)
+
+    # the shortest reset in the middle of the reads
+    pending_bits()
+    s.reset_stream(address_of, True, 3, 1, 20)
+    s.read_revised(IRQ_STATUS)
+    s.read(IRQ_PENDING, 0)
+    s.op("CHECK_IRQ", 0)
 
 
 # Shared units, ports and memories under contention
@@ -1529,7 +1737,74 @@ def case_events():
             s.read(LAUNCH, s.model.last_launch, 0x3FFFF)
             s.read(thread_info(other), 0x79, 0xFFF)
             s.check_maps()
+    irq_status_events(s)
     return [s]
+
+
+def irq_status_events(s):
+    """Halt events against reads and clears one data phase per cycle: a read in the cycle
+    of the event returns the old value, a clear in that cycle leaves the bit set, and a
+    masked bit shows in IRQ_PENDING alone."""
+    s.program("\n".join(["| nop"] * 31) + "\n| halt", 0x00)
+    s.load_firmware({a: 0 for a in range(0x20, 0x3F)} | {0x3F: bundle(0, control_raw(12))})
+    s.clear_pending(0xFF)
+
+    def launch(t, error, count, alone=False):
+        bit = 1 << (t + 4 * error)
+        if alone:
+            s.write_register(IRQ_ENABLE, bit)
+        s.launch(t, (0x3F if error else 0x1F) - count, *s.model.threads[t].banks, expect=True)
+        return bit
+
+    def halted(t, cleared):
+        s.run(t)
+        if cleared:
+            s.model.irq_pending &= ~cleared
+            s.drain()
+            s.read(thread_info(t), s.model.thread_info[t], 0xFFF)
+            s.read(STATUS, s.model.status(), 3 << (2 * t))
+        else:
+            s.wait_halt(t)
+
+    # IRQ_STATUS read in every cycle, the bit enabled
+    only = {1: (IRQ_PENDING, IRQ_PENDING), 2: (IRQ_STATUS, IRQ_STATUS)}
+    for t in range(4):
+        for error in (0, 1):
+            for count in (8 + t, 11 + 2 * error, 16 - t):
+                bit = launch(t, error, count, alone=True)
+                s.by_revision(lambda revision: s.event_reads(only[revision], bit))
+                halted(t, 0)
+
+    # IRQ_STATUS and IRQ_PENDING in turn, bits enabled and masked, with and without
+    # another enabled bit pending
+    pairs = {1: (IRQ_PENDING, IRQ_ENABLE), 2: (IRQ_STATUS, IRQ_PENDING)}
+    s.write_register(IRQ_ENABLE, 0x0F)
+    for held in (False, True):
+        if held:
+            bit = launch(0, 0, 9)
+            s.run(0)
+            s.wait_halt(0, clear=False)
+        for t in range(1 if held else 0, 4):
+            for error in (0, 1):
+                for count in (9, 12):
+                    bit = launch(t, error, count + t)
+                    s.by_revision(lambda revision: s.event_reads(pairs[revision], bit))
+                    halted(t, 0)
+    s.clear_pending(0xFF)
+
+    # clears and reads in turn: over these events both the cycle of a clear and the cycle
+    # of a read meet the event
+    clears = {1: IRQ_PENDING, 2: IRQ_STATUS}
+    for t in range(4):
+        for error in (0, 1):
+            for count in range(8, 13):
+                bit = launch(t, error, count + t, alone=True)
+                s.by_revision(lambda revision: s.clear_reads(clears[revision], bit))
+                halted(t, bit)
+                s.read(IRQ_PENDING, 0)
+    s.clear_phases()
+    s.write_register(IRQ_ENABLE, 0)
+    s.op("CHECK_IRQ", 0)
 
 
 # Random multi-thread run against the model

@@ -5,6 +5,15 @@ MASK64 = (1 << 64) - 1
 
 IDLE, RUNNING, HALTED, ERROR = 0, 1, 2, 3
 
+# Register map and metal revisions
+BLOCK_ID = 0x565055
+REVISIONS = (1, 2)
+RELEASE_REVISION = 2
+OKAY, ERR = 0, 1
+ID, STATUS, IRQ_PENDING, IRQ_ENABLE, LAUNCH, BANK_MAP, PORT_MAP, IRQ_STATUS = range(0, 0x20, 4)
+THREAD_INFO = 0x20
+FIRMWARE, SCALING = 0x1000, 0x2000
+
 CE = [[64, 64, 64, 64], [83, 36, -36, -83], [64, -64, -64, 64], [36, -83, 83, -36]]
 CO = [[89, 75, 50, 18], [75, -18, -89, -50], [50, -89, 18, 75], [18, -50, 75, -89]]
 
@@ -99,7 +108,9 @@ class Buffer:
 
 
 class VpuModel:
-    def __init__(self):
+    def __init__(self, revision=RELEASE_REVISION):
+        assert revision in REVISIONS
+        self.revision = revision
         self.firmware = [0] * 256
         self.scaling = [0] * 64
         self.banks = [[None] * 64 for _ in range(8)]
@@ -155,6 +166,59 @@ class VpuModel:
 
     def irq(self):
         return int(bool(self.irq_pending & self.irq_enable & 0xFF))
+
+    def id_word(self):
+        return (BLOCK_ID << 8) | self.revision
+
+    def irq_status(self):
+        """IRQ_STATUS, or None where the revision has no such register."""
+        if self.revision < 2:
+            return None
+        return self.irq_pending & self.irq_enable & 0xFF
+
+    def mapped(self, address):
+        if address in (ID, STATUS, IRQ_PENDING, IRQ_ENABLE, LAUNCH, BANK_MAP, PORT_MAP):
+            return True
+        if address == IRQ_STATUS:
+            return self.revision >= 2
+        return (THREAD_INFO <= address < THREAD_INFO + 16 or FIRMWARE <= address < FIRMWARE + 0x800
+                or SCALING <= address < SCALING + 0x800)
+
+    def read_register(self, address, size=2):
+        """(response, data) of a single read. STATUS leaves out bit 8, which follows the crossing."""
+        if size != 2 or address & 3 or not self.mapped(address):
+            return ERR, None
+        if address == ID:
+            return OKAY, self.id_word()
+        if address == STATUS:
+            return OKAY, self.status()
+        if address == IRQ_PENDING:
+            return OKAY, self.irq_pending
+        if address == IRQ_ENABLE:
+            return OKAY, self.irq_enable
+        if address == LAUNCH:
+            return OKAY, self.last_launch
+        if address == BANK_MAP:
+            return OKAY, self.bank_map()
+        if address == PORT_MAP:
+            return OKAY, self.port_map()
+        if address == IRQ_STATUS:
+            return OKAY, self.irq_status()
+        if address < FIRMWARE:
+            return OKAY, self.thread_info[(address - THREAD_INFO) >> 2]
+        return OKAY, 0
+
+    def write_register(self, address, value, size=2):
+        """Response of a single write to a register without a wait state; LAUNCH and the
+        line windows go through launch() and write_line()."""
+        assert address != LAUNCH and not FIRMWARE <= address < SCALING + 0x800
+        if size != 2 or address & 3 or not self.mapped(address):
+            return ERR
+        if address == IRQ_PENDING:
+            self.irq_pending &= ~value & 0xFF
+        elif address == IRQ_ENABLE:
+            self.irq_enable = value & 0xFF
+        return OKAY
 
     # Line writes
 

@@ -46,7 +46,7 @@ module ahb_if
   input  logic         h_core_in_reset
 );
 
-  localparam logic [31:0] BLOCK_ID       = 32'h5650_5501;
+  localparam logic [31:0] BLOCK_ID       = {24'h56_5055, 8'(REVISION)};
   localparam logic [23:0] BANK_MAP_RESET = 24'hFA_C688;
 
   // Register word addresses, ahb_haddr[5:2]
@@ -57,6 +57,10 @@ module ahb_if
   localparam logic [3:0] REG_LAUNCH      = 4'd4;
   localparam logic [3:0] REG_BANK_MAP    = 4'd5;
   localparam logic [3:0] REG_PORT_MAP    = 4'd6;
+  localparam logic [3:0] REG_IRQ_STATUS  = 4'd7;
+
+  // Word 7 is a register from revision 2 on, and an unmapped address before
+  localparam logic IRQ_STATUS_MAPPED = REVISION >= 2;
 
   logic         transfer;
   logic         word_size;
@@ -111,7 +115,7 @@ module ahb_if
   // Address phase decode
   assign transfer      = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign word_size     = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0);
-  assign register_hit  = (ahb_haddr[15:6] == 10'd0) & (ahb_haddr[5:2] != 4'd7) & (ahb_haddr[5:2] < 4'd12);
+  assign register_hit  = (ahb_haddr[15:6] == 10'd0) & (IRQ_STATUS_MAPPED | (ahb_haddr[5:2] != REG_IRQ_STATUS)) & (ahb_haddr[5:2] < 4'd12);
   assign firmware_hit  = ahb_haddr[15:11] == 5'b00010;
   assign scaling_hit   = ahb_haddr[15:11] == 5'b00100;
   assign legal         = word_size & (register_hit | firmware_hit | scaling_hit);
@@ -329,6 +333,7 @@ module ahb_if
       REG_LAUNCH:      read_data = {14'd0, launch_value & {18{launch_written}}};
       REG_BANK_MAP:    read_data = {8'd0, bank_map};
       REG_PORT_MAP:    read_data = {26'd0, port_map};
+      REG_IRQ_STATUS:  read_data = IRQ_STATUS_MAPPED ? {24'd0, irq_pending & irq_enable} : 32'd0;
       4'd8:            read_data = {20'd0, thread_info[0]};
       4'd9:            read_data = {20'd0, thread_info[1]};
       4'd10:           read_data = {20'd0, thread_info[2]};

@@ -1,5 +1,13 @@
 package vpu_pkg;
 
+  // Metal revision, ID[7:0]
+  // The base layout is synthesized with VPU_REVISION defined as 1. The
+  // release's function, revision 2, is the default.
+`ifndef VPU_REVISION
+`define VPU_REVISION 2
+`endif
+  localparam int REVISION = `VPU_REVISION;
+
   // Sizing
   localparam int NUM_MULT    = 16;
   localparam int NUM_THREADS = 4;

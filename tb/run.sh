@@ -6,6 +6,11 @@ build=${VPU_TB_BUILD:-/var/cache/vpu-build/tb}
 period=${PERIOD_NS:-0.889}
 package=${VPU_TB_PACKAGE:-rtl/vpu_pkg.sv}
 cases=${VPU_TB_CASES:-tests/cases}
+# Macros for the RTL and the bench alike, e.g. VPU_TB_DEFINES="VPU_REVISION=1" for the base layout
+defines=""
+for define in ${VPU_TB_DEFINES:-}; do
+  defines="$defines -D$define"
+done
 mkdir -p "$build"
 cd "$root"
 
@@ -17,7 +22,7 @@ fi
 files="$package $(ls rtl/*.sv | grep -v vpu_pkg.sv) tb/models/*.v tb/vpu_tb.sv"
 if [ "${SKIP_BUILD:-0}" != 1 ]; then
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module vpu_tb \
-    -j 4 --Mdir "$build/obj" -o vpu_tb $files > "$build/build.log" 2>&1 \
+    -j 4 $defines --Mdir "$build/obj" -o vpu_tb $files > "$build/build.log" 2>&1 \
     || { tail -30 "$build/build.log"; echo "build failed"; exit 1; }
 fi
 

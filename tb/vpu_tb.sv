@@ -1,6 +1,11 @@
 // Self-checking bench of vpu, driven by the scripts in tests/cases
 `timescale 1ns/1ps
 
+// Metal revision, as the RTL takes it
+`ifndef VPU_REVISION
+`define VPU_REVISION 2
+`endif
+
 module vpu_tb;
 
   import vpu_pkg::*;
@@ -43,6 +48,14 @@ module vpu_tb;
   localparam int OP_WRITE_UNTIL = 34;
   localparam int OP_REPEAT      = 35;
   localparam int OP_WAIT_RST    = 36;
+  localparam int OP_REVISION    = 37;
+  localparam int OP_PIPE        = 38;
+  localparam int OP_EVENT_READS = 39;
+  localparam int OP_CLEAR_READS = 40;
+  localparam int OP_RESET_READS = 41;
+
+  localparam int BENCH_REVISION = `VPU_REVISION;
+  localparam logic [15:0] ADDRESS_IRQ_PENDING = 16'h0008;
 
   localparam int SCRIPT_LINES = 16384;
   localparam int DATA_LINES   = 8192;
@@ -279,6 +292,7 @@ module vpu_tb;
   logic        sample_resp;
   logic [31:0] sample_rdata;
   logic        sample_hresetn;
+  logic        sample_irq;
 
   task automatic ahb_cycle();
     @(negedge hclk);
@@ -286,6 +300,7 @@ module vpu_tb;
     sample_resp = ahb_hresp;
     sample_rdata = ahb_hrdata;
     sample_hresetn = hresetn;
+    sample_irq = irq;
     @(posedge hclk);
     #(0.1);
   endtask
@@ -418,6 +433,275 @@ module vpu_tb;
         rst_n = 1'b0;
         repeat (width_clk) @(posedge clk);
         #(phase_ps / 1000.0);
+        rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  // Register transfers back to back
+
+  task automatic ahb_read_address(input logic [15:0] address);
+    ahb_address(1'b0, address, 3'd2, 2'b10, 3'b000);
+  endtask
+
+  // A data phase that must end as expected: OKAY in one cycle, ERROR in two
+  task automatic exact_data_phase(input int line, input string what, input int expected,
+                                  output logic [31:0] rdata, output int resp);
+    longint first;
+    first = hclk_cycles;
+    ahb_data_phase(rdata, resp, 20000);
+    if (resp != expected)
+      fail($sformatf("line %0d: %s answered %0d, expected %0d", line, what, resp, expected));
+    else if (hclk_cycles - first != longint'(resp + 1))
+      fail($sformatf("line %0d: %s took %0d cycles", line, what, hclk_cycles - first));
+  endtask
+
+  // a[15:0] first address, a[16] write, a[17] its ERROR, a[18] and a[20] check irq in the
+  // data phase of the read and in the cycle after, at levels a[19] and a[21]; b write data;
+  // c[15:0] read address, c[16] its ERROR; d read data
+  task automatic pipe(input int line, input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
+                      input logic [31:0] d);
+    logic [31:0] rdata;
+    int          resp;
+    ahb_address(a[16], a[15:0], 3'd2, 2'b10, 3'b000);
+    ahb_cycle();
+    ahb_read_address(c[15:0]);
+    ahb_hwdata = a[16] ? b : 32'(next_random());
+    exact_data_phase(line, $sformatf("%s %h", a[16] ? "write to" : "read of", a[15:0]), a[17], rdata, resp);
+    ahb_idle();
+    ahb_hwdata = 32'(next_random());
+    exact_data_phase(line, $sformatf("read of %h right after it", c[15:0]), c[16], rdata, resp);
+    if (resp == 0 && !c[16] && rdata !== d)
+      fail($sformatf("line %0d: read of %h right after %h: expected %h, seen %h", line, c[15:0], a[15:0], d, rdata));
+    if (a[18] && sample_irq !== a[19])
+      fail($sformatf("line %0d: irq %b in the data phase of the read, expected %b", line, sample_irq, a[19]));
+    ahb_cycle();
+    if (a[20] && sample_irq !== a[21])
+      fail($sformatf("line %0d: irq %b in the cycle after the read, expected %b", line, sample_irq, a[21]));
+  endtask
+
+  // Reads of a[15:0] and a[31:16] in turn, one data phase per cycle, while a halt event
+  // sets a pending bit. b holds the values before and after the event, a byte each
+  // (first address before, after, second address before, after). The reads return the
+  // values before until a first one returns the values after, and those from then on.
+  // With d[0] irq is at level d[1] until that read and high from the next cycle on, so
+  // the bit was set at the end of the cycle before: that read returned the old value.
+  // Where the read before it is of a register that the event leaves alone, irq may
+  // already be high in the cycle of that first read. Without d[0] irq stays at d[1].
+  task automatic event_reads(input int line, input logic [31:0] a, input logic [31:0] b, input int limit,
+                             input logic [31:0] d);
+    logic [15:0] address [2];
+    logic [31:0] old_value [2];
+    logic [31:0] new_value [2];
+    int          first = -1;
+    logic [31:0] rdata;
+    int          resp;
+    address[0] = a[15:0];
+    address[1] = a[31:16];
+    old_value[0] = b[7:0];
+    new_value[0] = b[15:8];
+    old_value[1] = b[23:16];
+    new_value[1] = b[31:24];
+    ahb_read_address(address[0]);
+    ahb_cycle();
+    for (int i = 0; ; i++) begin
+      int  slot;
+      logic expected_irq;
+      slot = i % 2;
+      ahb_read_address(address[1 - slot]);
+      ahb_cycle();
+      if (!sample_ready || sample_resp) begin
+        fail($sformatf("line %0d: read %0d of %h: ready %b resp %b", line, i, address[slot], sample_ready, sample_resp));
+        break;
+      end
+      if (first < 0 && sample_rdata !== old_value[slot]) begin
+        first = i;
+        if (first < 2)
+          fail($sformatf("line %0d: read %0d of %h already returned %h: the event came before the reads",
+                         line, i, address[slot], sample_rdata));
+      end
+      if (first >= 0 && sample_rdata !== new_value[slot])
+        fail($sformatf("line %0d: read %0d of %h: expected %h%s, seen %h", line, i, address[slot], new_value[slot],
+                       i == first ? $sformatf(" or %h", old_value[slot]) : "", sample_rdata));
+      expected_irq = d[0] && first >= 0 && i > first ? 1'b1 : d[1];
+      if (d[0] && i == first && old_value[1 - slot] === new_value[1 - slot])
+        expected_irq = sample_irq;
+      if (sample_irq !== expected_irq)
+        fail($sformatf("line %0d: irq %b in the data phase of read %0d of %h (first read after the event %0d), expected %b",
+                       line, sample_irq, i, address[slot], first, expected_irq));
+      if (first >= 0 && i >= first + 3)
+        break;
+      if (i >= limit) begin
+        fail($sformatf("line %0d: no read of %h or %h saw the event in %0d cycles", line, address[0], address[1], limit));
+        break;
+      end
+    end
+    ahb_idle();
+    ahb_data_phase(rdata, resp, 20000);
+    if (resp != 0)
+      fail($sformatf("line %0d: last read answered %0d", line, resp));
+  endtask
+
+  // Clears of pending bit a[7:0] and reads of b[15:0] in turn, one data phase per cycle,
+  // while a halt event sets the bit; the bit is enabled. If the bit is set in the cycle
+  // of a clear it stays set: the read after it returns the bit, and irq is high for two
+  // cycles. If it is set in the cycle of a read, that read and every other returns 0, and
+  // the clear after it leaves irq high for one cycle. d[0] checks that both cases came
+  // since the last check.
+  int clears_in_write_cycle = 0;
+  int clears_in_read_cycle = 0;
+
+  task automatic clear_reads(input int line, input logic [31:0] a, input logic [31:0] b, input int limit,
+                             input logic [31:0] d);
+    logic [31:0] seen [$];
+    logic        high [$];
+    int          rise = -1;
+    int          width = 0;
+    int          fall = -1;
+    int          shown = 0;
+    logic [31:0] rdata;
+    int          resp;
+    if (d[0]) begin
+      $display("event met %0d times in the cycle of a clear, %0d times in the cycle of a read",
+               clears_in_write_cycle, clears_in_read_cycle);
+      if (clears_in_write_cycle == 0 || clears_in_read_cycle == 0)
+        fail($sformatf("line %0d: the events did not meet both a clear and a read", line));
+      clears_in_write_cycle = 0;
+      clears_in_read_cycle = 0;
+      return;
+    end
+    // data phase i is a clear for even i and a read for odd i
+    ahb_address(1'b1, ADDRESS_IRQ_PENDING, 3'd2, 2'b10, 3'b000);
+    ahb_cycle();
+    for (int i = 0; ; i++) begin
+      if (i % 2 == 0)
+        ahb_read_address(b[15:0]);
+      else
+        ahb_address(1'b1, ADDRESS_IRQ_PENDING, 3'd2, 2'b10, 3'b000);
+      ahb_hwdata = i % 2 == 0 ? {24'd0, a[7:0]} : 32'(next_random());
+      ahb_cycle();
+      if (!sample_ready || sample_resp) begin
+        fail($sformatf("line %0d: transfer %0d: ready %b resp %b", line, i, sample_ready, sample_resp));
+        break;
+      end
+      seen.push_back(i % 2 == 1 ? sample_rdata : 32'd0);
+      high.push_back(sample_irq);
+      if (sample_irq === 1'b1 && rise < 0)
+        rise = i;
+      if (rise >= 0 && sample_irq !== 1'b1 && fall < 0)
+        fall = i;
+      if (fall >= 0 && i >= fall + 4)
+        break;
+      if (i >= limit) begin
+        fail($sformatf("line %0d: irq never %s in %0d cycles of clears", line, rise < 0 ? "rose" : "fell", limit));
+        break;
+      end
+    end
+    ahb_idle();
+    ahb_data_phase(rdata, resp, 20000);
+
+    foreach (high[i])
+      if (i >= fall && fall >= 0 && high[i] !== 1'b0)
+        fail($sformatf("line %0d: irq rose again in cycle %0d of the clears", line, i));
+    if (rise < 0 || fall < 0)
+      return;
+    if (rise < 3) begin
+      fail($sformatf("line %0d: irq already high in cycle %0d of the clears", line, rise));
+      return;
+    end
+    width = fall - rise;
+    foreach (seen[i])
+      if (seen[i] !== 32'd0 && !(i == rise - 1 && seen[i] === {24'd0, a[7:0]}))
+        fail($sformatf("line %0d: read in cycle %0d of the clears returned %h (irq high in cycles %0d to %0d)",
+                       line, i, seen[i], rise, fall - 1));
+    shown = seen[rise - 1] === {24'd0, a[7:0]};
+    if ((rise - 2) % 2 == 0) begin
+      clears_in_write_cycle++;
+      if (width != 2 || !shown)
+        fail($sformatf("line %0d: event in the cycle of a clear: irq high %0d cycles, read after it returned %h",
+                       line, width, seen[rise - 1]));
+    end else begin
+      clears_in_read_cycle++;
+      if (width != 1)
+        fail($sformatf("line %0d: event in the cycle of a read: irq high %0d cycles", line, width));
+    end
+  endtask
+
+  // Reads of a[15:0] in every cycle while rst_n (a[16] = 0) or hresetn (a[16] = 1) falls
+  // in read cycle d[7:0] and rises d[15:8] cycles later; the reads go on for d[23:16]
+  // cycles after. rst_n moves d[31:24] * 10 + 5 ps after the hclk edge. The reads return
+  // b before the reset and c from then on, the first one in the first cycle after
+  // release; no read is made while hresetn is low. irq stays at a[17] before and at a[18]
+  // after release, and is low while hresetn is low.
+  task automatic reset_reads(input int line, input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
+                             input logic [31:0] d);
+    int  start;
+    int  release_at;
+    int  total;
+    int  phase_ps;
+    bit  issued = 0;
+    start = int'(d[7:0]);
+    release_at = start + int'(d[15:8]);
+    total = release_at + int'(d[23:16]);
+    phase_ps = 10 * int'(d[31:24]) + 5;
+    for (int i = 0; i <= total; i++) begin
+      bit in_reset;
+      logic expected_irq;
+      if (i == start) begin
+        if (a[16])
+          hresetn = 1'b0;
+        else
+          fork
+            begin
+              #(phase_ps / 1000.0);
+              core_reset_time = $realtime;
+              rst_n = 1'b0;
+            end
+          join_none
+      end
+      if (i == release_at) begin
+        if (a[16])
+          hresetn = 1'b1;
+        else
+          fork
+            begin
+              #(phase_ps / 1000.0);
+              rst_n = 1'b1;
+            end
+          join_none
+      end
+      in_reset = a[16] && i >= start && i < release_at;
+      if (in_reset || i == total)
+        ahb_idle();
+      else
+        ahb_read_address(a[15:0]);
+      ahb_cycle();
+      if (issued && sample_hresetn) begin
+        if (!sample_ready || sample_resp)
+          fail($sformatf("line %0d: read of %h in cycle %0d: ready %b resp %b", line, a[15:0], i - 1,
+                         sample_ready, sample_resp));
+        else if (sample_rdata !== (i - 1 < start ? b : c))
+          fail($sformatf("line %0d: read of %h in cycle %0d of a %s reset from cycle %0d to %0d: expected %h, seen %h",
+                         line, a[15:0], i - 1, a[16] ? "AHB" : "core", start, release_at,
+                         i - 1 < start ? b : c, sample_rdata));
+      end
+      if (a[16] && i > start && i <= release_at)
+        expected_irq = 1'b0;
+      else if (a[16] && i > release_at)
+        expected_irq = a[18];
+      else
+        expected_irq = a[17];
+      if (!(a[16] && i == start) && sample_irq !== expected_irq)
+        fail($sformatf("line %0d: irq %b in cycle %0d of a %s reset from cycle %0d to %0d, expected %b", line,
+                       sample_irq, i, a[16] ? "AHB" : "core", start, release_at, expected_irq));
+      issued = !in_reset && i != total;
+    end
+  endtask
+
+  task automatic core_release_later(input int delay_ps);
+    fork
+      begin
+        #(delay_ps / 1000.0);
         rst_n = 1'b1;
       end
     join_none
@@ -563,10 +847,16 @@ module vpu_tb;
           rst_n = 1'b0;
         end
 
+        // With a[31] rst_n rises a[30:0] ps from now beside the script, so the next
+        // transfer's address phase is the hclk cycle in which it rises
         OP_CORE_RELEASE: begin
-          if (a != 0)
-            #(a / 1000.0);
-          rst_n = 1'b1;
+          if (a[31])
+            core_release_later(a[30:0]);
+          else begin
+            if (a != 0)
+              #(a / 1000.0);
+            rst_n = 1'b1;
+          end
         end
 
         // hresetn moves just after an hclk edge, like the output of a flop
@@ -738,6 +1028,20 @@ module vpu_tb;
           #(0.1);
         end
 
+        // The next b lines belong to revision a alone
+        OP_REVISION: begin
+          if (int'(a) != BENCH_REVISION)
+            line += int'(b);
+        end
+
+        OP_PIPE: pipe(line, a, b, c, d);
+
+        OP_EVENT_READS: event_reads(line, a, b, c, d);
+
+        OP_CLEAR_READS: clear_reads(line, a, b, c, d);
+
+        OP_RESET_READS: reset_reads(line, a, b, c, d);
+
         default: fail($sformatf("line %0d: unknown script operation %0d", line, op));
       endcase
     end
@@ -747,6 +1051,7 @@ module vpu_tb;
   initial begin
     string base;
     int    fd;
+    int    revision;
     static longint limit_ns = 4000000;
 
     void'($value$plusargs("test=%s", test_name));
@@ -754,7 +1059,15 @@ module vpu_tb;
     void'($value$plusargs("cases=%s", cases_dir));
     trace = $test$plusargs("trace");
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
-    $display("test %s seed %0d clk period %.3f ns", test_name, seed, 2.0 * clk_half_ns);
+    $display("test %s seed %0d clk period %.3f ns revision %0d", test_name, seed, 2.0 * clk_half_ns, BENCH_REVISION);
+
+    // A configuration names its revision, so a define that never reached the bench shows
+    if ($value$plusargs("revision=%d", revision) && revision != BENCH_REVISION) begin
+      fail($sformatf("the configuration names revision %0d, and the bench was built for revision %0d",
+                     revision, BENCH_REVISION));
+      $display("BENCH FAIL");
+      $finish(0);
+    end
 
     base = $sformatf("%s_s%0d", test_name, seed);
     fd = $fopen({cases_dir, "/", base, ".scr"}, "r");
