@@ -10,11 +10,11 @@ SYNTH_LIBS = \
   $(foreach g,$(SYNTH_LIB_GROUPS),$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(g)_SLVT_SS_nldm_2*.lib.gz)) \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(foreach g,$(SYNTH_LIB_GROUPS),$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(g)_RVT_SS_nldm_2*.lib.gz)) \
   $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeram_256x64,$(ASAP7_LIB_DIR)/$(m).lib)
 
 # DFFHQx4 has no scan twin. RVT serves only the cells that the wrappers and the
-# constraints name.
+# constraints name, and the spare cells, which the equivalence check reads.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R
 SYNTH_UNITS = ahb_if cdc thread_ctl fetch issue regfile sad butterfly lsu
 
@@ -65,3 +65,19 @@ check-tools:
 	@for tool in gatesyn laypnr eqcheck poppy; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
 	done
+
+# Changed logic of the metal-only change, onto the base layout's spare cells
+# only: the Liberty file holds their masters alone.
+$(ECO_WORK)/mapped.v: $(ECO_WORK)/patch_difference.v $(ECO_WORK)/spares.lib
+	gatesyn --top eco_patch --lib $(ECO_WORK)/spares.lib --threads $(NUM_CORES) -o $@ $< > $(ECO_WORK)/map.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/map.log; exit 1; }
+	grep -E "FLOW-040" $(ECO_WORK)/map.log
+
+# Equivalence of the changed layout's netlist with the RTL at its revision.
+# The netlist keeps the base synthesis's registers and names, whose stages
+# guide the check.
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_BUILD)/final.v $(ECO_SYNTH_DIR)/vpu.v
+	python3 tools/equivalence.py --top vpu --netlist $(ECO_BUILD)/final.v --stages $(ECO_SYNTH_DIR)/stages \
+	  --work $(ECO_BUILD)/equivalence --libs $(SYNTH_LIBS) --sources $(RTL_FILES) --clocks clk hclk \
+	  --constants scan_en=0 --remove-ports scan_out --budget $(EQUIVALENCE_BUDGET) --threads $(NUM_CORES)
