@@ -4,8 +4,9 @@ Haridwar-VPU design review
 The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. They worked concrete cases through it
 and reported the faults they could show. A second reading of the plan later
-added cases S1 to S5, and a reading of the constraints and records against the
-signed-off layout added S6 and S7. Each row gives the failing case, its
+added cases S1 to S5, a reading of the constraints and records against the
+signed-off layout added S6 and S7, and the metal-only change of release 1.1
+added E1 to E6. Each row gives the failing case, its
 severity, what was changed, and the bench run (``+test=NAME``) or flow run that
 covers it.
 
@@ -172,6 +173,57 @@ covers it.
      - ``scan_en`` is a timed input of the ``shift`` mode with the scan ports'
        budget.
      - run 008: ``scan_en`` paths at SS and FF
+   * - E1
+     - The first revision switch left the read term of 0x001C in the read
+       multiplexer at revision 1, where no transfer can reach it, so the
+       base would have carried part of the new function as dead logic and
+       the change would have been only a decode.
+     - serious
+     - At revision 1 the read term is 0 as well; the base has no logic of
+       the new register.
+     - eco stage: changed endpoints include ``ahb_hrdata[7:0]``
+   * - E2
+     - Random values of the registers and ports found the read data changes
+       but not the four address-decode endpoints (``data_valid``,
+       ``data_window``, ``hreadyout_q``, ``hresp_q``): 0x001C is one address
+       in 2^14, and no vector of 16,384 hit it.
+     - serious
+     - Endpoints that agree on every vector are proved one by one with an
+       SMT solver; the four were found changed there.
+     - eco stage: ``changes.txt``; sign-off ``equiv`` on the changed layout
+   * - E3
+     - Taken as new logic, the new netlist's cones of the read data were
+       79 gates reading 124 base nets, since synthesis had built the
+       multiplexer anew, which would need about 150 spares.
+     - serious
+     - The change is the old net XOR the difference of the new and the old
+       cone, both down to registers and ports; synthesis reduces that to the
+       new terms (81 spares).
+     - eco stage: the patch's spare count
+   * - E4
+     - The difference logic first read the AHB inputs at the ports, ahead of
+       the port and hold buffers, so its new paths into the decode registers
+       would have had no hold margin at FF.
+     - serious
+     - A buffered copy of a port or register is taken as that source, and
+       the copy that the old logic reads is chosen.
+     - sign-off ``slack`` of the changed layout (hold at FF)
+   * - E5
+     - With the change's top layer lowered to M6, the router took up every
+       net that had wires on M7, 7,626 nets, and lost 20 ps of setup and
+       hold.
+     - serious
+     - The change routes on the base's signal layers, M1 to M7, and
+       sign-off's ``frozen`` check holds the grid's M8, M9 and their vias.
+     - sign-off ``frozen``
+   * - E6
+     - Tied clock pins of the spare flops showed as unclocked registers in
+       the placement landing check, and the equivalence check read no
+       Liberty for the RVT spares.
+     - minor
+     - The landing check leaves out the spare flops' clock pins alone; the
+       synthesis library list has every RVT group.
+     - CI: ``ci-flow``, ``equivalence``
 
 The second reading left open, and the specification now settles, the unit
 latencies (4, 5 and 4 + 32 / ``NUM_MULT``) and the FIFO depths (8 words each).

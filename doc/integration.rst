@@ -422,3 +422,42 @@ What the models leave out:
   every clock figure at a macro pin is an estimate.
 - The ``shift`` mode. The models are written in ``func``; the scan ports'
   arcs are there, at the functional periods.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 is release 1.0's block with a change of function made in the
+metal layers. It drops into the same place in the SoC: outline, pins, pin
+order, supplies and bumps are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``ID`` (0x0000)
+     - 0x56505501
+     - 0x56505502; ``ID[7:0]`` is the metal revision
+   * - 0x001C
+     - unmapped, two-cycle ERROR response
+     - ``IRQ_STATUS``, read-only, ``IRQ_PENDING & IRQ_ENABLE`` in bits [7:0]
+   * - Spare cells
+     - none
+     - clusters of RVT spares in every zone, mostly in zones A and B
+       (specification, section "Spare cells"); those that the change used
+       are part of the function, the others stay tied
+   * - Layers that differ from the base layout
+     - (no base layout)
+     - signal layers M1 to M7 and the vias between them; the base layers,
+       M8, M9 and their vias are those of the base layout
+   * - Views
+     - run 008
+     - all views written again from the changed layout; the ``rst_n`` arcs
+       of the timing models now agree with the flat block (section "Views
+       against the block")
+
+Software tells the two apart by ``ID[7:0]``. A driver that reads
+``IRQ_STATUS`` on revision 1 gets an ERROR response, so it should read
+``IRQ_PENDING`` and ``IRQ_ENABLE`` there instead.
+

@@ -389,6 +389,199 @@ figure that involves a macro clock pin is an estimate. A real SRAM's internal
 clock latency would move its launch later by that latency and its hold
 requirement with it, and the offsets above would be set again from its views.
 
+Spare cells
+-----------
+
+The base layout, metal revision 1, carries spare cells, so that a change of
+function can be made in the metal layers alone, as release 1.1 does to reach
+revision 2. A flow step after the global placement inserts them in clusters,
+once the scan chains are stitched, and the detailed placement legalizes them
+with the other cells; the clock tree, routing and fill follow as usual. Each
+spare is named ``spare_<zone><cluster>_<kind><index>`` (``spare_B3_xor2``,
+say), and each of its cluster's tie nets ``spare_<zone><cluster>_tie<index>``,
+so that a change finds them by pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster of zones A and B
+     - In another cluster
+     - In all
+   * - inverter
+     - INVx1
+     - 4
+     - 3
+     - 111
+   * - buffer
+     - BUFx2
+     - 2
+     - 2
+     - 68
+   * - NAND2
+     - NAND2x1
+     - 6
+     - 3
+     - 129
+   * - NOR2
+     - NOR2x1
+     - 4
+     - 2
+     - 86
+   * - AOI21
+     - AOI21x1
+     - 3
+     - 2
+     - 77
+   * - OAI21
+     - OAI21x1
+     - 3
+     - 2
+     - 77
+   * - XOR2
+     - XOR2x1
+     - 6
+     - 2
+     - 104
+   * - mux
+     - AO22x1
+     - 2
+     - 1
+     - 43
+   * - scan flop
+     - SDFHx1
+     - 1
+     - 1
+     - 34
+   * - tie-high
+     - TIEHIx1
+     - 1
+     - 1
+     - 34
+   * - tie-low, tying the inputs
+     - TIELOx1
+     - 5
+     - 3
+     - 120
+
+Every spare is RVT (``_ASAP7_75t_R``), the flavour of least leakage that the
+flow reads, and none is SLVT. The kit has no two-input multiplexer, so the mux
+is AO22x1, which takes the select on one AND input and its inverse, from a
+spare inverter, on the other. The sizes are the x1 cells that the flow uses
+elsewhere, so that a patch synthesized for a change maps onto them one for
+one. The 883 spares take 89.6 um2, 0.98% of the 9,189 um2 of the function's
+standard cells, and leak 0.91 uW at SS, 0.02% of the block's leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Clusters
+     - Where they stand
+     - Cells
+     - Area (um2)
+   * - A
+     - 4
+     - among the cells of ``ahb_if`` (two), ``cdc`` and ``thread_ctl``
+     - 148
+     - 15.3
+   * - B
+     - 7
+     - among the cells of ``ahb_if`` below the firmware memory (three) and
+       of ``thread_ctl`` (two); two spread along the zone
+     - 229
+     - 23.6
+   * - C
+     - 9
+     - spread along the zone, a third and two thirds of the way up in turn
+     - 198
+     - 19.8
+   * - D
+     - 8
+     - as in C, moved clear of the scaling memory
+     - 176
+     - 17.6
+   * - E
+     - 6
+     - as in C, moved clear of the local-store memories
+     - 132
+     - 13.2
+
+A cluster among a unit stands at the median of an equal share of that unit's
+cells in the zone, taken west to east. The register change of a release lands
+in ``ahb_if`` and ``thread_ctl``, so zones A and B hold the larger clusters,
+rich in XOR, NAND, NOR, AOI and OAI cells: 220 such gates, 20 muxes,
+42 inverters, 22 buffers and 11 flops, twice what a change of about 100
+two-input gates needs.
+
+Every input of a spare is tied low, by a tie-low cell of its cluster for at
+most 16 inputs, so that no gate floats to mid-rail, where it would leak and
+could switch at random; outputs are left open, so that a change connects a
+spare without cutting any net. The spares, flops aside, and their tie nets are
+``dont_touch``, which keeps repair from sizing, buffering or removing them and
+from splitting the tie nets. The tree builder stops at a ``dont_touch`` flop,
+so the spare flops stay free: their clock pins are tied low with their other
+inputs, they are on no clock tree and no repair step times them, and they
+came out of the layout unchanged. They are inserted after the chains are
+stitched and are on none, and the project's own checks count all spares apart
+from the function's cells.
+
+A changed gate takes the nearest free spare of its master: its inputs move
+from the tie net onto the logic nets and its output is wired to its loads, as
+the next section describes. A changed constant would take a tie-high or
+tie-low cell, and a new register a spare flop, whose clock pin would move
+onto a nearby leaf net of the tree; it would stay off the chains. No cell
+moves, so only the metal layers change.
+
+Revisions and the metal-only change
+-----------------------------------
+
+The repository holds one RTL, at the function of the newest release. The
+macro ``VPU_REVISION`` (default 2) gives the metal revision, which is
+``ID[7:0]``, and switches the register added since: at revision 1 the word at
+0x001C is not decoded and its read term is 0, so that the function at the
+ports is that of release 1.0.
+The base layout is synthesized with ``VPU_REVISION`` set to 1 and signed off
+as ``vpu-base`` (design file ``design_base.json``, whose bench expects
+revision 1). The released layout is the base layout with the change of
+release 1.1 made in its metal layers, and is signed off as ``vpu`` against
+the RTL at revision 2.
+
+The change is a chain of scripted stages on the routed base database (make
+``eco``):
+
+1. The RTL is synthesized at revision 2 with the base's settings.
+2. Every endpoint (output port, register data pin, clock-gate enable and
+   macro input) of the base netlist is compared with its namesake in the new
+   netlist. Both are simulated on 16,384 random values of the registers,
+   ports and macro outputs, and the endpoints that agree on all of them are
+   then proved equal one by one with an SMT solver, each within half a
+   second, since a change that shows at one address alone passes random
+   values unseen. An endpoint that differs has changed.
+3. For each changed endpoint the base keeps the buffers that serve that
+   endpoint alone (port and hold buffers), and the pin ahead of them is
+   rewired. The new function is written as the old net XOR the difference
+   of the new and the old cone, both taken down to registers, ports and
+   macros. The two cones share all but a few terms, and synthesis onto the
+   spares' masters alone reduces the difference to those terms.
+4. Each cell of that logic takes the nearest free spare of its master, by
+   the mean place of what it connects to. The result is written as the
+   patch ``eco/patch.tcl``, a list of new nets and pin connections that is
+   committed; the stage writes it again and fails if it differs.
+5. The router's session reads the base's final database, applies the patch,
+   removes the wires of every net that gained or lost a pin (the new nets,
+   the rewired logic nets and the spares' tie nets), and routes those nets by
+   incremental global routing and detailed routing on the base's signal
+   layers. It fails if the number of instances changed. The flow's final
+   report, parasitics and GDS follow as a variant of their own.
+
+Sign-off's ``frozen`` check holds the changed layout to the base: the same
+cells in the same places, fill included, the same pins, pin order, ports and
+outline, and wiring changes on the signal layers M1 to M7 and their vias
+alone. Its equivalence check proves the changed netlist against the netlist
+synthesized at revision 2 and against the RTL.
+
 Budgets
 -------
 

@@ -1,6 +1,10 @@
-# Hand-off views of the routed block, the frozen outline and the full sign-off run
+# Hand-off views of the released layout, the frozen outline and the full sign-off run
 
-HANDOFF = $(BUILD)/handoff
+# The views are those of the released layout, the base with its metal-only
+# change, which the flow keeps as its own variant
+HANDOFF_VARIANT = eco
+HANDOFF_RESULTS = $(WORK_HOME)/results/asap7/vpu/$(HANDOFF_VARIANT)
+HANDOFF = $(ECO_BUILD)/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_SCRIPT = flow/handoff.tcl
 SIGNOFF_OUT ?= build/signoff/vpu
@@ -23,12 +27,12 @@ outline-freeze: $(SYNTH_DIR)/cells_flat.txt flow/outline.py
 # libraries, and from constraints without the input driver. The mode files are
 # written flat from the routed tree, since their port budgets count from a
 # clock pin that only the layout knows.
-HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_WORK = $(ECO_BUILD)/handoff_work
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = $(HANDOFF)/vpu.gds $(HANDOFF)/vpu.v $(HANDOFF)/vpu.lef $(HANDOFF)/vpu_all_corners.spef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vpu_$(corner).lib $(HANDOFF)/vpu_clock_$(corner).txt) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/vpu_$(mode).sdc)
-HANDOFF_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(HANDOFF_SCRIPT) flow/clock_report.tcl flow/zones.tcl
+HANDOFF_INPUTS = $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_SCRIPT) flow/clock_report.tcl flow/zones.tcl
 
 # The kit has one set of RC rules, so one parasitics file serves every corner.
 # Copies under corner names would read as three RC corners, so the target
@@ -39,15 +43,15 @@ handoff: $(HANDOFF_VIEWS)
 	test "$$(ls $(HANDOFF)/*.spef)" = "$(HANDOFF)/vpu_all_corners.spef"
 	@ls -l $(HANDOFF_VIEWS)
 
-$(HANDOFF)/vpu.gds: $(RESULTS)/6_final.gds
+$(HANDOFF)/vpu.gds: $(HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/vpu.v: $(RESULTS)/6_final.v
+$(HANDOFF)/vpu.v: $(HANDOFF_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/vpu_all_corners.spef: $(RESULTS)/6_final.spef
+$(HANDOFF)/vpu_all_corners.spef: $(HANDOFF_RESULTS)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -63,7 +67,7 @@ $(HANDOFF_WORK)/views/func.sdc: $(wildcard constraints/*.sdc)
 
 # The flow's own folders for logs and reports stay untouched: each session
 # logs into the hand-off's work folder.
-HANDOFF_ORFS = $(ORFS) LOG_DIR=$(abspath $(HANDOFF_WORK))/logs REPORTS_DIR=$(abspath $(HANDOFF_WORK))/reports \
+HANDOFF_ORFS = $(ORFS) FLOW_VARIANT=$(HANDOFF_VARIANT) LOG_DIR=$(abspath $(HANDOFF_WORK))/logs REPORTS_DIR=$(abspath $(HANDOFF_WORK))/reports \
   OBJECTS_DIR=$(abspath $(HANDOFF_WORK))/objects
 
 handoff_session = mkdir -p $(HANDOFF) $(HANDOFF_WORK) && \
@@ -143,9 +147,9 @@ $(HANDOFF_COMPARE)/%/flat_derated.txt $(HANDOFF_COMPARE)/%/flat_no_derate.txt: $
 
 # Both checks run, and the target fails at the end if either did
 .PHONY: handoff-compare handoff-compare-self-test
-handoff-compare: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE_REPORTS) $(RESULTS)/6_final.def scripts/handoff_timing.py scripts/handoff_pins.py
+handoff-compare: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF_RESULTS)/6_final.def scripts/handoff_timing.py scripts/handoff_pins.py
 	@status=0; \
-	python3 scripts/handoff_pins.py --lef $(HANDOFF)/vpu.lef --def $(RESULTS)/6_final.def \
+	python3 scripts/handoff_pins.py --lef $(HANDOFF)/vpu.lef --def $(HANDOFF_RESULTS)/6_final.def \
 	  $(foreach corner,$(HANDOFF_CORNERS),--model $(HANDOFF)/vpu_$(corner).lib) --output $(HANDOFF)/compare_pins.txt || status=1; \
 	python3 scripts/handoff_timing.py --work $(HANDOFF_COMPARE) --corners $(HANDOFF_CORNERS) \
 	  --variants $(HANDOFF_VARIANTS) --output $(HANDOFF)/compare_timing.txt || status=1; \
@@ -159,7 +163,7 @@ HANDOFF_BAD = $(HANDOFF_WORK)/bad
 handoff-compare-self-test: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF_COMPARE)/slow/vpu_top.v \
     $(HANDOFF_COMPARE)/slow/ports_derated.sdc
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/wrong_corner/slow
-	python3 scripts/handoff_pins.py --self-test $(HANDOFF_BAD)/lef --lef $(HANDOFF)/vpu.lef --def $(RESULTS)/6_final.def
+	python3 scripts/handoff_pins.py --self-test $(HANDOFF_BAD)/lef --lef $(HANDOFF)/vpu.lef --def $(HANDOFF_RESULTS)/6_final.def
 	python3 scripts/handoff_timing.py --self-test $(HANDOFF_BAD)/reports --work $(HANDOFF_COMPARE) --corners slow \
 	  --variants derated
 	cp $(HANDOFF_COMPARE)/slow/vpu_top.v $(HANDOFF_COMPARE)/slow/ports_derated.sdc $(HANDOFF_COMPARE)/slow/flat_derated.txt \
@@ -171,30 +175,42 @@ handoff-compare-self-test: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF
 	  $(HANDOFF_BAD)/wrong_corner/compare_timing.txt
 
 # Full sign-off
-# The layout is rebuilt from the checkout up to GDS first, since every later
-# step reads it. Sign-off, the project's own checks and the views then each
-# run whatever the others gave, and the target fails at the end if any did.
-# Sign-off reads build/flow, as its configuration names, and takes about 20
-# minutes and up to 36 GB at four jobs, so its output goes to a log.
+# The base layout is rebuilt from the checkout up to GDS first, then its
+# metal-only change, since every later step reads them. Sign-off of both
+# layouts, the project's own checks on both and the views of the released
+# one then each run whatever the others gave, and the target fails at the
+# end if any did. A sign-off run takes about 40 minutes and up to 36 GB at
+# four jobs, so the two run one after the other, each into a log.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_LOG = $(SIGNOFF_OUT).log
+SIGNOFF_BASE_OUT ?= build/signoff/vpu-base
 
-# A release run adds the release bars: make signoff-run SIGNOFF_FLAGS=--release
+# A release run adds the release bars: make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run signoff-run-base checks-eco
 
 signoff:
-	$(MAKE) --no-print-directory synth final power-sources
+	$(MAKE) --no-print-directory synth final power-sources eco
 	@failed=""; \
-	for target in signoff-run checks handoff handoff-compare; do \
+	for target in signoff-run signoff-run-base checks checks-eco handoff handoff-compare; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff missed:$$failed"; exit 1; fi; \
-	echo "signoff: sign-off, checks and hand-off views passed"
+	echo "signoff: sign-off of both layouts, checks and hand-off views passed"
+
+# Arguments: configuration, output folder, variables of the configuration
+signoff_run = mkdir -p $(dir $(2)) && \
+  nohup signoff run $(1) $(3) $(SIGNOFF_FLAGS) --out $(2) -j $(SIGNOFF_JOBS) < /dev/null > $(2).log 2>&1; \
+  status=$$?; tail -1 $(2).log; exit $$status
 
 signoff-run:
-	@test "$(BUILD)" = build/flow || { echo "sign-off reads build/flow, not $(BUILD)"; exit 1; }
-	mkdir -p $(dir $(SIGNOFF_OUT))
-	nohup signoff run signoff/vpu.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) < /dev/null > $(SIGNOFF_LOG) 2>&1; \
-	status=$$?; tail -1 $(SIGNOFF_LOG); exit $$status
+	$(call signoff_run,signoff/vpu.toml,$(SIGNOFF_OUT),-D build=$(ECO_BUILD) -D base=$(BUILD))
+
+signoff-run-base:
+	$(call signoff_run,signoff/vpu_base.toml,$(SIGNOFF_BASE_OUT),-D build=$(BUILD))
+
+# The own checks on the changed layout; the hold buffers are the base's, since
+# the change adds no cell
+checks-eco:
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_BUILD)/final.def CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  CHECKS_BUILD=$(ECO_BUILD)/checks

@@ -1,12 +1,33 @@
-# The power sources are the SoC's bumps over the block, as written by
-# scripts/power_sources.py from the grid's M9 straps.
+# The released layout: the base layout with its metal-only change to
+# revision 2. The power sources are the SoC's bumps over the block, as
+# written by scripts/power_sources.py from the grid's M9 straps.
 include = ["signoff/vpu.limits.toml", "signoff/vpu.power.toml"]
 design = "design.json"
 
+[vars]
+build = "build/eco"
+base = "build/flow"
+
+# The synthesized netlist is the release RTL's, so that equivalence proves
+# the changed layout against the new function
 [files]
-synth = "build/flow/synth/vpu.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/vpu.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# Metal-only change
+# Only wiring may differ from the base: the same cells in the same places,
+# fill included, and the same pins, ports and outline. The layers listed are
+# those held as in the base, wires, vias and fill. The change uses the signal
+# layers M1 to M7 and the vias between them: the spares' pins are on M1, and
+# the router takes the rewired nets, the tie nets that lose a spare input and
+# a few neighbours on whatever signal layer it needs, up to M7 for a few
+# long AHB input nets. The grid's M8 and M9 and their vias stay as they are.
+[frozen]
+start = "$base/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only change: spare cells are connected and wires change on the signal layers M1 to M7 and their vias alone"
 
 # Modes
 [[mode]]
@@ -125,7 +146,7 @@ reason = "AHB-Lite inputs that the subordinate accepts and ignores, since every 
 [[allow]]
 what = "constant_output"
 names = ["ahb_hrdata[24]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
-reason = "only the ID register drives read data bits 31 to 24, and these bits of its value 0x56505501 are 0"
+reason = "only the ID register drives read data bits 31 to 24, and these bits of its value 0x565055xx are 0"
 
 [[allow]]
 what = "unread_input"
