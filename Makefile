@@ -40,9 +40,14 @@ include tools/tools.mk
 # for the cells that the wrappers instantiate.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R
 
+# The layout runs on a fixed number of threads, whatever NUM_CORES says, since
+# its results repeat exactly only at one count, and the metal-only change's
+# committed patch is written from that layout
+LAYOUT_CORES = 6
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
   VPU_NETLIST=$(VPU_NETLIST) VPU_SDC=$(abspath $(VPU_SDC)) VPU_OUTLINE=$(VPU_OUTLINE) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc \

@@ -13,7 +13,9 @@ estimate_parasitics -placement
 # Zones padded to the latest one
 # The zone trees differ by up to 90 ps, mostly by the depth of the trees below
 # their clock gates. We add a buffer behind an early zone's tap until it is
-# within half a buffer of the latest zone.
+# within half a buffer of the latest zone. The target is that zone's mean
+# before any padding: taken afresh each round, it rose with every buffer
+# that overshot, and the late zones were padded too, 25 ps more insertion.
 set pad_master BUFx12f_ASAP7_75t_SL
 set pad_cells {}
 set taps [get_cells clock_tap_*]
@@ -28,7 +30,9 @@ for {set round 0} {$round < 6} {incr round} {
     }
     set zone_mean($name) [mean $flops]
   }
-  set latest [tcl::mathfunc::max {*}[lmap name $zone_names {set zone_mean($name)}]]
+  if {$round == 0} {
+    set latest [tcl::mathfunc::max {*}[lmap name $zone_names {set zone_mean($name)}]]
+  }
   set padded 0
   foreach name $zone_names {
     if {$latest - $zone_mean($name) < 7.0} {

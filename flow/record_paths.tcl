@@ -65,6 +65,25 @@ if {$corner eq "slow"} {
   section "worst hold path out of a bank macro" -path_delay min -from $bank_clock_pins
 }
 
+# Paths through the spares that the metal-only change connected
+set used_spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      lappend used_spares [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+if {[llength $used_spares] > 0} {
+  set kind [expr {$corner eq "slow" ? "max" : "min"}]
+  section "worst path through the changed logic" -path_delay $kind -through $used_spares
+  section "worst path through the changed logic to ahb_hrdata" -path_delay $kind -through $used_spares \
+    -to [get_ports ahb_hrdata*]
+}
+
 if {$mode eq "shift"} {
   set lockup [get_cells scan_lockup_hclk]
   section "chain 0 into the lockup latch" -path_delay min_max -to [get_pins -of_objects $lockup -filter "direction == input"]

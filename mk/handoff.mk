@@ -180,8 +180,8 @@ handoff-compare-self-test: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF
 # layouts, the project's own checks on both and the views of the released
 # one then each run whatever the others gave, and the target fails at the
 # end if any did. A sign-off run takes about 40 minutes and up to 36 GB at
-# four jobs, so the two run one after the other, each into a log.
-SIGNOFF_JOBS ?= 4
+# four jobs, so the two run side by side at two jobs each, each into a log.
+SIGNOFF_JOBS ?= 2
 SIGNOFF_BASE_OUT ?= build/signoff/vpu-base
 
 # A release run adds the release bars: make signoff SIGNOFF_FLAGS=--release
@@ -191,12 +191,18 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory synth final power-sources eco
+	$(MAKE) --no-print-directory -j3 -k signoff-run signoff-run-base signoff-own
+	@echo "signoff: sign-off of both layouts, checks and hand-off views passed"
+
+# The own checks and the views run beside the two sign-off runs; every one
+# runs, and the target fails at the end if any missed
+.PHONY: signoff-own
+signoff-own:
 	@failed=""; \
-	for target in signoff-run signoff-run-base checks checks-eco handoff handoff-compare; do \
+	for target in checks checks-eco handoff handoff-compare; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff missed:$$failed"; exit 1; fi; \
-	echo "signoff: sign-off of both layouts, checks and hand-off views passed"
+	if [ -n "$$failed" ]; then echo "signoff missed:$$failed"; exit 1; fi
 
 # Arguments: configuration, output folder, variables of the configuration
 signoff_run = mkdir -p $(dir $(2)) && \

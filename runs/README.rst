@@ -1,6 +1,32 @@
 Runs
 ====
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - What changed
+   * - 1.0
+     - c232027
+     - 008
+     - first release: the block signed off at its targets inside the frozen
+       outline
+   * - 1.1
+     - RELEASE_COMMIT
+     - 009
+     - spare cells in a new base layout at metal revision 1; a metal-only
+       change of that layout to revision 2 (``IRQ_STATUS`` at 0x001C, the
+       revision in ``ID[7:0]``); the ECO stages; ``rst_n`` in the timing
+       views
+
+Table of runs
+-------------
+
 One row per run that decided something. Slack figures are at the slow corner
 (SS, 0.63 V, 100 C) in the ``func`` mode unless the record says otherwise.
 Each run has a short record beside this table.
