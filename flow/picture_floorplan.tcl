@@ -42,6 +42,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
+  if {[regexp {^(spare_[A-E][0-9]+)_} [$inst getName] -> cluster]} {
+    lappend spare_x($cluster) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend spare_y($cluster) [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    continue
+  }
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   foreach name $zone_names {
     if {$x < $zone($name,x1)} {
@@ -49,6 +54,13 @@ foreach inst [$block getInsts] {
     }
   }
   gui::highlight_inst [$inst getName] [dict get $zone_group $name]
+}
+
+# Spare clusters as white crosses at their centres
+foreach cluster [array names spare_x] {
+  set x [expr {[tcl::mathop::+ {*}$spare_x($cluster)] / [llength $spare_x($cluster)]}]
+  set y [expr {[tcl::mathop::+ {*}$spare_y($cluster)] / [llength $spare_y($cluster)]}]
+  add_label -position [list $x $y] -anchor center -color white -size 10 "+"
 }
 
 # Zone letters below the south edge, clear of the pin markers

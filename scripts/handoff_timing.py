@@ -35,7 +35,14 @@ GROUP_QUANTITIES = {"``rst_n``": ("input setup",)}
 
 # Differences over the tolerance that are understood, each with the range of
 # model minus block that it covers, in ps
+# The derates' share is 5 % of the data path and of the capture clock: at
+# most 5 % of (period - input delay + 350 ps of insertion), 42 ps for the
+# core clock's ports and 88 ps for the AHB side's 1.4 ns paths.
 EXPLANATIONS = (
+    {"variant": "no_derate", "group": "``ahb_*``, ``irq``, ``hresetn``", "quantity": "input setup|input hold",
+     "range": (-88.0, 0.0),
+     "text": "the model keeps its input checks with the block's 5 % derates, which this variant leaves off the "
+             "block, and an AHB input path may take 1.4 ns"},
     {"variant": "no_derate", "group": "*", "quantity": "input setup|input hold", "range": (-40.0, 0.0),
      "text": "the model keeps its input checks with the block's 5 % derates, which this variant leaves off the "
              "block; its output arcs carry none and follow the SDC's derates like the block"},
