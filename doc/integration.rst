@@ -7,8 +7,9 @@ frame-buffer DMA, the result port on the south edge facing the entropy coder,
 and AHB-Lite, the interrupt, clocks, resets and scan on the west edge. The SoC
 places four copies. These notes give what is needed to place, power, clock and
 test the block. Its behaviour at the ports and registers is in the
-Haridwar-VPU interface document. The figures below come from run 008, the
-release run (runs/).
+Haridwar-VPU interface document. The figures below come from run 009, the
+release 1.1 run (runs/), except the static drop figure under "Power", which
+is still release 1.0's (IR-TODO).
 
 Pins
 ----
@@ -64,10 +65,10 @@ straps, 1.76 um wide, running the full height of the core (90.74 um). They
 stand in groups of three (two ``VSS``, one ``VDD``) every 8.33 um, a sixth of
 the assumed bump pitch, and the SoC connects to them from its bumps.
 
-The static drop figure of the block (2.33% on ``VDD`` and 2.38% on ``VSS`` of
-the 0.63 V supply at SS, run 008) assumes the following bumps over the block,
-each a 16 um pad on a 50 um grid per rail and fed as four points along every
-M9 strap of its rail under the pad:
+The static drop figure of the block (IR-TODO: 2.33% on ``VDD`` and 2.38% on
+``VSS`` of the 0.63 V supply at SS, from release 1.0's run 008) assumes the
+following bumps over the block, each a 16 um pad on a 50 um grid per rail and
+fed as four points along every M9 strap of its rail under the pad:
 
 .. list-table::
    :header-rows: 1
@@ -124,10 +125,12 @@ block's boundary in functional use.
 
 Insertion delay of ``clk`` from the pin to the registers and macro clock pins,
 with extracted parasitics and the 5% late derate, from the hand-off clock
-reports of run 008. The pin has no driver in these reports, since the SoC
+reports of run 009. The pin has no driver in these reports, since the SoC
 brings its own. With the BUFx4 driver of the port budgets, as the block's own
-clock check times it, the slow figures are about 18 ps higher (329 ps at most,
-against the specification's 350 ps).
+clock check times it, the slow figures are about 19 ps higher (341 ps at most,
+against the specification's 350 ps). The skew over the flops and macro clock
+pins is 68 ps at the slow corner either way, against the specification's
+80 ps.
 
 .. list-table::
    :header-rows: 1
@@ -139,29 +142,29 @@ against the specification's 350 ps).
      - Fast (ps)
    * - flops
      - 10,313
-     - 250.7 to 310.9
-     - 198.2 to 244.2
-     - 170.8 to 209.8
+     - 256.7 to 321.9
+     - 202.4 to 257.4
+     - 174.0 to 224.0
    * - register banks
      - 32
-     - 241.3 to 266.9
-     - 189.7 to 215.9
-     - 163.8 to 189.4
+     - 254.0 to 280.2
+     - 200.8 to 220.8
+     - 173.1 to 190.4
    * - local store
      - 4
-     - 256.4 to 262.4
-     - 207.1 to 211.8
-     - 181.5 to 185.4
+     - 266.4 to 274.2
+     - 214.2 to 220.6
+     - 186.8 to 192.7
    * - firmware memory
      - 1
-     - 257.9
-     - 204.2
-     - 176.6
+     - 261.0
+     - 209.3
+     - 182.7
    * - scaling memory
      - 1
-     - 250.0
-     - 200.5
-     - 174.4
+     - 279.5
+     - 223.4
+     - 193.5
 
 The macro clock pins are placed ahead of the flops beside them on purpose
 (Haridwar-VPU specification, section "Clock tree"). The abstract macros
@@ -273,14 +276,15 @@ The protocol:
   together could catch an unknown value across them.
 - ``scan_en`` must be 0 in functional use.
 
-The project's scan shift simulation (``make checks``) shifts a random pattern
-through every chain of the routed netlist at 5 ns and gives the polarities
-above.
+The project's scan shift simulation (``make checks``, and ``make checks-eco``
+for the changed layout) shifts a random pattern through every chain of the
+routed netlist at 5 ns and gives the polarities above.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into build/flow/handoff/.
+``make handoff`` writes the views of the released layout, the base layout
+with its metal-only change, into build/eco/handoff/.
 
 .. list-table::
    :header-rows: 1
@@ -335,50 +339,54 @@ a small top and times it against the routed block, flat, with that corner's
 libraries and one shared SDC: the ``func`` port budgets with the block's 5%
 derates and no driving cell. The budgets count from the port reference that
 each corner's clock report names (the register nearest the mean clock
-arrival; at the slow corner 245.5 ps early and 283.0 ps late for ``clk``,
-60.9 and 72.2 ps for ``hclk``). Worst slack per port group, and the range of
-clock-to-output delay, in ps as model / block (run 008):
+arrival; at the slow corner 256.8 ps early and 296.4 ps late for ``clk``,
+62.7 and 74.2 ps for ``hclk``). Worst slack per port group, and the range of
+clock-to-output delay, in ps as model / block, with the largest difference of
+the three corners (run 009):
 
-===============================  ====================  ==============  ===============  ===============
-Group                            Quantity              Slow            Typical          Fast
-===============================  ====================  ==============  ===============  ===============
-``pix_*``                        input setup           154.0 / 154.0   235.7 / 235.7    281.4 / 281.4
-``pix_*``                        input hold            69.0 / 69.0     45.3 / 45.3      25.6 / 25.6
-``pix_*``                        output setup          104.8 / 105.4   200.6 / 201.1    256.6 / 256.9
-``pix_*``                        output hold           201.1 / 201.6   145.3 / 145.3    112.8 / 112.8
-``pix_*``                        clock to output, min  494.1 / 494.6   377.2 / 377.2    312.7 / 312.7
-``pix_*``                        clock to output, max  599.7 / 599.1   451.8 / 451.3    368.7 / 368.3
-``res_*``                        input setup           60.5 / 60.5     189.4 / 189.4    245.8 / 245.8
-``res_*``                        input hold            67.1 / 67.1     45.5 / 45.5      28.1 / 28.1
-``res_*``                        output setup          89.3 / 89.5     209.8 / 210.4    277.4 / 277.8
-``res_*``                        output hold           44.5 / 44.5     28.1 / 28.1      16.9 / 17.0
-``res_*``                        clock to output, min  337.5 / 337.5   260.1 / 260.1    216.8 / 216.9
-``res_*``                        clock to output, max  685.2 / 685.0   512.5 / 511.9    417.9 / 417.5
-``ahb_*``, ``irq``, ``hresetn``  input setup           865.3 / 865.3   1015.8 / 1015.8  1098.8 / 1098.8
-``ahb_*``, ``irq``, ``hresetn``  input hold            28.9 / 28.9     15.1 / 15.1      7.5 / 7.5
-``ahb_*``, ``irq``, ``hresetn``  output setup          882.8 / 883.3   1026.3 / 1026.8  1108.0 / 1108.4
-``ahb_*``, ``irq``, ``hresetn``  output hold           84.8 / 84.8     56.4 / 56.4      38.9 / 38.9
-``ahb_*``, ``irq``, ``hresetn``  clock to output, min  167.0 / 167.0   122.5 / 122.5    96.3 / 96.4
-``ahb_*``, ``irq``, ``hresetn``  clock to output, max  548.0 / 547.5   391.4 / 391.0    302.7 / 302.4
-``scan_*``                       input setup           481.1 / 481.1   537.2 / 537.2    566.9 / 566.9
-``scan_*``                       input hold            21.7 / 21.7     14.0 / 14.0      7.1 / 7.1
-``scan_*``                       output setup          263.8 / 263.9   388.8 / 389.2    458.1 / 458.1
-``scan_*``                       output hold           101.6 / 101.7   65.8 / 65.9      43.8 / 43.8
-``scan_*``                       clock to output, min  394.6 / 394.6   297.7 / 297.9    243.7 / 243.7
-``scan_*``                       clock to output, max  663.0 / 662.8   485.7 / 485.3    389.4 / 389.3
-``rst_n``                        input setup           875.1 / 875.1   878.9 / 878.9    880.9 / 880.9
-===============================  ====================  ==============  ===============  ===============
+===============================  ====================  =============  =============  ===============  ==================
+Group                            Quantity              Slow           Typical        Fast             Largest difference
+===============================  ====================  =============  =============  ===============  ==================
+``pix_*``                        input setup           134.6 / 134.6  221.4 / 221.4  270.0 / 270.0    0.0
+``pix_*``                        input hold            75.0 / 75.0    49.9 / 49.9    32.4 / 32.4      0.0
+``pix_*``                        output setup          89.1 / 89.9    179.0 / 179.5  228.9 / 229.3    0.8
+``pix_*``                        output hold           226.4 / 226.8  165.3 / 165.3  121.3 / 121.3    0.4
+``pix_*``                        clock to output, min  532.8 / 533.2  407.1 / 407.1  329.3 / 329.3    0.4
+``pix_*``                        clock to output, max  626.7 / 625.9  481.8 / 481.2  403.2 / 402.8    0.8
+``res_*``                        input setup           109.8 / 109.8  213.8 / 213.8  264.6 / 264.6    0.0
+``res_*``                        input hold            62.9 / 62.9    43.5 / 43.5    28.9 / 28.9      0.0
+``res_*``                        output setup          155.8 / 156.1  244.6 / 244.8  294.1 / 294.2    0.4
+``res_*``                        output hold           39.4 / 39.4    23.6 / 23.8    13.0 / 13.0      0.2
+``res_*``                        clock to output, min  345.8 / 345.8  265.4 / 265.6  221.0 / 221.1    0.2
+``res_*``                        clock to output, max  630.0 / 629.7  486.1 / 485.9  408.0 / 407.9    0.4
+``ahb_*``, ``irq``, ``hresetn``  input setup           580.2 / 581.0  849.8 / 850.3  997.3 / 998.0    0.8
+``ahb_*``, ``irq``, ``hresetn``  input hold            29.0 / 29.0    15.3 / 15.3    8.4 / 8.4        0.0
+``ahb_*``, ``irq``, ``hresetn``  output setup          591.4 / 592.5  855.4 / 856.1  1003.9 / 1004.3  1.1
+``ahb_*``, ``irq``, ``hresetn``  output hold           86.0 / 86.0    56.5 / 56.5    38.8 / 38.8      0.0
+``ahb_*``, ``irq``, ``hresetn``  clock to output, min  170.2 / 170.2  123.9 / 123.9  97.3 / 97.3      0.0
+``ahb_*``, ``irq``, ``hresetn``  clock to output, max  841.3 / 840.2  563.9 / 563.1  407.9 / 407.5    1.1
+``scan_*``                       input setup           500.0 / 500.0  550.4 / 550.4  573.0 / 573.0    0.0
+``scan_*``                       input hold            20.1 / 20.1    11.6 / 11.6    4.7 / 4.7        0.0
+``scan_*``                       output setup          256.9 / 257.2  378.0 / 378.4  446.8 / 447.1    0.4
+``scan_*``                       output hold           112.8 / 113.0  74.4 / 74.5    50.4 / 50.4      0.2
+``scan_*``                       clock to output, min  419.2 / 419.4  316.3 / 316.3  258.4 / 258.5    0.2
+``scan_*``                       clock to output, max  681.0 / 680.8  505.0 / 504.6  407.5 / 407.2    0.4
+``rst_n``                        input setup           874.5 / 874.5  878.5 / 878.5  880.4 / 880.4    0.0
+===============================  ====================  =============  =============  ===============  ==================
 
-Every port group agrees within 0.7 ps. The differences that remain come from
-the reference: a ``-reference_pin`` earns the block a little clock
+Every port group agrees within 1.1 ps, and every port within 1.62 ps
+(``ahb_haddr[9]``, input setup, slow corner). The differences at the outputs
+come from the reference: a ``-reference_pin`` earns the block a little clock
 reconvergence credit at its outputs that a number in the top's SDC cannot
-carry. Two points matter to the SoC:
+carry. The AHB inputs' setup, which agreed exactly in release 1.0, now reads
+up to 0.8 ps worse in the models, within the comparison's 5 ps tolerance.
+Two points matter to the SoC:
 
 - ``rst_n`` reaches only the set and clear pins of the two reset synchronizer
   stages, and the block bounds it to one core period with clock latency
   ignored. The models hold that bound as a setup check of ``rst_n`` against
-  ``clk`` that counts no clock latency inside the block: 13.9, 10.1 and
-  8.1 ps at the slow, typical and fast corners, the input buffer's delay plus
+  ``clk`` that counts no clock latency inside the block: 14.5, 10.5 and
+  8.6 ps at the slow, typical and fast corners, the input buffer's delay plus
   the synchronizer's recovery time. The SoC bounds ``rst_n`` the same way,
   ``set_max_delay 889 -ignore_clock_latency`` to each instance's ``rst_n``
   and no hold check, and then reads the slack that flat timing would give.
@@ -390,10 +398,15 @@ carry. Two points matter to the SoC:
   read ``rst_n`` that much optimistic: with those views, bound ``rst_n`` to
   668, 714 and 737 ps at the three corners instead of 889 ps.
 - Without any derate on either side (a second run of the same comparison)
-  the models' input checks read 4 to 32 ps worse than the block. The models
-  keep the block's 5% derates inside their input checks but carry none on
-  their output arcs, so the SoC must derate the block instance by 5%, as the
-  block itself is timed, or its outputs read about 5% optimistic.
+  the models' input checks read 4 to 40 ps worse than the block per port
+  group, 41 ps at the worst port (``ahb_haddr[9]``, input setup, slow
+  corner), and ``rst_n`` 0.7 to 1.2 ps worse. The models keep the block's 5%
+  derates inside their input checks but carry none on their output arcs, so
+  the SoC must derate the block instance by 5%, as the block itself is timed,
+  or its outputs read about 5% optimistic. The comparison accepts the
+  derates' share of an input check, 5% of the path and the clock: up to 75 ps
+  at the AHB inputs, whose paths may take 1.4 ns (5% of 1.4 ns plus about
+  100 ps of ``hclk`` insertion), and up to 40 ps at the other ports.
 
 The abstract LEF against the routed DEF, pin by pin (name, direction, layer,
 edge and shapes within 5 nm), and the three models' ports against the DEF:
@@ -426,9 +439,10 @@ What the models leave out:
 Changes from release 1.0
 ------------------------
 
-Release 1.1 is release 1.0's block with a change of function made in the
-metal layers. It drops into the same place in the SoC: outline, pins, pin
-order, supplies and bumps are those of release 1.0.
+Release 1.1 is a new base layout of the block, which carries spare cells,
+with a change of function made in its metal layers. It drops into the same
+place in the SoC: outline, pins, pin order, supplies and bumps are those of
+release 1.0.
 
 .. list-table::
    :header-rows: 1

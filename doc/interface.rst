@@ -278,8 +278,8 @@ that sets a bit of ``IRQ_PENDING`` in the data phase of a read of
 ``IRQ_STATUS`` is not seen by that read and is seen by the next one. A read
 that follows a write of ``IRQ_PENDING`` or ``IRQ_ENABLE`` directly (its address
 phase in the write's data phase) sees the written value: the cleared bits are 0
-and the new enables apply. ``irq`` itself rises one ``hclk`` cycle after the
-bit is set in ``IRQ_STATUS``, since it is a register.
+and the new enables apply. ``irq`` itself rises and falls one ``hclk`` cycle
+after ``IRQ_STATUS`` becomes nonzero or zero, since it is a register.
 
 Example: with ``IRQ_ENABLE`` = 0x0F, thread 2 halts with error code 0 and sets
 ``IRQ_PENDING[2]``. ``IRQ_STATUS`` reads 0x00000004 and ``irq`` is high. A
@@ -633,8 +633,10 @@ with no effect, and a command that was waiting when the reset came is answered
 ERROR and is never executed. The other AHB registers stay readable. When the
 AHB side sees the core reset it sets its copies of ``STATUS``, ``BANK_MAP`` and
 ``PORT_MAP`` to their reset values. ``IRQ_PENDING``, ``IRQ_ENABLE`` and
-``THREAD_INFO`` are kept, so ``IRQ_STATUS`` and ``irq`` read the same before,
-during and after a core reset, and in the first cycle after it ends.
+``THREAD_INFO`` are kept, so ``IRQ_STATUS`` and ``irq`` read the same in every
+``hclk`` cycle before, during and after a core reset: from the cycle in which
+``rst_n`` falls, through the cycle in which it rises, to the cycles after the
+core has left reset and the AHB side has seen it.
 
 ``hresetn`` (AHB). It is sampled on ``hclk`` edges. While it is low the AHB
 registers take their reset values, ``ahb_hreadyout`` is high and ``irq`` is low.
@@ -653,8 +655,9 @@ given in the integration notes, section "Resets".
 Changes from release 1.0
 ------------------------
 
-Release 1.1 is a change of the metal layers of release 1.0's base layout. It
-differs at the ports in two registers only.
+Release 1.1 is a new layout of the block, whose base carries spare cells and
+the function of release 1.0, with a change of function made in its metal
+layers. It differs from release 1.0 at the ports in two registers only.
 
 .. list-table::
    :header-rows: 1

@@ -470,8 +470,8 @@ flow reads, and none is SLVT. The kit has no two-input multiplexer, so the mux
 is AO22x1, which takes the select on one AND input and its inverse, from a
 spare inverter, on the other. The sizes are the x1 cells that the flow uses
 elsewhere, so that a patch synthesized for a change maps onto them one for
-one. The 883 spares take 89.6 um2, 0.98% of the 9,189 um2 of the function's
-standard cells, and leak 0.91 uW at SS, 0.02% of the block's leakage.
+one. The 883 spares take 89.6 um2, 0.98% of the 9,148 um2 of the function's
+standard cells in the base layout, and leak LEAK-TODO at SS (run 009).
 
 .. list-table::
    :header-rows: 1
@@ -512,8 +512,12 @@ A cluster among a unit stands at the median of an equal share of that unit's
 cells in the zone, taken west to east. The register change of a release lands
 in ``ahb_if`` and ``thread_ctl``, so zones A and B hold the larger clusters,
 rich in XOR, NAND, NOR, AOI and OAI cells: 220 such gates, 20 muxes,
-42 inverters, 22 buffers and 11 flops, twice what a change of about 100
-two-input gates needs.
+42 inverters, 22 buffers and 11 flops. The change of release 1.1 took 81 of
+them (26 NOR2, 21 inverters, 20 NAND2, 8 AO22, 4 XOR2 and 2 AOI21), all in
+zones A and B. The two zones hold every kind twice over but NOR2, 40 against
+52. An AOI21 with one input tied high is a NOR2, but the patch writer takes
+only spares of the mapped cell's own master, so a second change of this kind
+would take 12 NOR2 from the nearest clusters of zone C.
 
 Every input of a spare is tied low, by a tie-low cell of its cluster for at
 most 16 inputs, so that no gate floats to mid-rail, where it would leak and

@@ -35,12 +35,13 @@ GROUP_QUANTITIES = {"``rst_n``": ("input setup",)}
 
 # Differences over the tolerance that are understood, each with the range of
 # model minus block that it covers, in ps
-# The derates' share is 5 % of the data path and of the capture clock: at
-# most 5 % of (period - input delay + 350 ps of insertion), 42 ps for the
-# core clock's ports and 88 ps for the AHB side's 1.4 ns paths.
+# The derates' share is 5 % of the data path and of the capture clock's
+# insertion. An AHB input has 1.4 ns of path and hclk about 100 ps of
+# insertion, so 75 ps; the core clock's ports keep the 40 ps that release
+# 1.0 was held to, below 5 % of their 489 ps of path and 350 ps of insertion.
 EXPLANATIONS = (
     {"variant": "no_derate", "group": "``ahb_*``, ``irq``, ``hresetn``", "quantity": "input setup|input hold",
-     "range": (-88.0, 0.0),
+     "range": (-75.0, 0.0),
      "text": "the model keeps its input checks with the block's 5 % derates, which this variant leaves off the "
              "block, and an AHB input path may take 1.4 ns"},
     {"variant": "no_derate", "group": "*", "quantity": "input setup|input hold", "range": (-40.0, 0.0),
