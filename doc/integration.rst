@@ -8,8 +8,7 @@ and AHB-Lite, the interrupt, clocks, resets and scan on the west edge. The SoC
 places four copies. These notes give what is needed to place, power, clock and
 test the block. Its behaviour at the ports and registers is in the
 Haridwar-VPU interface document. The figures below come from run 009, the
-release 1.1 run (runs/), except the static drop figure under "Power", which
-is still release 1.0's (IR-TODO).
+release 1.1 run (runs/).
 
 Pins
 ----
@@ -65,8 +64,8 @@ straps, 1.76 um wide, running the full height of the core (90.74 um). They
 stand in groups of three (two ``VSS``, one ``VDD``) every 8.33 um, a sixth of
 the assumed bump pitch, and the SoC connects to them from its bumps.
 
-The static drop figure of the block (IR-TODO: 2.33% on ``VDD`` and 2.38% on
-``VSS`` of the 0.63 V supply at SS, from release 1.0's run 008) assumes the
+The static drop figure of the block (2.33% on ``VDD`` and 2.38% on ``VSS``
+of the 0.63 V supply at SS in run 009, as in release 1.0) assumes the
 following bumps over the block, each a 16 um pad on a 50 um grid per rail and
 fed as four points along every M9 strap of its rail under the pad:
 

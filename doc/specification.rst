@@ -471,7 +471,8 @@ is AO22x1, which takes the select on one AND input and its inverse, from a
 spare inverter, on the other. The sizes are the x1 cells that the flow uses
 elsewhere, so that a patch synthesized for a change maps onto them one for
 one. The 883 spares take 89.6 um2, 0.98% of the 9,148 um2 of the function's
-standard cells in the base layout, and leak LEAK-TODO at SS (run 009).
+standard cells in the base layout, and leak 0.08 uW at the typical corner
+of sign-off's power check, 0.003% of the block's 3.1 mW of leakage (run 009).
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,7 @@ Releases
      - first release: the block signed off at its targets inside the frozen
        outline
    * - 1.1
-     - RELEASE_COMMIT
+     - 1888965
      - 009
      - spare cells in a new base layout at metal revision 1; a metal-only
        change of that layout to revision 2 (``IRQ_STATUS`` at 0x001C, the
@@ -164,3 +164,23 @@ Each run has a short record beside this table.
      - 0
      - 9,127
      - 008-release.rst
+   * - 009
+     - 1888965
+     - GDS, base with spares (``vpu-base``): PASS
+     - +32.9 (sign-off)
+     - 0
+     - +6.4 (sign-off, FF)
+     -
+     - 0
+     - 9,148 and 89.6 of spares
+     - 009-release-1.1.rst
+   * - 009
+     - 1888965
+     - GDS, metal-only change to revision 2 (``vpu``): PASS
+     - +32.9 (sign-off)
+     - 0
+     - +6.4 (sign-off, FF)
+     -
+     - 0
+     - as the base
+     - 009-release-1.1.rst

@@ -103,3 +103,31 @@ ci-flow`` with no change redoes no stage.
 
 Not checked here: timing slack at placement, which the flow reports but CI
 does not judge, and the clock tree and routing stages, which CI does not run.
+
+Release 1.1
+-----------
+
+From release 1.1 on, ``make ci`` also signs off the base's bench at revision
+1 (``ci-signoff-base``), places the spare cells in the flow to global
+placement, and rebuilds the metal-only change (``ci-eco``): the base routed
+to GDS, the change's synthesis and cones, the patch written again and
+compared with ``eco/patch.tcl``, the change routed, and eqcheck's proof of
+the changed netlist against the RTL at revision 2. On a fresh clone of
+commit 1888965 with an empty HOME, ``.ci/run`` passed in 19 min 23 s at
+four cores (the layout itself runs on six threads, as always).
+
+Both checks that the change writes itself were seen to fail once on a bad
+input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``make eco-patch``
+     - ``eco/patch.tcl`` with one spare renamed
+     - ``FAIL  eco-patch  ... differs from the patch written now``
+   * - Instance count in ``flow/eco.tcl``
+     - the patch with one buffer created at its end
+     - ``[ERROR FLW-0964] ECO: 146969 instances before and 146970 after``
