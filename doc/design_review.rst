@@ -6,7 +6,7 @@ had only the requirements and the plan. They worked concrete cases through it
 and reported the faults they could show. A second reading of the plan later
 added cases S1 to S5, a reading of the constraints and records against the
 signed-off layout added S6 and S7, and the metal-only change of release 1.1
-added E1 to E6. Each row gives the failing case, its
+added E1 to E8. Each row gives the failing case, its
 severity, what was changed, and the bench run (``+test=NAME``) or flow run that
 covers it.
 
@@ -224,6 +224,23 @@ covers it.
      - The landing check leaves out the spare flops' clock pins alone; the
        synthesis library list has every RVT group.
      - CI: ``ci-flow``, ``equivalence``
+   * - E7
+     - A base with seven more spares in each cluster of zones A and B routed
+       to 359 ps of insertion delay and 96 ps of skew: the zone padding took
+       the latest zone's mean afresh each round, so a buffer that overshot
+       raised the target and the late zones were padded as well.
+     - serious
+     - The padding target is the latest mean before any padding, and the
+       spare table is the first one (341 ps, 68 ps).
+     - run 009: ``make checks``, ``make checks-eco``
+   * - E8
+     - The comparison of the views without derates allowed 40 ps for the
+       derates' share of every input check; the AHB address inputs, whose
+       paths now run to the spares of zone A, read 41.1 ps.
+     - minor
+     - The bound is 5% of the path and the capture clock's insertion:
+       75 ps for the AHB inputs, 40 ps for the core clock's ports.
+     - run 009: ``make handoff-compare``
 
 The second reading left open, and the specification now settles, the unit
 latencies (4, 5 and 4 + 32 / ``NUM_MULT``) and the FIFO depths (8 words each).
