@@ -350,23 +350,23 @@ the flops within 30 um of it.
    * - Macro group
      - Clock pins
      - Target
-     - Measured at SS, run 008
+     - Measured at SS, run 009
    * - register banks
      - 32
      - 30 ps
-     - 19 to 50 ps
+     - 19 to 47 ps
    * - local store
      - 4
      - 30 ps
-     - 18 to 24 ps
+     - 15 to 21 ps
    * - firmware memory
      - 1
      - 30 ps
-     - 21 ps
+     - 33 ps
    * - scaling memory
      - 1
      - 30 ps
-     - 35 ps
+     - 17 ps
 
 The figures are the distance from the macro's clock pins to the mean arrival
 at the flops within 30 um, from the hand-off clock report.
@@ -374,8 +374,8 @@ at the flops within 30 um, from the hand-off clock report.
 The reason is the read paths launched from the macros. The bank read through
 the read select network into the operand registers is the longest path of the
 design, and every macro clocked early starts its read early by the same
-amount. The offset shrinks with the tree's delay, to 3 to 28 ps at FF
-(run 008), where hold rather than setup binds. In return the macro inputs
+amount. The offset shrinks with the tree's delay, to 3 to 25 ps at FF
+(run 009), where hold rather than setup binds. In return the macro inputs
 are captured early, so the 50 ps of hold that every macro input needs is met
 with about two delay cells when the input is launched in the same zone and
 up to four from another zone, and the setup of paths into the macros loses
