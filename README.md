@@ -31,8 +31,8 @@ lists (release 1.0 was `c232027`, run 008). Every figure below comes from run
 009: `make signoff` from a clean checkout of that commit, which built and
 signed off both layouts (runs/009-release-1.1.rst). The released layout is
 the base with its metal-only change; the base alone, at revision 1, gives the
-same figures in every row, since the change touched only paths with more than
-560 ps of slack.
+same timing, clock and check figures, since the change touched only paths
+with more than 560 ps of slack, and 171.21 mW.
 
 | Target | Limit | Run 009 | Run 008 (1.0) |
 | --- | --- | --- | --- |
