@@ -36,6 +36,12 @@ Sign-off's figures of the released layout: ``cells_added`` 0,
 ``setup_slack_ns`` 0.032851, ``hold_slack_ns`` 0.006354. The wire length
 grew by 1,681 um, from 748,755 um in the base to 750,435 um.
 
+With the recorded figures in place, ``signoff run signoff/vpu.toml
+--release`` on the same build passed the release bars in 45 minutes, the
+record check now comparing::
+
+  SIGNOFF PASS vpu: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Base layout against run 008
 ---------------------------
 
