@@ -222,7 +222,7 @@ What was not run or not shown
 
 - The random and exact comparison of endpoints left 1,143 endpoints
   undecided within half a second each (multipliers and adders of units that
-  did not change); sign-off's equivalence check and eqcheck prove the whole
+  did not change); sign-off's equivalence check and the equivalence checker prove the whole
   changed netlist instead.
 - DRC ran on sign-off's sample of windows only, as in run 008.
 - The figures that rest on the abstract SRAM macros are estimates, as in

@@ -111,7 +111,7 @@ From release 1.1 on, ``make ci`` also signs off the base's bench at revision
 1 (``ci-signoff-base``), places the spare cells in the flow to global
 placement, and rebuilds the metal-only change (``ci-eco``): the base routed
 to GDS, the change's synthesis and cones, the patch written again and
-compared with ``eco/patch.tcl``, the change routed, and eqcheck's proof of
+compared with ``eco/patch.tcl``, the change routed, and the equivalence checker's proof of
 the changed netlist against the RTL at revision 2. On a fresh clone of
 commit 1888965 with an empty HOME, ``.ci/run`` passed in 19 min 23 s at
 four cores (the layout itself runs on six threads, as always).

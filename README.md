@@ -106,7 +106,7 @@ Open, each with its reason:
 - The change found its endpoints by random values and, for the rest, by a
   proof of each within half a second: 1,143 endpoints of unchanged units
   (multipliers and adders) were left to sign-off's equivalence check and
-  eqcheck, which prove the whole changed netlist.
+  the equivalence checker, which prove the whole changed netlist.
 - Every figure that involves an SRAM macro is an estimate. The kit gives the
   macros one typical view for every corner and abstract power, and their
   Liberty has no internal clock latency, so skew and insertion delay stop at
