@@ -68,7 +68,7 @@ change's own figures):
 | Pins rewired | 12: `ahb_hrdata[7:0]` and the D pins of `data_valid`, `data_window`, `hreadyout_q`, `hresp_q` |
 | Nets rerouted | 161 (159 touched by the patch, 2 neighbours) |
 | Layers changed | M1 to M7 and the vias between them; M8, M9 and their vias held |
-| Worst path through the new logic | `data_window` to `ahb_hrdata[0]`, 841 ps of the 1.4 ns AHB budget, +615 ps |
+| Worst path through the new logic | `data_window` to `ahb_hrdata[0]`, +615 ps against the 1.1 ns AHB output budget (SS); hold through the change +22 ps (FF) |
 | Run time of the change | about 4 minutes, synthesis included |
 
 ## Status
