@@ -42,6 +42,11 @@ record check now comparing::
 
   SIGNOFF PASS vpu: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+and ``signoff run signoff/vpu_base.toml --release`` on the base in 35
+minutes::
+
+  SIGNOFF PASS vpu-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Base layout against run 008
 ---------------------------
 

@@ -76,8 +76,9 @@ change's own figures):
 Closed: both layouts are signed off at their targets inside the fixed
 outline. Run 009 gives SIGNOFF PASS for the released layout (`vpu`, with
 `frozen` among the passed checks) and for the base (`vpu-base`), and every
-own check passes on both. The release bars (`signoff run signoff/vpu.toml
---release`) pass on the released layout too, 30 checks with the record. The
+own check passes on both. The release bars (`signoff run --release`) pass
+on both too, 30 checks for the released layout and 29 for the base, record
+included. The
 hand-off views of the released layout are built and agree with the block. The design is one flat level, so there is no
 flat timing across a hierarchy to check.
 
