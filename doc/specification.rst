@@ -238,7 +238,31 @@ holds its in-reset status as a level until the AHB side has seen it, so a
 command that crossed a core reset is answered ERROR and never also executed.
 
 Clock gates are ICG cells behind ``vpu_clock_gate``, one for each unit and each
-thread's state, with the test enable on ``scan_en``.
+thread's state, with the test enable on ``scan_en``. State that changes only at
+some events has gates of its own, each enable also taking the core reset:
+
+- ``issue_thread``, ``u_schedule0_gate`` and ``u_schedule1_gate``: an entry
+  valid, or the thread active with a head bundle that writes the slot; the
+  schedule's ``entry_valid`` and ``entry_idx`` (42 flops each).
+- ``fetch_thread``, ``u_line_gate``: start, grant or ``fill_valid``; tags, tag
+  and line valid bits, fill flags (18 flops each).
+- ``fetch_thread``, ``u_head_gate``: start, ``head_valid``, grant or
+  ``fill_valid``; ``pc`` and the head flags (21 flops each).
+- ``lsu``, ``u_stage_3_gate``: a load in cycle 2 of any memory; ``wbank_3``
+  and ``widx_3`` of the four memories (36 flops).
+- ``thread_ctl``, ``u_launch_gate``: an accepted launch; thread banks, bank
+  map and port owners (56 flops).
+- ``thread_ctl``, ``u_event_gate``: a thread draining, a release pulse, an
+  event acknowledge or an accepted launch; drain counts, release pulses,
+  pending events and thread states (28 flops).
+- ``cdc``, ``u_held_gate``: a command start, a command answer or an event
+  start; the core side's held command fields, answer and event data (79
+  flops), which keep their own load conditions.
+
+Registers loaded from the grant (cycle 1 of the local store, the butterfly's
+requests, the halt code and pc) stay on the free-running clock, since a gate
+enable from the grant would be later than the SAD units' gate enables, which
+already end the latest path.
 
 Scan is full, with 12 chains balanced to within one flop where possible and
 stitched by location after the first global placement. The ``hclk`` flops sit

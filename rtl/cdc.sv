@@ -29,6 +29,7 @@ module cdc
   // Core side
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   output logic         c_cmd_valid,       // level, held until c_cmd_done
   output logic [1:0]   c_cmd_type,
   output logic [17:0]  c_cmd_launch,
@@ -190,10 +191,24 @@ module cdc
     end
   end
 
+  // Held data clock
+  // The held registers below keep their own load conditions behind the gate,
+  // so that the reset, which also opens the gate, neither samples the AHB
+  // side's fields unqualified nor changes data that the hclk side may be
+  // reading.
+  logic held_clk;
+
+  vpu_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (c_command_start | (c_cmd_valid & c_cmd_done) | c_event_start | rst),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
   // Command fields are taken once, as the command starts, so that hresetn
   // cannot change them under thread control. The line data is only read
   // during a commit, while the AHB side holds it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge held_clk) begin
     if (c_command_start) begin
       c_cmd_type   <= h_cmd_type;
       c_cmd_launch <= h_cmd_launch;
@@ -204,7 +219,7 @@ module cdc
   assign c_cmd_data = h_cmd_data;
 
   // Answer, held while the acknowledge is up
-  always_ff @(posedge clk) begin
+  always_ff @(posedge held_clk) begin
     if (c_cmd_valid & c_cmd_done) begin
       c_answer_accept <= c_cmd_accept;
       c_answer_state  <= c_state;
@@ -241,7 +256,7 @@ module cdc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge held_clk) begin
     if (c_event_start) begin
       c_event_thread_held <= c_event_thread;
       c_event_code_held   <= c_event_code;

@@ -144,37 +144,66 @@ module fetch_thread
     end
   end
 
-  // Thread state
-  always_ff @(posedge clk) begin
+  // State clocks
+  // Take comes too late for a gate, so the head state runs on every cycle with
+  // a valid head bundle, which take needs. Without a start, take, grant or
+  // arriving line the state holds: the flags were computed against the tags
+  // and pc as they are now, and fill_buffer is read only with fill_valid.
+  logic line_clk;
+  logic head_clk;
+
+  vpu_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (start | grant | fill_valid | rst),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+  );
+
+  vpu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (start | head_valid | grant | fill_valid | rst),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  // Line tags and flags
+  always_ff @(posedge line_clk) begin
     if (rst) begin
-      pc <= '0;
       tag[0] <= '0;
       tag[1] <= '0;
       tag_valid <= '0;
       line_valid <= '0;
+      fill_valid <= 1'b0;
+      fill_buffer <= 1'b0;
+    end else begin
+      tag_valid <= tag_valid_next;
+      line_valid <= line_valid_next;
+      fill_valid <= grant;
+      fill_buffer <= request_buffer;
+      if (grant) begin
+        tag[request_buffer] <= request_line;
+      end
+    end
+  end
+
+  // Program counter and head flags
+  always_ff @(posedge head_clk) begin
+    if (rst) begin
+      pc <= '0;
       head_hit <= 1'b0;
       head_buffer <= 1'b0;
       head_ready <= 1'b0;
       head_way <= 8'd1;
       next_hit <= 1'b0;
       next_buffer <= 1'b0;
-      fill_valid <= 1'b0;
-      fill_buffer <= 1'b0;
     end else begin
       pc <= pc_next;
-      tag_valid <= tag_valid_next;
-      line_valid <= line_valid_next;
       head_hit <= |head_select;
       head_buffer <= head_select[1];
       head_ready <= head_select[1] ? line_valid_next[1] : head_select[0] & line_valid_next[0];
       head_way <= head_way_next;
       next_hit <= |next_select;
       next_buffer <= next_select[1];
-      fill_valid <= grant;
-      fill_buffer <= request_buffer;
-      if (grant) begin
-        tag[request_buffer] <= request_line;
-      end
     end
   end
 

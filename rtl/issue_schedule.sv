@@ -2,7 +2,9 @@
 // that lands j cycles from now, so the entries serve both as the scoreboard
 // (any valid entry with the index is busy) and as the reservation of the bank's
 // write port. A bank changes owner only after its old owner has drained, so the
-// entries of the thread's slot stand for the physical bank.
+// entries of the thread's slot stand for the physical bank. The thread stops
+// our clock while no entry is valid and no write can enter, so an invalid
+// entry may keep an old index; we read an index only with its valid bit.
 module issue_schedule
   import vpu_pkg::*;
 #(

@@ -281,19 +281,48 @@ module issue_thread
   assign lookup1_idx[2] = dst_idx;
   assign lookup1_idx[3] = ls_idx;
 
+  // Writes the head bundle would start, by slot
+  logic [1:0] sad_push;
+  logic [1:0] load_push;
+
+  assign sad_push[0]  = is_sad & sad_write & ~sad_wslot;
+  assign sad_push[1]  = is_sad & sad_write & sad_wslot;
+  assign load_push[0] = is_load & ~ls_slot;
+  assign load_push[1] = is_load & ls_slot;
+
+  // Schedule clocks
+  // A schedule's entries change only while one is valid or a write enters.
+  // The enable takes active for take, which comes too late for a gate, so the
+  // clock also runs while such a bundle waits.
+  logic [1:0] schedule_clk;
+
+  vpu_clock_gate u_schedule0_gate (
+    .clk         (clk),
+    .enable      ((active & (sad_push[0] | load_push[0] | pair_write)) | (|reserved[0]) | rst),
+    .test_enable (scan_en),
+    .gclk        (schedule_clk[0])
+  );
+
+  vpu_clock_gate u_schedule1_gate (
+    .clk         (clk),
+    .enable      ((active & (sad_push[1] | load_push[1] | pair_write)) | (|reserved[1]) | rst),
+    .test_enable (scan_en),
+    .gclk        (schedule_clk[1])
+  );
+
   issue_schedule #(
     .NUM_LOOKUPS (3)
   ) u_schedule0 (
-    .clk           (clk),
+    .clk           (schedule_clk[0]),
     .rst           (rst),
     .clear         (start),
     .lookup_en     ({register_en[0], dst_en[0], compute_reads}),
     .lookup_idx    (lookup0_idx),
     .busy          (busy[0]),
     .reserved      (reserved[0]),
-    .push_sad      (take & is_sad & sad_write & ~sad_wslot),
+    .push_sad      (take & sad_push[0]),
     .push_sad_idx  (sad_widx),
-    .push_load     (take & is_load & ~ls_slot),
+    .push_load     (take & load_push[0]),
     .push_load_idx (ls_idx),
     .push_pair     (take & pair_write),
     .push_pair_idx (pair_idx)
@@ -302,16 +331,16 @@ module issue_thread
   issue_schedule #(
     .NUM_LOOKUPS (4)
   ) u_schedule1 (
-    .clk           (clk),
+    .clk           (schedule_clk[1]),
     .rst           (rst),
     .clear         (start),
     .lookup_en     ({register_en[1], dst_en[1], is_sad, compute_reads}),
     .lookup_idx    (lookup1_idx),
     .busy          (busy[1]),
     .reserved      (reserved[1]),
-    .push_sad      (take & is_sad & sad_write & sad_wslot),
+    .push_sad      (take & sad_push[1]),
     .push_sad_idx  (sad_widx),
-    .push_load     (take & is_load & ls_slot),
+    .push_load     (take & load_push[1]),
     .push_load_idx (ls_idx),
     .push_pair     (take & pair_write),
     .push_pair_idx (pair_idx)

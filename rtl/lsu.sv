@@ -76,6 +76,17 @@ module lsu
     .popped_word (popped_word)
   );
 
+  // Cycle 3 clock, shared by the four memories, for the load write addresses
+  logic [3:0] load_in_2;
+  logic       stage_3_clk;
+
+  vpu_clock_gate u_stage_3_gate (
+    .clk         (clk),
+    .enable      ((|load_in_2) | rst),
+    .test_enable (scan_en),
+    .gclk        (stage_3_clk)
+  );
+
   // Memories and their pipelines
   for (genvar k = 0; k < 4; k++) begin : g_store
     logic        valid_1;
@@ -176,7 +187,9 @@ module lsu
     );
 
     // Cycle 3, read data from the memory
-    always_ff @(posedge clk) begin
+    assign load_in_2[k] = load_2;
+
+    always_ff @(posedge stage_3_clk) begin
       wbank_3 <= wbank_2;
       widx_3 <= widx_2;
     end

@@ -7,9 +7,7 @@ module thread_ctl
 (
   input  logic         clk,
   input  logic         rst,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic         scan_en,
-  // verilator lint_on UNUSEDSIGNAL
 
   // Command from the AHB side, held until cmd_done
   input  logic         cmd_valid,
@@ -70,6 +68,7 @@ module thread_ctl
   logic         command_go;
   logic         launch_go;
   logic         launch_ok;
+  logic         launch_commit;
   logic [3:0]   busy;
   logic [1:0]   launch_thread;
   logic [3:0]   launch_onehot;
@@ -180,6 +179,7 @@ module thread_ctl
   // Commands
   assign command_go = cmd_valid & ~served;
   assign launch_go = command_go & (cmd_type == CMD_LAUNCH);
+  assign launch_commit = launch_go & launch_ok;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -223,14 +223,23 @@ module thread_ctl
   assign cmd_done = done;
   assign cmd_accept = accept;
 
-  // Ownership
-  always_ff @(posedge clk) begin
+  // Ownership, clocked only by a launch
+  logic launch_clk;
+
+  vpu_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (launch_commit | rst),
+    .test_enable (scan_en),
+    .gclk        (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
     if (rst) begin
       thread_bank <= 24'o76543210;
       bank_map <= 24'o76543210;
       own_pixel <= '0;
       own_result <= '0;
-    end else if (launch_go && launch_ok) begin
+    end else begin
       thread_bank <= thread_bank_next;
       bank_map <= bank_map_next;
       own_pixel <= cmd_launch[16] ? launch_onehot : own_pixel & ~launch_onehot;
@@ -239,10 +248,48 @@ module thread_ctl
   end
 
   // Halt drain
+  logic [3:0] drain_end;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      drain_end[t] = draining[t] & (drain_count[t] == DRAIN_LAST);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       run <= '0;
       draining <= '0;
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        if (launch_commit && launch_onehot[t]) begin
+          run[t] <= 1'b1;
+        end
+        if (halt_request[t] && run[t]) begin
+          run[t] <= 1'b0;
+          draining[t] <= 1'b1;
+        end
+        if (drain_end[t]) begin
+          draining[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Drain counts, events and thread states change only while a thread drains,
+  // at its release, at an event acknowledge and at a launch. A count returns
+  // to zero at the end of its drain, so that a halt need not clear it.
+  logic event_clk;
+
+  vpu_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      ((|draining) | (|release_pulse) | (event_active & event_ack) | launch_commit | rst),
+    .test_enable (scan_en),
+    .gclk        (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
       release_pulse <= '0;
       event_pending <= '0;
       for (int t = 0; t < 4; t++) begin
@@ -250,22 +297,12 @@ module thread_ctl
       end
     end else begin
       for (int t = 0; t < 4; t++) begin
-        release_pulse[t] <= 1'b0;
-        if (launch_go && launch_ok && launch_onehot[t]) begin
-          run[t] <= 1'b1;
-        end
-        if (halt_request[t] && run[t]) begin
-          run[t] <= 1'b0;
-          draining[t] <= 1'b1;
-          drain_count[t] <= '0;
-        end
+        release_pulse[t] <= drain_end[t];
         if (draining[t]) begin
-          drain_count[t] <= drain_count[t] + 1'b1;
-          if (drain_count[t] == DRAIN_LAST) begin
-            draining[t] <= 1'b0;
-            release_pulse[t] <= 1'b1;
-            event_pending[t] <= 1'b1;
-          end
+          drain_count[t] <= drain_end[t] ? '0 : drain_count[t] + 1'b1;
+        end
+        if (drain_end[t]) begin
+          event_pending[t] <= 1'b1;
         end
         if (event_active && event_ack && event_select == t[1:0]) begin
           event_pending[t] <= 1'b0;
@@ -312,12 +349,12 @@ module thread_ctl
   assign event_pc = last_pc[event_select];
 
   // Thread states as STATUS shows them
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (rst) begin
       status <= '0;
     end else begin
       for (int t = 0; t < 4; t++) begin
-        if (launch_go && launch_ok && launch_onehot[t]) begin
+        if (launch_commit && launch_onehot[t]) begin
           status[2*t +: 2] <= TS_RUNNING;
         end
         if (event_active && event_ack && event_select == t[1:0]) begin
@@ -342,7 +379,7 @@ module thread_ctl
   end
 
   assign cmd_state = {result_owner, |own_result, pixel_owner, |own_pixel, bank_map, status};
-  assign thread_start = launch_onehot & {4{launch_go & launch_ok}};
+  assign thread_start = launch_onehot & {4{launch_commit}};
   assign start_pc = {4{launch_pc}};
   assign thread_run = run;
   assign thread_release = release_pulse;

@@ -137,6 +137,7 @@ module vpu
     .h_core_in_reset (h_core_in_reset),
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .c_cmd_valid     (c_cmd_valid),
     .c_cmd_type      (c_cmd_type),
     .c_cmd_launch    (c_cmd_launch),
