@@ -7,9 +7,12 @@ WORK_HOME = $(abspath $(BUILD)/orfs)
 RESULTS = $(WORK_HOME)/results/asap7/vpu/base
 STAMPS = $(BUILD)/stamps
 
-# The base layout carries the function of metal revision 1, and the release's
-# metal-only change brings it to the RTL's own revision
-SYNTH_DEFINES = VPU_REVISION=1
+# The block is built at the RTL's own revision. The metal-only change from
+# revision 1 is kept as a test of the change's stages: its base is built from
+# the same scripts at revision 1 (ECO_BASE_BUILD), and the change in ECO_BUILD.
+SYNTH_DEFINES =
+ECO_BASE_BUILD ?= build/eco-base
+ECO_BASE_DEFINES = VPU_REVISION=1
 ECO_BUILD ?= build/eco
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_WORK = $(ECO_BUILD)/patch

@@ -1,23 +1,24 @@
-# Landing checks: sign-off's quick groups on both configurations, the flow
+# Landing checks: sign-off's quick groups, the bench at revision 1, the flow
 # through global placement with its spare cells, equivalence on that netlist,
 # the early constraint run, the floorplan check, the whole bench at 8
-# multipliers, and the metal-only change rebuilt on a routed base
+# multipliers, the metal-only change rebuilt on a routed base of revision 1,
+# and the bad inputs of the power classes
 
 PLACED_DEF = $(BUILD)/placed.def
 CI_SIGNOFF_OUT ?= build/signoff/vpu.ci
-CI_BASE_OUT ?= build/signoff/vpu-base.ci
+CI_ECO_OUT ?= build/signoff/vpu-eco.ci
 CI_EARLY_OUT ?= build/signoff/vpu.early
 
-.PHONY: ci ci-signoff ci-signoff-base ci-early ci-floorplan ci-floorplan-self-test ci-eco
+.PHONY: ci ci-signoff bench-revision1 ci-early ci-floorplan ci-floorplan-self-test ci-eco
 
-ci: ci-signoff ci-signoff-base ci-floorplan-self-test ci-flow equivalence ci-early ci-floorplan bench8 ci-eco
+ci: ci-signoff bench-revision1 ci-floorplan-self-test power-classes-self-test ci-flow equivalence ci-early ci-floorplan bench8 ci-eco
 
 ci-signoff:
 	signoff run signoff/vpu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_SIGNOFF_OUT)
 
-# The base's bench expects revision 1
-ci-signoff-base:
-	signoff run signoff/vpu_base.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_BASE_OUT)
+# The bench at revision 1, the function of the metal-only change's base
+bench-revision1:
+	VPU_TB_DEFINES="$(ECO_BASE_DEFINES)" VPU_TB_BUILD=$(abspath $(BUILD))/bench-revision1 SKIP_CASES=1 bash tb/run.sh
 
 ci-floorplan-self-test:
 	python3 scripts/check_floorplan.py --self-test
@@ -26,13 +27,15 @@ ci-floorplan-self-test:
 $(BUILD)/placed.def $(BUILD)/placed.v: ci-flow ;
 
 ci-early: ci-flow
-	signoff run signoff/vpu_base.toml --early $(PLACED_DEF) -j $(NUM_CORES) --out $(CI_EARLY_OUT)
+	signoff run signoff/vpu.toml --early $(PLACED_DEF) -j $(NUM_CORES) --out $(CI_EARLY_OUT)
 
 ci-floorplan: ci-flow
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk
 
-# The base is routed, the patch is written again and must equal the committed
-# one, and the change is routed and proved against the RTL
-ci-eco: ci-flow
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco eco-equivalence
+# The change's base is routed, the patch is written again and must equal the
+# committed one, the change is routed and proved against the RTL, and sign-off
+# holds it to its frozen base
+ci-eco:
+	$(MAKE) --no-print-directory eco-change
+	signoff run signoff/vpu_eco.toml --only lock,frozen -D build=$(ECO_BUILD) -D base=$(ECO_BASE_BUILD) \
+	  -j $(NUM_CORES) --out $(CI_ECO_OUT)

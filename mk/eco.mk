@@ -1,10 +1,12 @@
-# Metal-only change of the base layout to the RTL's revision
+# Metal-only change from revision 1 to the RTL's revision
 #
-# The base layout (build/flow) carries metal revision 1 and its spare cells.
-# The change is found by cones between the base netlist and a synthesis of
-# the RTL, synthesized onto the spares' masters, placed on the nearest free
-# spares, written as the committed patch eco/patch.tcl, and routed on the
-# base database as a layout of its own (build/eco).
+# The change's base is a layout of revision 1 with its spare cells, built by
+# the block's own scripts (ECO_BASE_BUILD). The change is found by cones
+# between the base netlist and a synthesis of the RTL, synthesized onto the
+# spares' masters, placed on the nearest free spares, written as the committed
+# patch eco/patch.tcl, and routed on the base database as a layout of its own
+# (ECO_BUILD). The targets below read the base of the current BUILD, so
+# eco-change and eco-patch-refresh call them with the change's base.
 
 ECO_RESULTS = $(WORK_HOME)/results/asap7/vpu/eco
 ECO_PATCH = eco/patch.tcl
@@ -71,3 +73,15 @@ eco-final: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final.v
 
 eco: eco-patch eco-final
+
+# The change on its own base
+ECO_BASE_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BASE_BUILD) SYNTH_DEFINES=$(ECO_BASE_DEFINES)
+
+.PHONY: eco-change eco-patch-refresh
+eco-change:
+	$(ECO_BASE_MAKE) final
+	$(ECO_BASE_MAKE) eco eco-equivalence
+
+eco-patch-refresh:
+	$(ECO_BASE_MAKE) final
+	$(ECO_BASE_MAKE) eco-patch-update

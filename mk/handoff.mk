@@ -1,10 +1,8 @@
 # Hand-off views of the released layout, the frozen outline and the full sign-off run
 
-# The views are those of the released layout, the base with its metal-only
-# change, which the flow keeps as its own variant
-HANDOFF_VARIANT = eco
-HANDOFF_RESULTS = $(WORK_HOME)/results/asap7/vpu/$(HANDOFF_VARIANT)
-HANDOFF = $(ECO_BUILD)/handoff
+# The views are those of the released layout
+HANDOFF_RESULTS = $(RESULTS)
+HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_SCRIPT = flow/handoff.tcl
 SIGNOFF_OUT ?= build/signoff/vpu
@@ -27,7 +25,7 @@ outline-freeze: $(SYNTH_DIR)/cells_flat.txt flow/outline.py
 # libraries, and from constraints without the input driver. The mode files are
 # written flat from the routed tree, since their port budgets count from a
 # clock pin that only the layout knows.
-HANDOFF_WORK = $(ECO_BUILD)/handoff_work
+HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = $(HANDOFF)/vpu.gds $(HANDOFF)/vpu.v $(HANDOFF)/vpu.lef $(HANDOFF)/vpu_all_corners.spef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vpu_$(corner).lib $(HANDOFF)/vpu_clock_$(corner).txt) \
@@ -175,24 +173,27 @@ handoff-compare-self-test: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF
 	  $(HANDOFF_BAD)/wrong_corner/compare_timing.txt
 
 # Full sign-off
-# The base layout is rebuilt from the checkout up to GDS first, then its
-# metal-only change, since every later step reads them. Sign-off of both
-# layouts, the project's own checks on both and the views of the released
-# one then each run whatever the others gave, and the target fails at the
+# The block is rebuilt from the checkout up to GDS first, then the base of the
+# metal-only change and the change, since every later step reads them.
+# Sign-off of the block and of the change, the project's own checks and the
+# views then each run whatever the others gave, and the target fails at the
 # end if any did. A sign-off run takes about 40 minutes and up to 36 GB at
 # four jobs, so the two run side by side at two jobs each, each into a log.
+# The power classes read the block's sign-off power report, so they come last.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_BASE_OUT ?= build/signoff/vpu-base
+SIGNOFF_ECO_OUT ?= build/signoff/vpu-eco
 
 # A release run adds the release bars: make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-run signoff-run-base checks-eco
+.PHONY: signoff signoff-run signoff-run-eco checks-eco
 
 signoff:
-	$(MAKE) --no-print-directory synth final power-sources eco
-	$(MAKE) --no-print-directory -j3 -k signoff-run signoff-run-base signoff-own
-	@echo "signoff: sign-off of both layouts, checks and hand-off views passed"
+	$(MAKE) --no-print-directory synth final power-sources
+	$(MAKE) --no-print-directory eco-change
+	$(MAKE) --no-print-directory -j3 -k signoff-run signoff-run-eco signoff-own
+	$(MAKE) --no-print-directory power-classes
+	@echo "signoff: sign-off of the block and of the change, checks and hand-off views passed"
 
 # The own checks and the views run beside the two sign-off runs; every one
 # runs, and the target fails at the end if any missed
@@ -210,13 +211,27 @@ signoff_run = mkdir -p $(dir $(2)) && \
   status=$$?; tail -1 $(2).log; exit $$status
 
 signoff-run:
-	$(call signoff_run,signoff/vpu.toml,$(SIGNOFF_OUT),-D build=$(ECO_BUILD) -D base=$(BUILD))
+	$(call signoff_run,signoff/vpu.toml,$(SIGNOFF_OUT),-D build=$(BUILD))
 
-signoff-run-base:
-	$(call signoff_run,signoff/vpu_base.toml,$(SIGNOFF_BASE_OUT),-D build=$(BUILD))
+signoff-run-eco:
+	$(call signoff_run,signoff/vpu_eco.toml,$(SIGNOFF_ECO_OUT),-D build=$(ECO_BUILD) -D base=$(ECO_BASE_BUILD))
 
 # The own checks on the changed layout; the hold buffers are the base's, since
 # the change adds no cell
 checks-eco:
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_BUILD)/final.def CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  CHECKS_BUILD=$(ECO_BUILD)/checks
+	$(MAKE) --no-print-directory checks BUILD=$(ECO_BASE_BUILD) SYNTH_DEFINES=$(ECO_BASE_DEFINES) \
+	  CHECK_DEF=$(ECO_BUILD)/final.def CHECK_SPEF=$(abspath $(ECO_BASE_BUILD))/orfs/results/asap7/vpu/eco/6_final.spef \
+	  CHECK_LOGS=$(abspath $(ECO_BASE_BUILD))/orfs/logs/asap7/vpu/base CHECKS_BUILD=$(ECO_BUILD)/checks
+
+# Power by class on the block's sign-off power report
+POWER_CLASSES = $(BUILD)/power_classes
+
+.PHONY: power-classes power-classes-self-test
+power-classes:
+	mkdir -p $(POWER_CLASSES)
+	python3 scripts/power_classes.py --power $(SIGNOFF_OUT)/power/instances.tsv --netlist $(BUILD)/final.v \
+	  --def $(BUILD)/final.def --out $(POWER_CLASSES) > $(POWER_CLASSES)/report.txt || { tail -5 $(POWER_CLASSES)/report.txt; exit 1; }
+	@head -30 $(POWER_CLASSES)/report.txt
+
+power-classes-self-test:
+	python3 scripts/power_classes.py --self-test

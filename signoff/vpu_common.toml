@@ -1,17 +1,5 @@
-# The base layout of the block, at metal revision 1 with its spare cells.
-# The power sources are the SoC's bumps over the block, as written by
-# scripts/power_sources.py from the grid's M9 straps.
-include = ["signoff/vpu.limits.toml", "signoff/vpu.power.toml"]
-name = "vpu-base"
-design = "design_base.json"
-
-[vars]
-build = "build/flow"
-
-[files]
-synth = "$build/synth/vpu.v"
-def = "$build/final.def"
-gds = "$build/final.gds"
+# Modes, port budgets, macros, scan, crossings and structure, shared by the
+# block's sign-off configurations
 
 # Modes
 [[mode]]
