@@ -73,6 +73,15 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# Bench
+# The design file holds twelve runs, as many as sign-off takes there. The run
+# of AHB transfers that race the staging writes, the STATUS copy and the AHB
+# reset stands here: it counts for the mutants and coverage, not at a release.
+[[extra_bench]]
+top = "vpu_tb"
+files = ["tb/models/asap7_cells.v", "tb/models/fakeram7_64x256.v", "tb/models/fakeram_256x64.v", "tb/models/fakeregfile_64x64.v", "tb/vpu_tb.sv"]
+plusargs = ["+test=ahb_races"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
