@@ -60,12 +60,22 @@ export MAX_ROUTING_LAYER = M7
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Setup repair keeps its hands off the clock tree, whose leaves the scan
+# chains follow and whose zones are padded to one arrival
+export SKIP_LAST_GASP = 1
 export FLOW_SDC_FILE = $(VPU_SDC)
-export HOLD_SLACK_MARGIN = 5
+# Hold repair keeps 8 ps in hand, for 5 ps at sign-off's fast corner
+export HOLD_SLACK_MARGIN = 8
+# Repair keeps 10 ps of setup in hand for the routed wires. With 20 ps it
+# added so many buffers that global routing overflowed and detailed routing
+# left the block 134 ps short.
+export SETUP_SLACK_MARGIN = 10
 
 # Global and detailed route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_hold.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
+# The repair on global routes is the hook's own
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 

@@ -55,31 +55,109 @@ utl::info FLW 930 "Took [llength $macro_clock_pins] macro clock pins off clk."
 # away from the registers that it clocks, and the wire from there costs the
 # gated tree a level. The x1 RVT gate of the wrapper is slow for loads of up
 # to a thousand registers, so we take the x3 SLVT cell of the same function.
+#
+# A gate whose registers spread along the strip is copied, one copy for each
+# 48 um of their span, each copy clocking the registers nearest it. The SAD
+# units' gates clocked registers over 120 um, their trees ran four levels
+# deep and wandered 60 um back and forth, and the accumulator gates behind
+# them ended the latest branches of the block. A copy has the same clock,
+# enable and test enable as its gate, so the registers see the same clock.
+# Each copy stands halfway between the gate and the middle of its own
+# registers. The copies of a gate whose enable has less than 200 ps of slack
+# on ideal clocks stand with the gate instead: the SAD gates' enables come
+# late from the issue grant (about 170 ps there), and copies across the unit left
+# them up to 90 ps short on global routes.
 set gate_master [$db findMaster ICGx3_ASAP7_75t_SL]
+set gate_span 48.0
+set enable_reserve 200.0
+estimate_parasitics -placement
 set moved_gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
+set gate_copies 0
+
+proc place_at_middle {inst iterms} {
   set sum_x 0.0
   set sum_y 0.0
-  set count 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
+  foreach iterm $iterms {
     set box [[$iterm getInst] getBBox]
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr count
   }
-  $inst swapMaster $gate_master
-  if {$count > 0} {
-    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
-    incr moved_gates
+  $inst setLocation [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]
+  $inst setPlacementStatus PLACED
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
 }
-utl::info FLW 933 "Moved $moved_gates clock gates to the middle of their registers."
+foreach inst $gates {
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+    }
+  }
+  $inst swapMaster $gate_master
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set loads [lsort -real -index 1 $loads]
+  set span [expr {[lindex $loads end 1] - [lindex $loads 0 1]}]
+  set parts [expr {max(1, int(ceil($span / $gate_span)))}]
+
+  # The copies of a gate whose enable comes late stand with the gate
+  set enable_slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  set with_gate [expr {[string is double -strict $enable_slack] && $enable_slack < $enable_reserve}]
+  if {$with_gate && $parts > 1} {
+    utl::info FLW 934 [format "Clock gate %s: its enable has %.0f ps of slack before the tree, so its copies stand with it." \
+      [$inst getName] $enable_slack]
+  }
+  set parts [expr {min($parts, [llength $loads] / 16 + 1)}]
+  set per_part [expr {int(ceil([llength $loads] / double($parts)))}]
+  place_at_middle $inst [lmap load $loads {lindex $load 0}]
+  lassign [$inst getLocation] gate_x gate_y
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lmap load [lrange $loads [expr {$part * $per_part}] [expr {($part + 1) * $per_part - 1}]] {lindex $load 0}]
+    if {[llength $group] == 0} {
+      continue
+    }
+    if {$part == 0} {
+      if {$parts > 1 && !$with_gate} {
+        place_at_middle $inst $group
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {($x + $gate_x) / 2}] [expr {($y + $gate_y) / 2}]
+      }
+      incr moved_gates
+      continue
+    }
+    set copy [odb::dbInst_create $block $gate_master "[$inst getName]_copy$part"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$part"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    if {$with_gate} {
+      $copy setLocation $gate_x $gate_y
+      $copy setPlacementStatus PLACED
+    } else {
+      place_at_middle $copy $group
+      lassign [$copy getLocation] x y
+      $copy setLocation [expr {($x + $gate_x) / 2}] [expr {($y + $gate_y) / 2}]
+    }
+    incr gate_copies
+  }
+}
+global_connect
+utl::info FLW 933 "Moved $moved_gates clock gates to the middle of their registers, and added $gate_copies copies of gates whose registers spread over $gate_span um."
 
 # Sinks by zone
 foreach name $zone_names {
@@ -166,5 +244,6 @@ set tree_options [list \
   -repair_clock_nets \
   -apply_ndr none \
   -max_skew 30]
+
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 set ::env(CTS_ARGS) [list -clk_nets [concat $tap_nets hclk] {*}$tree_options]

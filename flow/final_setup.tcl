@@ -4,3 +4,5 @@
 # the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+source $::env(FLOW_DIR)/vt_swap.tcl

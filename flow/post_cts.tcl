@@ -8,6 +8,7 @@ global macro_clock_pins middle_y
 # Constraints again, now with the port budgets taken from the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+source $::env(FLOW_DIR)/scan_restitch.tcl
 estimate_parasitics -placement
 
 # Zones padded to the latest one
@@ -33,6 +34,8 @@ for {set round 0} {$round < 6} {incr round} {
   if {$round == 0} {
     set latest [tcl::mathfunc::max {*}[lmap name $zone_names {set zone_mean($name)}]]
   }
+  utl::info FLW 941 "Zone means, round $round: [join [lmap name $zone_names {format {%s %.1f} $name $zone_mean($name)}] {, }] ps."
+
   set padded 0
   foreach name $zone_names {
     if {$latest - $zone_mean($name) < 7.0} {
@@ -61,21 +64,6 @@ if {[llength $pad_cells] > 0} {
   set_dont_touch [get_cells $pad_cells]
 }
 
-# Nets of the tree between the taps and the flops, with no clock gate above,
-# the nets between the taps and their padding buffers among them
-set tree_nets {}
-set nets [lmap name $zone_names {[[$block findInst clock_tap_$name] findITerm Y] getNet}]
-while {[llength $nets] > 0} {
-  set nets [lassign $nets net]
-  lappend tree_nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm Y] getNet]
-    }
-  }
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -84,6 +72,28 @@ proc driver_of {net} {
   }
   return NULL
 }
+
+# Nets of the zone trees below the taps and their padding, with no clock
+# gate above
+set tree_nets {}
+set nets [lmap name $zone_names {[[$block findInst clock_tap_$name] findITerm Y] getNet}]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  # A macro's buffer on a tap or padding net would load the whole zone with
+  # its wire: in one run seven bank macros on one padding net made zone C
+  # 23 ps later. Only the trees below the padding feed macros.
+  set driver [[driver_of $net] getInst]
+  if {![string match clock_tap_* [$driver getName]] && ![string match clock_pad_* [$driver getName]]} {
+    lappend tree_nets $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
 
 proc tree_drivers {nets} {
   set found {}
@@ -124,22 +134,44 @@ proc nearest_in_time {candidates x y wanted} {
 }
 
 # Each macro gets a buffer of its own beside its clock pins, fed from a tree
-# net within reach that brings its pins about 30 ps ahead of the flops around
+# net within reach that brings its pins about 20 ps ahead of the flops around
 # it. A macro clock pin loads as much as 40 flops, so the buffer's delay is
 # learnt: each round moves the buffer's input to an earlier net when the pins
 # are late, and puts a small buffer in front of it when they are early.
 # The buffers come from the trunk's procedures in the hook before the tree.
 
-# The placement estimate reads the deep register trees about 20 ps early
-# against extraction, and the short macro branches hardly at all, so we aim
-# at 10 ps here to land near the planned 30 ps once the block is routed.
-set offset 10.0
+# The placement estimate reads the register trees some 20 ps early against
+# extraction, and the macro branches hardly at all. Aimed 10 ps ahead here,
+# the banks' pins came out 30 ps ahead of their flops once routed (run 010's
+# first layouts), where the bank inputs' setup kept 5 ps and the reads 76 ps,
+# and the early macros alone took the skew to 79 ps. We aim 2 ps ahead of
+# the flops here, for about 20 ps ahead once routed.
+set offset 2.0
+
+# A macro's clock pin is 25 fF, which BUFx6f drives within the slew limit. The
+# BUFx16f used before spent 0.25 mW of internal power on the 22 pins.
+set macro_buffer_master BUFx6f_ASAP7_75t_SL
 set sinks [clock_sinks]
 foreach entry $macro_clock_pins {
   lassign $entry inst_name pin_name
   lappend macro_pins($inst_name) $pin_name
 }
 set macro_cells {}
+
+# A feeder beside each zone's tap, ahead of its padding, gives the macros an
+# early net of their own. Without it the zone trees' nets were the earliest
+# within reach, and banks came up to 20 ps after their flops.
+foreach name $zone_names {
+  set tap [$block findInst clock_tap_$name]
+  set box [$tap getBBox]
+  set feeder [new_buffer clock_feed_$name BUFx6f_ASAP7_75t_SL [expr {[$box xMin] / double($dbu)}] \
+    [expr {[$box yMax] / double($dbu)}]]
+  set feed_net [new_clock_net clock_feed_${name}_out]
+  [$feeder findITerm A] connect [[$tap findITerm Y] getNet]
+  [$feeder findITerm Y] connect $feed_net
+  lappend tree_nets $feed_net
+  lappend macro_cells [$feeder getName]
+}
 set candidates [tree_drivers $tree_nets]
 foreach inst_name [lsort [array names macro_pins]] {
   set inst [$block findInst $inst_name]
@@ -158,7 +190,7 @@ foreach inst_name [lsort [array names macro_pins]] {
 
   lassign [nearest_in_time $candidates $x $y [expr {$target($inst_name) - 35.0}]] net
   set name clock_macro_[llength $macro_cells]
-  set buffer [new_buffer $name BUFx16f_ASAP7_75t_SL $x $y]
+  set buffer [new_buffer $name $macro_buffer_master $x $y]
   set macro_net [new_clock_net ${name}_out]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $macro_net
@@ -199,10 +231,27 @@ foreach inst_name [lsort [array names macro_pins]] {
     [pin_arrival [$inst findITerm [lindex $macro_pins($inst_name) 0]]] [[$head($inst_name) getNet] getName]]
 }
 close $log
+# Feeders that no macro took are removed
+foreach name $zone_names {
+  set feeder [$block findInst clock_feed_$name]
+  set feed_net [[$feeder findITerm Y] getNet]
+  if {[llength [$feed_net getITerms]] == 1} {
+    set macro_cells [lsearch -all -inline -not -exact $macro_cells [$feeder getName]]
+    odb::dbInst_destroy $feeder
+    odb::dbNet_destroy $feed_net
+  }
+}
 set_dont_touch [get_cells $macro_cells]
 write_clock_report $::env(REPORTS_DIR)/4_clock_before_repair.txt
 
 # Setup and hold at both corners
+# Hold is mended with the kit's RVT delay cells, which the platform's list
+# bars. At the fast corner HB4 gives three times the delay of an LVT BUFx2 in
+# 1.4 times its area, and RVT leaks a tenth of LVT. Setup repair in the same
+# call takes some of them as buffers too, on paths that keep slack here. A
+# repair of setup before freeing them gave a tree 12 ps later and 2.5 ps more
+# skew once routed (run 010), so the call stays whole.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -8,11 +8,11 @@ source $::env(FLOW_DIR)/zones.tcl
 # take the change to the AHB registers and the thread control behind them.
 #   zone  clusters  among     inv buf nand nor aoi oai xor mux flop tiehi
 set spare_plan {
-    A     2         u_ahb     4   2   6    4   3   3   6   2   1    1
-    A     1         u_cdc     4   2   6    4   3   3   6   2   1    1
-    A     1         u_thread  4   2   6    4   3   3   6   2   1    1
-    B     3         u_ahb     4   2   6    4   3   3   6   2   1    1
-    B     2         u_thread  4   2   6    4   3   3   6   2   1    1
+    A     2         u_ahb     4   2   6    6   3   3   6   2   1    1
+    A     1         u_cdc     4   2   6    6   3   3   6   2   1    1
+    A     1         u_thread  4   2   6    6   3   3   6   2   1    1
+    B     3         u_ahb     4   2   6    6   3   3   6   2   1    1
+    B     2         u_thread  4   2   6    6   3   3   6   2   1    1
     B     2         -         3   2   3    2   2   2   2   1   1    1
     C     9         -         3   2   3    2   2   2   2   1   1    1
     D     8         -         3   2   3    2   2   2   2   1   1    1

@@ -1,9 +1,9 @@
 # Layout from the placed block to GDS, and the files that sign-off reads
 
 # A changed script restarts the flow at its stage
-CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/clock_report.tcl flow/cell_report.tcl
-ROUTE_SCRIPTS = flow/global_route.tcl flow/global_route_hold.tcl
-FINAL_SCRIPTS = flow/final_setup.tcl flow/final_report.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/clock_report.tcl flow/cell_report.tcl
+ROUTE_SCRIPTS = flow/global_route.tcl flow/global_route_repair.tcl
+FINAL_SCRIPTS = flow/final_setup.tcl flow/vt_swap.tcl flow/final_report.tcl
 
 $(STAMPS)/cts: $(CTS_SCRIPTS) $(STAMPS)/place FORCE
 	$(call content_stamp,rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*;)
