@@ -170,11 +170,13 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # Trunk along the middle of the strip
-# A buffer at the pin drives one wide net east along the whole strip, and two
-# stages on it, a quarter and three quarters of the way, drive the zones' taps.
-# Every tap is then the same three stages from the pin, where a chain of
+# A buffer at the pin drives a wide net east, and two stages, a quarter and
+# three quarters of the way along the strip, drive the zones' taps. A chain of
 # stages would leave zone E some 120 ps behind zone A, and one more stage in
-# the middle of the strip cost 40 ps after routing.
+# the middle of the strip, ahead of both, cost 40 ps after routing. The east
+# stage alone is fed by a repeater halfway along its wire: unrepeated, the
+# 270 um from the root took about 100 ps, zones D and E came 38 ps behind
+# zones A to C, and the padding raised A to C to them (run 010).
 set root_master BUFx24_ASAP7_75t_SL
 set trunk_master BUFx16f_ASAP7_75t_SL
 set tap_master BUFx12f_ASAP7_75t_SL
@@ -191,10 +193,13 @@ proc trunk_stage {name master x in_net} {
 }
 
 set strip_middle [expr {($core_x0 + $core_x1) / 2}]
-set root [trunk_stage root $root_master [expr {($zone(A,x0) + $zone(A,x1)) / 2}] $clock_net]
+set root_x [expr {($zone(A,x0) + $zone(A,x1)) / 2}]
+set east_x [expr {($strip_middle + $core_x1) / 2}]
+set root [trunk_stage root $root_master $root_x $clock_net]
 set branch(west) [trunk_stage west $trunk_master [expr {($core_x0 + $strip_middle) / 2}] $root]
-set branch(east) [trunk_stage east $trunk_master [expr {($strip_middle + $core_x1) / 2}] $root]
-set trunk_nets [list clk [$root getName] [$branch(west) getName] [$branch(east) getName]]
+set east_feed [trunk_stage east_feed $trunk_master [expr {($root_x + $east_x) / 2}] $root]
+set branch(east) [trunk_stage east $trunk_master $east_x $east_feed]
+set trunk_nets [list clk [$root getName] [$branch(west) getName] [$east_feed getName] [$branch(east) getName]]
 
 # A tap for each zone
 set tap_nets {}

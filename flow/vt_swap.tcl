@@ -26,10 +26,12 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 
-# The flow reads setup about 5 ps worse than sign-off on the routed block
-# (run 010's layouts), so a margin of 18 ps here keeps 20 ps there.
-set setup_margin 18.0
-set hold_margin 2.0
+# The flow and sign-off read setup on the routed block within 5 ps of each
+# other (run 010's layouts: 18.1 against 17.7 ps on one, 5.1 against 10.1 on
+# another), so the margin here is 24 ps, for 20 ps there.
+set setup_margin 24.0
+# Hold at the fast corner reads the same in both, and sign-off has to show 5 ps
+set hold_margin 6.0
 # Rounds of registers first, then rounds of logic. A register's clock pin
 # loads its leaf of the tree, so a round of registers moves clock arrivals
 # on paths far from it, and such a round that misses is taken back whole.
