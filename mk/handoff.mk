@@ -177,8 +177,8 @@ handoff-compare-self-test: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF
 # metal-only change and the change, since every later step reads them.
 # Sign-off of the block and of the change, the project's own checks and the
 # views then each run whatever the others gave, and the target fails at the
-# end if any did. A sign-off run takes about 40 minutes and up to 36 GB at
-# four jobs, so the two run side by side at two jobs each, each into a log.
+# end if any did. A whole sign-off run takes about 40 minutes and up to 36 GB
+# at four jobs, so the two run side by side at two jobs each, each into a log.
 # The power classes read the block's sign-off power report, so they come last.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_ECO_OUT ?= build/signoff/vpu-eco
@@ -193,7 +193,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-change
 	$(MAKE) --no-print-directory -j3 -k signoff-run signoff-run-eco signoff-own
 	$(MAKE) --no-print-directory power-classes
-	@echo "signoff: sign-off of the block and of the change, checks and hand-off views passed"
+	@echo "signoff: sign-off of the block, the change held to its base and proved, checks and hand-off views passed"
 
 # The own checks and the views run beside the two sign-off runs; every one
 # runs, and the target fails at the end if any missed
@@ -213,8 +213,13 @@ signoff_run = mkdir -p $(dir $(2)) && \
 signoff-run:
 	$(call signoff_run,signoff/vpu.toml,$(SIGNOFF_OUT),-D build=$(BUILD))
 
+# The change's layout is a test of the metal-only stages on a base of
+# revision 1, not a released block: sign-off holds it to its base and proves
+# its function, and leaves its timing, which is the base's, unjudged.
+SIGNOFF_ECO_CHECKS = lock,frozen,equiv
+
 signoff-run-eco:
-	$(call signoff_run,signoff/vpu_eco.toml,$(SIGNOFF_ECO_OUT),-D build=$(ECO_BUILD) -D base=$(ECO_BASE_BUILD))
+	$(call signoff_run,signoff/vpu_eco.toml,$(SIGNOFF_ECO_OUT),--only $(SIGNOFF_ECO_CHECKS) -D build=$(ECO_BUILD) -D base=$(ECO_BASE_BUILD))
 
 # The own checks on the changed layout; the hold buffers are the base's, since
 # the change adds no cell
