@@ -31,6 +31,63 @@ def without_port(source, target, port):
     target.write_text(text)
 
 
+def merge_gate_copies(path):
+    """Folds the layout's copies of clock gates back into their gates.
+
+    A copy (GATE_copyN) takes the clock, enable and test enable of its gate,
+    through buffers that the clock tree and repair put in between, so its
+    gated clock is the gate's. eqcheck pairs registers through their clocks
+    and left 3,602 registers behind copies unpaired, so each copy's gated net
+    is renamed to its gate's and the copy is removed. A copy whose inputs do
+    not trace back, through buffers and inverters of the same parity, to the
+    nets of its gate's stops the check.
+    """
+    text = path.read_text()
+    cell = re.compile(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);\s*$", re.M | re.S)
+    drivers = {}
+    gates = {}
+    for match in cell.finditer(text):
+        master, name = match.group(1), match.group(2).lstrip("\\")
+        pins = dict(re.findall(r"\.(\w+)\(\s*([^)]*?)\s*\)", match.group(3)))
+        for pin in ("Y", "GCLK"):
+            if pin in pins:
+                drivers[pins[pin]] = (master, pins)
+        if master.startswith("ICG"):
+            gates[name] = (pins, match.group(0))
+
+    def source(net):
+        inverted = False
+        for _ in range(64):
+            master, pins = drivers.get(net, ("", {}))
+            if re.match(r"^(BUF|HB)", master):
+                net = pins["A"]
+            elif master.startswith("INV"):
+                net, inverted = pins["A"], not inverted
+            else:
+                break
+        return net, inverted
+
+    merged = 0
+    for name, (pins, text_of_copy) in gates.items():
+        found = re.match(r"^(.*)_copy\d+$", name)
+        if not found:
+            continue
+        original = gates.get(found.group(1))
+        if original is None:
+            sys.exit(f"{path}: clock gate copy {name} has no gate {found.group(1)}")
+        for pin in ("CLK", "ENA", "SE"):
+            if source(pins.get(pin)) != source(original[0].get(pin)):
+                sys.exit(f"{path}: clock gate copy {name}: {pin} comes from {source(pins.get(pin))}, "
+                         f"its gate's from {source(original[0].get(pin))}")
+        copy_net, gate_net = pins["GCLK"], original[0]["GCLK"]
+        text = text.replace(text_of_copy, "\n")
+        text = re.sub(r"(\.\w+\(\s*)" + re.escape(copy_net) + r"(\s*\))",
+                      lambda match: match.group(1) + gate_net + match.group(2), text)
+        merged += 1
+    path.write_text(text)
+    return merged
+
+
 def yaml_list(values):
     return "[" + ", ".join(f"'{value}'" for value in values) + "]"
 
@@ -82,6 +139,9 @@ def main():
     shutil.copyfile(os.path.realpath(args.netlist), netlist)
     for port in args.remove_ports:
         without_port(netlist, netlist, port)
+    merged = merge_gate_copies(netlist)
+    if merged:
+        print(f"{merged} copies of clock gates folded into their gates")
 
     constants = ", ".join(args.constants).replace("=", ": ")
     job = [
