@@ -252,6 +252,10 @@ write_clock_report $::env(REPORTS_DIR)/4_clock_before_repair.txt
 # repair of setup before freeing them gave a tree 12 ps later and 2.5 ps more
 # skew once routed (run 010), so the call stays whole.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+# The clock gates and their copies stay where the trees were built from them.
+# Repair moved one of the local store's gates 100 um from its registers, to
+# its enable, and its tree ended the latest branch of the block.
+set_dont_touch [get_cells -filter "ref_name =~ ICG*" *]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
