@@ -1,6 +1,7 @@
 # Hand-off views of the released layout, the frozen outline and the full sign-off run
 
-# The views are those of the released layout
+# The views are those of the block, the flow's base variant
+HANDOFF_VARIANT = base
 HANDOFF_RESULTS = $(RESULTS)
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typical fast
@@ -205,17 +206,19 @@ signoff-own:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff missed:$$failed"; exit 1; fi
 
-# Arguments: configuration, output folder, variables of the configuration
+# Arguments: configuration, output folder, options and variables
 signoff_run = mkdir -p $(dir $(2)) && \
-  nohup signoff run $(1) $(3) $(SIGNOFF_FLAGS) --out $(2) -j $(SIGNOFF_JOBS) < /dev/null > $(2).log 2>&1; \
+  nohup signoff run $(1) $(3) --out $(2) -j $(SIGNOFF_JOBS) < /dev/null > $(2).log 2>&1; \
   status=$$?; tail -1 $(2).log; exit $$status
 
 signoff-run:
-	$(call signoff_run,signoff/vpu.toml,$(SIGNOFF_OUT),-D build=$(BUILD))
+	$(call signoff_run,signoff/vpu.toml,$(SIGNOFF_OUT),$(SIGNOFF_FLAGS) -D build=$(BUILD))
 
 # The change's layout is a test of the metal-only stages on a base of
 # revision 1, not a released block: sign-off holds it to its base and proves
-# its function, and leaves its timing, which is the base's, unjudged.
+# its function, and leaves its timing, which is the base's, unjudged. The
+# release flags stay off this run, since a run of some checks records no
+# figures and has no release bars.
 SIGNOFF_ECO_CHECKS = lock,frozen,equiv
 
 signoff-run-eco:
