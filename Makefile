@@ -83,7 +83,7 @@ $(STAMPS)/constraints: $(VPU_SDC) $(wildcard constraints/*.sdc) FORCE
 # A changed script restarts the flow at its stage. The flow's own makefile
 # would also restart a stage whose hook is newer than its database, so it is
 # told to take these files as old.
-FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/zones.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
+FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/zones.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_places.tcl flow/scan_swap.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/stage_setup.tcl $(VPU_OUTLINE)
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/spares.tcl flow/global_place_def.tcl flow/place_reports.tcl
 
