@@ -9,10 +9,11 @@
 
 global block
 
-# What drives a net through buffers and inverters: a scan element (flop or
-# lockup latch), a port name, or nothing. Repair puts buffer trees and
-# inverter pairs on scan wires, the reset flop's behind its whole fanout, so
-# the chains are traced back from each scan input.
+# What drives a net through buffers and inverters, clock inverters among
+# them: a scan element (flop or lockup latch), a port name, or nothing.
+# Repair puts buffer trees and inverter pairs on scan wires, the reset flop's
+# behind its whole fanout, so the chains are traced back from each scan
+# input.
 proc scan_source {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -34,7 +35,7 @@ proc scan_source {net} {
     if {[string match SDFH* $master] || [string match DLL* $master]} {
       return [list element $inst]
     }
-    if {![string match {[BI][UN][FV]*} $master]} {
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
       return [list none ""]
     }
     set net [[$inst findITerm A] getNet]
