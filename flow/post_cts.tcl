@@ -222,6 +222,32 @@ for {set round 0} {$round < 6} {incr round} {
     }
   }
 }
+
+# A late macro's last move is never read back, and can overshoot: in run
+# 010's base of revision 1 it put a bank on a zone's feeder, 46 ps ahead of
+# its target, which gave 113 ps of skew once routed. Pins still early get
+# small buffers in front until they are within 5 ps; pins within reach of
+# their target are left as they are, so a layout with none early is unchanged.
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set early 0
+  foreach inst_name [lsort [array names macro_pins]] {
+    set inst [$block findInst $inst_name]
+    set error [expr {[pin_arrival [$inst findITerm [lindex $macro_pins($inst_name) 0]]] - $target($inst_name)}]
+    if {$error < -5.0} {
+      set name clock_macro_[llength $macro_cells]
+      insert_buffer -load_pins [list [[$head($inst_name) getInst] getName]/A] -buffer_cell BUFx4_ASAP7_75t_SL \
+        -buffer_name $name -net_name ${name}_out -location $place($inst_name)
+      set pad [[driver_of [$head($inst_name) getNet]] getInst]
+      set head($inst_name) [$pad findITerm A]
+      lappend macro_cells [$pad getName]
+      incr early
+    }
+  }
+  if {$early == 0} {
+    break
+  }
+}
 estimate_parasitics -placement
 
 set log [open $::env(REPORTS_DIR)/4_macro_clock_pins.txt w]
