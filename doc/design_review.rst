@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. They worked concrete cases through it
 and reported the faults they could show. A second reading of the plan later
 added cases S1 to S5, a reading of the constraints and records against the
-signed-off layout added S6 and S7, and the metal-only change of release 1.1
-added E1 to E8. Each row gives the failing case, its
+signed-off layout added S6 and S7, the metal-only change of release 1.1
+added E1 to E8, and the power and area recovery of release 1.2 added P1 to
+P13. Each row gives the failing case, its
 severity, what was changed, and the bench run (``+test=NAME``) or flow run that
 covers it.
 
@@ -241,6 +242,120 @@ covers it.
      - The bound is 5% of the path and the capture clock's insertion:
        75 ps for the AHB inputs, 40 ps for the core clock's ports.
      - run 009: ``make handoff-compare``
+   * - P1
+     - Release 1.1 spent 6,739 of its 8,225 hold cells (541 of 667 um2) on
+       scan links. The chains were stitched by location before the clock
+       tree existed, and 7,197 of the 10,724 links joined flops on different
+       leaves, each missing hold in shift by the skew between the leaves.
+     - serious
+     - After the tree the flops of each chain are taken leaf by leaf
+       (``flow/scan_restitch.tcl``), head, last flop and the pairs of a
+       synchronizer kept.
+     - run 010: ``make power-classes`` (hold cells by endpoint)
+   * - P2
+     - The chains ordered by leaf came back with 6,000 links across leaves:
+       timing repair after the tree moved flops between leaves to close near
+       misses.
+     - serious
+     - Repair leaves the clock tree alone (``SKIP_LAST_GASP``).
+     - run 010: the stage's count of links across leaves and the hold table
+   * - P3
+     - The chains were first walked forward from their inputs, and the walk
+       stopped at the buffer trees and inverter pairs that repair puts on
+       scan wires (the reset flop's scan output runs behind its whole
+       fanout), so only the first 64 flops of chain 0 were found.
+     - minor
+     - Each scan input is traced back to its source through buffers and
+       inverters, and a chain that does not end at its ``scan_out`` stops
+       the stage.
+     - run 010: ``make checks`` (chains, scan shift)
+   * - P4
+     - A macro's clock buffer hung on a padding net loads the whole zone with
+       its wire: seven bank macros on one padding net made zone C 23 ps
+       later than the zone padding had set it.
+     - serious
+     - Macros take their clock from the zone trees below the padding, or
+       from a feeder of their own at the zone's tap where no tree net is
+       early enough.
+     - run 010: ``make checks`` (clock tree per macro group)
+   * - P5
+     - With the RVT delay cells free for hold, setup repair took them as
+       buffers (an HB1 cost 81 ps on a late path once routed) and slew repair
+       as well (four in a row cost a local store's address 540 ps).
+     - serious
+     - On global routes the delay cells are barred for setup and slew
+       repair and free for hold, in a repair of the flow's own that replaces
+       the stage's (``flow/global_route_repair.tcl``). After the tree, setup
+       and hold stay one call with them free, since a split moved the tree.
+       The threshold stage after routing lowers the cells of any path still
+       short of its margin.
+     - run 010: sign-off ``slack``
+   * - P6
+     - Copies of the SAD units' clock gates, each in the middle of its third
+       of the unit, left the gates' enables, which come late from the issue
+       grant, up to 90 ps short on global routes.
+     - serious
+     - The copies of a gate whose enable has less than 200 ps of slack before
+       the tree stand with the gate.
+     - run 010: sign-off ``slack``
+   * - P7
+     - Hold cells at bank macro enables reached 383 ps of slew at sign-off,
+       against the library's 320 ps; the flow's last repair came before them.
+     - serious
+     - Slew and load are repaired after hold on global routes, with a 15%
+       margin, and hold once more after that.
+     - run 010: sign-off ``electrical``
+   * - P8
+     - The threshold stage took back whole rounds of swaps: a swap also slows
+       the nets that it loads and the clock leaf of a register, so a path
+       with none of the round's cells fell below the margin, and the timer's
+       names of cells in buses did not match the database's.
+     - minor
+     - Swaps are taken back on the failing paths, on the cells that load
+       their nets and, for registers, on their clock leaves; names are
+       matched with their escapes.
+     - run 010: ``6_vt_swap.txt`` of the final report
+   * - P9
+     - Timing repair after the tree moved a local store's stage gate 100 um
+       from its registers towards its enable, and the tree behind it ended
+       the block's latest branch (331.4 ps of insertion delay).
+     - minor
+     - Clock gates and their copies are held in place once the trees are
+       built.
+     - run 010: ``make checks`` (clock tree)
+   * - P10
+     - The final report of the metal-only change ran the threshold stage a
+       second time on the patched database, swapped 8,736 cells' thresholds
+       and broke sign-off's ``frozen`` check of the base layers.
+     - serious
+     - The stage runs on the block's own layout only, not on the flow's
+       eco variant.
+     - run 010: sign-off ``frozen`` of ``vpu-eco``
+   * - P11
+     - The equivalence checker left 3,602 registers behind the layout's
+       copies of clock gates unpaired on the change's routed netlist and
+       ended without an answer.
+     - minor
+     - The copies are folded into their gates before the check, once their
+       inputs are traced back to their gate's.
+     - run 010: ``make eco-change``
+   * - P12
+     - The power script refused sign-off's report where Liberty gives a cell
+       negative internal power (-2.7e-15 W on one gate).
+     - minor
+     - Negative values are read in the internal and total columns only.
+     - ``make power-classes``
+   * - P13
+     - A macro clock pin that was still late in the last round of the
+       macro clock stage was moved to an earlier net and never read back: on
+       the base of revision 1 a bank went onto a zone's feeder 46 ps ahead of
+       its target, and that layout's routed skew came to 113 ps against the
+       limit of 80 (release run on commit ac9a6f6, own checks of the change).
+     - serious
+     - Pins still early after the rounds get small buffers in front until
+       they are within 5 ps (``flow/post_cts.tcl``); the release layout had
+       none early and is unchanged.
+     - run 010: ``make checks-eco`` (clock tree)
 
 The second reading left open, and the specification now settles, the unit
 latencies (4, 5 and 4 + 32 / ``NUM_MULT``) and the FIFO depths (8 words each).

@@ -7,8 +7,8 @@ frame-buffer DMA, the result port on the south edge facing the entropy coder,
 and AHB-Lite, the interrupt, clocks, resets and scan on the west edge. The SoC
 places four copies. These notes give what is needed to place, power, clock and
 test the block. Its behaviour at the ports and registers is in the
-Haridwar-VPU interface document. The figures below come from run 009, the
-release 1.1 run (runs/).
+Haridwar-VPU interface document. The figures below come from run 010, the
+release 1.2 run (runs/), unless they are given as release 1.1's.
 
 Pins
 ----
@@ -65,7 +65,7 @@ stand in groups of three (two ``VSS``, one ``VDD``) every 8.33 um, a sixth of
 the assumed bump pitch, and the SoC connects to them from its bumps.
 
 The static drop figure of the block (2.33% on ``VDD`` and 2.38% on ``VSS``
-of the 0.63 V supply at SS in run 009, as in release 1.0) assumes the
+of the 0.63 V supply at SS in run 010, as in releases 1.0 and 1.1) assumes the
 following bumps over the block, each a 16 um pad on a 50 um grid per rail and
 fed as four points along every M9 strap of its rail under the pad:
 
@@ -124,11 +124,11 @@ block's boundary in functional use.
 
 Insertion delay of ``clk`` from the pin to the registers and macro clock pins,
 with extracted parasitics and the 5% late derate, from the hand-off clock
-reports of run 009. The pin has no driver in these reports, since the SoC
+reports of run 010. The pin has no driver in these reports, since the SoC
 brings its own. With the BUFx4 driver of the port budgets, as the block's own
-clock check times it, the slow figures are about 19 ps higher (341 ps at most,
+clock check times it, the slow figures are about 15 ps higher (341 ps at most,
 against the specification's 350 ps). The skew over the flops and macro clock
-pins is 68 ps at the slow corner either way, against the specification's
+pins is 70 ps at the slow corner either way, against the specification's
 80 ps.
 
 .. list-table::
@@ -141,29 +141,29 @@ pins is 68 ps at the slow corner either way, against the specification's
      - Fast (ps)
    * - flops
      - 10,313
-     - 256.7 to 321.9
-     - 202.4 to 257.4
-     - 174.0 to 224.0
+     - 267.3 to 325.5
+     - 205.3 to 252.4
+     - 172.4 to 215.1
    * - register banks
      - 32
-     - 254.0 to 280.2
-     - 200.8 to 220.8
-     - 173.1 to 190.4
+     - 277.8 to 293.2
+     - 214.4 to 225.8
+     - 181.1 to 193.1
    * - local store
      - 4
-     - 266.4 to 274.2
-     - 214.2 to 220.6
-     - 186.8 to 192.7
+     - 272.1 to 274.5
+     - 213.6 to 214.4
+     - 182.3 to 183.5
    * - firmware memory
      - 1
-     - 261.0
-     - 209.3
-     - 182.7
+     - 255.4
+     - 198.4
+     - 168.7
    * - scaling memory
      - 1
-     - 279.5
-     - 223.4
-     - 193.5
+     - 279.2
+     - 219.1
+     - 187.3
 
 The macro clock pins are placed ahead of the flops beside them on purpose
 (Haridwar-VPU specification, section "Clock tree"). The abstract macros
@@ -282,8 +282,7 @@ routed netlist at 5 ns and gives the polarities above.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the released layout, the base layout
-with its metal-only change, into build/eco/handoff/.
+``make handoff`` writes the views of the block into build/flow/handoff/.
 
 .. list-table::
    :header-rows: 1
@@ -338,55 +337,56 @@ a small top and times it against the routed block, flat, with that corner's
 libraries and one shared SDC: the ``func`` port budgets with the block's 5%
 derates and no driving cell. The budgets count from the port reference that
 each corner's clock report names (the register nearest the mean clock
-arrival; at the slow corner 256.8 ps early and 296.4 ps late for ``clk``,
-62.7 and 74.2 ps for ``hclk``). Worst slack per port group, and the range of
+arrival; at the slow corner 252.4 ps early and 290.6 ps late for ``clk``,
+56.5 and 68.3 ps for ``hclk``). Worst slack per port group, and the range of
 clock-to-output delay, in ps as model / block, with the largest difference of
-the three corners (run 009):
+the three corners (run 010):
 
 ===============================  ====================  =============  =============  ===============  ==================
-Group                            Quantity              Slow           Typical        Fast             Largest difference
+Group                            Quantity              slow           typical        fast             Largest difference
 ===============================  ====================  =============  =============  ===============  ==================
-``pix_*``                        input setup           134.6 / 134.6  221.4 / 221.4  270.0 / 270.0    0.0
-``pix_*``                        input hold            75.0 / 75.0    49.9 / 49.9    32.4 / 32.4      0.0
-``pix_*``                        output setup          89.1 / 89.9    179.0 / 179.5  228.9 / 229.3    0.8
-``pix_*``                        output hold           226.4 / 226.8  165.3 / 165.3  121.3 / 121.3    0.4
-``pix_*``                        clock to output, min  532.8 / 533.2  407.1 / 407.1  329.3 / 329.3    0.4
-``pix_*``                        clock to output, max  626.7 / 625.9  481.8 / 481.2  403.2 / 402.8    0.8
-``res_*``                        input setup           109.8 / 109.8  213.8 / 213.8  264.6 / 264.6    0.0
-``res_*``                        input hold            62.9 / 62.9    43.5 / 43.5    28.9 / 28.9      0.0
-``res_*``                        output setup          155.8 / 156.1  244.6 / 244.8  294.1 / 294.2    0.4
-``res_*``                        output hold           39.4 / 39.4    23.6 / 23.8    13.0 / 13.0      0.2
-``res_*``                        clock to output, min  345.8 / 345.8  265.4 / 265.6  221.0 / 221.1    0.2
-``res_*``                        clock to output, max  630.0 / 629.7  486.1 / 485.9  408.0 / 407.9    0.4
-``ahb_*``, ``irq``, ``hresetn``  input setup           580.2 / 581.0  849.8 / 850.3  997.3 / 998.0    0.8
-``ahb_*``, ``irq``, ``hresetn``  input hold            29.0 / 29.0    15.3 / 15.3    8.4 / 8.4        0.0
-``ahb_*``, ``irq``, ``hresetn``  output setup          591.4 / 592.5  855.4 / 856.1  1003.9 / 1004.3  1.1
-``ahb_*``, ``irq``, ``hresetn``  output hold           86.0 / 86.0    56.5 / 56.5    38.8 / 38.8      0.0
-``ahb_*``, ``irq``, ``hresetn``  clock to output, min  170.2 / 170.2  123.9 / 123.9  97.3 / 97.3      0.0
-``ahb_*``, ``irq``, ``hresetn``  clock to output, max  841.3 / 840.2  563.9 / 563.1  407.9 / 407.5    1.1
-``scan_*``                       input setup           500.0 / 500.0  550.4 / 550.4  573.0 / 573.0    0.0
-``scan_*``                       input hold            20.1 / 20.1    11.6 / 11.6    4.7 / 4.7        0.0
-``scan_*``                       output setup          256.9 / 257.2  378.0 / 378.4  446.8 / 447.1    0.4
-``scan_*``                       output hold           112.8 / 113.0  74.4 / 74.5    50.4 / 50.4      0.2
-``scan_*``                       clock to output, min  419.2 / 419.4  316.3 / 316.3  258.4 / 258.5    0.2
-``scan_*``                       clock to output, max  681.0 / 680.8  505.0 / 504.6  407.5 / 407.2    0.4
-``rst_n``                        input setup           874.5 / 874.5  878.5 / 878.5  880.4 / 880.4    0.0
+``pix_*``                        input setup           55.9 / 55.9    172.4 / 172.4  238.9 / 238.9    0.0
+``pix_*``                        input hold            88.8 / 88.8    57.3 / 57.3    32.9 / 32.9      0.0
+``pix_*``                        output setup          30.6 / 31.0    147.8 / 148.5  217.7 / 217.9    0.7
+``pix_*``                        output hold           267.7 / 267.9  187.4 / 187.6  140.2 / 140.3    0.2
+``pix_*``                        clock to output, min  568.3 / 568.5  423.8 / 423.9  342.6 / 342.7    0.2
+``pix_*``                        clock to output, max  680.8 / 680.4  508.4 / 507.7  409.6 / 409.4    0.7
+``res_*``                        input setup           57.1 / 57.1    206.8 / 206.8  278.1 / 278.1    0.0
+``res_*``                        input hold            87.1 / 87.1    52.8 / 52.8    36.7 / 36.7      0.0
+``res_*``                        output setup          46.3 / 46.5    174.6 / 175.0  246.2 / 246.6    0.4
+``res_*``                        output hold           91.3 / 91.3    54.8 / 55.0    33.5 / 33.7      0.2
+``res_*``                        clock to output, min  391.9 / 391.9  291.2 / 291.4  235.9 / 236.1    0.2
+``res_*``                        clock to output, max  735.1 / 734.9  551.7 / 551.2  451.1 / 450.7    0.4
+``ahb_*``, ``irq``, ``hresetn``  input setup           549.6 / 549.6  827.9 / 827.9  982.3 / 982.3    0.0
+``ahb_*``, ``irq``, ``hresetn``  input hold            36.7 / 36.7    18.0 / 18.0    8.2 / 8.2        0.0
+``ahb_*``, ``irq``, ``hresetn``  output setup          699.3 / 700.0  926.6 / 927.0  1051.7 / 1051.8  0.6
+``ahb_*``, ``irq``, ``hresetn``  output hold           142.8 / 142.9  90.8 / 90.8    60.9 / 61.0      0.1
+``ahb_*``, ``irq``, ``hresetn``  clock to output, min  221.0 / 221.2  153.5 / 153.6  115.8 / 115.9    0.1
+``ahb_*``, ``irq``, ``hresetn``  clock to output, max  727.2 / 726.5  487.5 / 487.2  356.3 / 356.1    0.6
+``scan_*``                       input setup           214.9 / 214.9  369.4 / 369.4  457.4 / 457.4    0.0
+``scan_*``                       input hold            36.5 / 36.5    22.1 / 22.1    9.3 / 9.3        0.0
+``scan_*``                       output setup          133.2 / 133.4  288.9 / 289.4  377.7 / 378.1    0.5
+``scan_*``                       output hold           165.7 / 165.8  103.1 / 103.1  66.4 / 66.5      0.1
+``scan_*``                       clock to output, min  466.2 / 466.4  339.5 / 339.5  268.9 / 268.9    0.1
+``scan_*``                       clock to output, max  800.4 / 800.2  589.6 / 589.1  471.8 / 471.4    0.5
+``rst_n``                        input setup           827.5 / 827.5  850.2 / 850.2  862.5 / 862.5    0.0
 ===============================  ====================  =============  =============  ===============  ==================
 
-Every port group agrees within 1.1 ps, and every port within 1.62 ps
-(``ahb_haddr[9]``, input setup, slow corner). The differences at the outputs
+Every port group agrees within 0.7 ps, and every port within 1.07 ps
+(``ahb_hrdata[5]``, output setup, slow corner). The differences at the outputs
 come from the reference: a ``-reference_pin`` earns the block a little clock
 reconvergence credit at its outputs that a number in the top's SDC cannot
-carry. The AHB inputs' setup, which agreed exactly in release 1.0, now reads
-up to 0.8 ps worse in the models, within the comparison's 5 ps tolerance.
+carry. Every input check agrees exactly, the AHB inputs' setup included,
+which read up to 0.8 ps worse in the models of release 1.1.
 Two points matter to the SoC:
 
 - ``rst_n`` reaches only the set and clear pins of the two reset synchronizer
   stages, and the block bounds it to one core period with clock latency
   ignored. The models hold that bound as a setup check of ``rst_n`` against
-  ``clk`` that counts no clock latency inside the block: 14.5, 10.5 and
-  8.6 ps at the slow, typical and fast corners, the input buffer's delay plus
-  the synchronizer's recovery time. The SoC bounds ``rst_n`` the same way,
+  ``clk`` that counts no clock latency inside the block: 61.5, 38.8 and
+  26.5 ps at the slow, typical and fast corners, the input buffer's delay plus
+  the synchronizer's recovery time. The input buffer of ``rst_n`` is an HB1
+  delay cell in this layout, where release 1.1 had 14.5, 10.5 and 8.6 ps. The SoC bounds ``rst_n`` the same way,
   ``set_max_delay 889 -ignore_clock_latency`` to each instance's ``rst_n``
   and no hold check, and then reads the slack that flat timing would give.
   Timed as a synchronous input against ``clk`` instead, the check is
@@ -398,8 +398,8 @@ Two points matter to the SoC:
   668, 714 and 737 ps at the three corners instead of 889 ps.
 - Without any derate on either side (a second run of the same comparison)
   the models' input checks read 4 to 40 ps worse than the block per port
-  group, 41 ps at the worst port (``ahb_haddr[9]``, input setup, slow
-  corner), and ``rst_n`` 0.7 to 1.2 ps worse. The models keep the block's 5%
+  group, 40 ps at the worst port (``ahb_hready``, input setup, slow
+  corner), and ``rst_n`` 1.4 to 2.9 ps worse. The models keep the block's 5%
   derates inside their input checks but carry none on their output arcs, so
   the SoC must derate the block instance by 5%, as the block itself is timed,
   or its outputs read about 5% optimistic. The comparison accepts the
@@ -435,6 +435,92 @@ What the models leave out:
 - The ``shift`` mode. The models are written in ``func``; the scan ports'
   arcs are there, at the functional periods.
 
+Changes from release 1.1
+------------------------
+
+Release 1.2 is a new layout, in all layers, of release 1.1's function, and
+drops into the same place in the SoC. The outline, the pins with their
+layers, places and order, the supplies, the M8 and M9 straps and the bump
+points are those of release 1.1. ``make handoff-lef-compare`` held run
+010's abstract to release 1.1's, rebuilt from its release commit::
+
+  PASS  lef_compare        262 pins and the header of vpu agree; obstructions differ on 0 layers
+
+Both abstracts obstruct M1 to M9 over the whole block, so even the
+obstructions are equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Function, ``ID``
+     - revision 2, 0x56505502
+     - the same
+   * - Layout
+     - base layout of revision 1 with a metal-only change to revision 2
+     - one layout of revision 2 in all layers, its spares all unused
+   * - Clock gates
+     - 75
+     - 95 in the RTL, and 48 copies of those whose registers spread far
+   * - Standard-cell power, sustained workload, TT
+     - 8.42 mW
+     - 7.50 mW
+   * - Insertion delay and skew of ``clk``, SS
+     - 341 ps, 68 ps
+     - 341 ps, 70 ps
+   * - Macro clock pins ahead of their flops
+     - about 30 ps
+     - 16 to 24 ps, and the bank macros from 16.5 ps behind to 25.4 ps
+       ahead
+   * - Threshold voltages
+     - LVT, SLVT for repair; every clock cell SLVT
+     - about two thirds of the logic and registers RVT after routing; clock
+       cells SLVT
+
+The timing models' port arcs moved with the new layout. Worst slack per
+port group and the range of clock-to-output delay at the slow corner with
+the derate, from the models of run 009 and run 010 (``make handoff-compare``,
+in ps):
+
+===============================  ====================  ===========  ===========  ========
+Group                            Quantity              Release 1.1  Release 1.2  Change
+===============================  ====================  ===========  ===========  ========
+``pix_*``                        input setup           134.6        55.9         -78.7
+``pix_*``                        input hold            75.0         88.8         +13.8
+``pix_*``                        output setup          89.1         30.6         -58.5
+``pix_*``                        output hold           226.4        267.7        +41.3
+``pix_*``                        clock to output, min  532.8        568.3        +35.5
+``pix_*``                        clock to output, max  626.7        680.8        +54.1
+``res_*``                        input setup           109.8        57.1         -52.7
+``res_*``                        input hold            62.9         87.1         +24.2
+``res_*``                        output setup          155.8        46.3         -109.5
+``res_*``                        output hold           39.4         91.3         +51.9
+``res_*``                        clock to output, min  345.8        391.9        +46.1
+``res_*``                        clock to output, max  630.0        735.1        +105.1
+``ahb_*``, ``irq``, ``hresetn``  input setup           580.2        549.6        -30.6
+``ahb_*``, ``irq``, ``hresetn``  input hold            29.0         36.7         +7.7
+``ahb_*``, ``irq``, ``hresetn``  output setup          591.4        699.3        +107.9
+``ahb_*``, ``irq``, ``hresetn``  output hold           86.0         142.8        +56.8
+``ahb_*``, ``irq``, ``hresetn``  clock to output, min  170.2        221.0        +50.8
+``ahb_*``, ``irq``, ``hresetn``  clock to output, max  841.3        727.2        -114.1
+``scan_*``                       input setup           500.0        214.9        -285.1
+``scan_*``                       input hold            20.1         36.5         +16.4
+``scan_*``                       output setup          256.9        133.2        -123.7
+``scan_*``                       output hold           112.8        165.7        +52.9
+``scan_*``                       clock to output, min  419.2        466.2        +47.0
+``scan_*``                       clock to output, max  681.0        800.4        +119.4
+``rst_n``                        input setup           874.5        827.5        -47.0
+===============================  ====================  ===========  ===========  ========
+
+Most port slacks fell, since the threshold stage raised the cells of port
+paths to RVT wherever their slack stayed above its margin. Every port group
+keeps positive slack against its budget, the least being 30.6 ps at the
+``pix_*`` outputs. The SoC must time the block with the new models, since
+clock-to-output delays grew by up to 119 ps (``scan_*``) and fell by up to
+114 ps (``ahb_*``).
+
 Changes from release 1.0
 ------------------------
 
@@ -451,7 +537,7 @@ release 1.0.
      - Release 1.1
    * - ``ID`` (0x0000)
      - 0x56505501
-     - 0x56505502; ``ID[7:0]`` is the metal revision
+     - 0x56505502; ``ID[7:0]`` is the revision of the function
    * - 0x001C
      - unmapped, two-cycle ERROR response
      - ``IRQ_STATUS``, read-only, ``IRQ_PENDING & IRQ_ENABLE`` in bits [7:0]

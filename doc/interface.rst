@@ -129,7 +129,7 @@ wait state.
      - ``ID``
      - RO
      - 0x56505502
-     - [31:8] block identifier 0x565055; [7:0] metal revision of the layout
+     - [31:8] block identifier 0x565055; [7:0] revision of the function
    * - 0x0004
      - ``STATUS``
      - RO
@@ -190,11 +190,12 @@ wait state.
 After reset the bank map is the identity pairing: thread t owns bank 2t as its
 logical bank 0 and bank 2t+1 as its logical bank 1. No thread owns a port.
 
-The metal revision in ``ID[7:0]`` names the layout: 0x01 is the layout of
-release 1.0 and 0x02 that of release 1.1. A change that is made in the metal
-layers only moves this byte, so software can tell the two apart. The
-differences between the two revisions are listed under "Changes from release
-1.0" below.
+The revision in ``ID[7:0]`` names the function that the ports show: 0x01 is
+that of release 1.0, and 0x02 that of releases 1.1 and 1.2. It moves with
+every change of function, whether the change is made in all layers or in the
+metal layers only, so software can tell the functions apart. A new layout of
+an unchanged function, as release 1.2 is, keeps the number. The differences
+between the two revisions are listed under "Changes from release 1.0" below.
 
 ``STATUS``, ``BANK_MAP`` and ``PORT_MAP`` are copies, in the ``hclk`` domain, of
 state held in the core. They are brought up to date by every answer of the core
@@ -658,13 +659,15 @@ Changes from release 1.0
 Release 1.1 is a new layout of the block, whose base carries spare cells and
 the function of release 1.0, with a change of function made in its metal
 layers. It differs from release 1.0 at the ports in two registers only.
+Release 1.2 is a new layout of release 1.1's function in all layers, and the
+ports show exactly what they show in release 1.1, ``ID`` included.
 
 .. list-table::
    :header-rows: 1
 
    * - Address
      - Release 1.0 (revision 0x01)
-     - Release 1.1 (revision 0x02)
+     - Releases 1.1 and 1.2 (revision 0x02)
    * - 0x0000 ``ID``
      - reads 0x56505501
      - reads 0x56505502

@@ -265,7 +265,14 @@ enable from the grant would be later than the SAD units' gate enables, which
 already end the latest path.
 
 Scan is full, with 12 chains balanced to within one flop where possible and
-stitched by location after the first global placement. The ``hclk`` flops sit
+stitched by location after the first global placement. Once the clock tree is
+built, the flops between each chain's head and its last flop are taken again
+leaf by leaf: a leaf's flops follow each other in their old order, and the
+leaves follow the mean of their flops' old places. A link between two flops
+on one leaf meets hold in shift with no delay cell, and one between leaves
+needs about one. In release 1.1, stitched by location alone, 7,197 of the
+10,724 links joined different leaves, and they took 6,739 of its 8,225 hold
+cells. The ``hclk`` flops sit
 at the head of one chain behind a DLLx1 lockup latch, which holds the last
 ``hclk`` flop's bit through the low half of the clock. In the ``shift`` mode
 both clocks run at 5 ns in phase from the tester, so they are timed there as
@@ -332,6 +339,12 @@ The local-store memories are staggered so that the LSU's wiring never has to
 pass through a narrow band between two 42 um macros facing each other across
 the 90 um strip.
 
+The signal pins stand where release 1.1 placed them, on M4 along the west
+edge and on M5 along the north and south edges of zone E, so that the SoC's
+floorplan holds for every later layout. The flow places each one from release
+1.1's abstract view (``flow/pin_places.tcl``, written by
+``scripts/pin_places.py``), and its pin placer has none left to move.
+
 Power grid
 ~~~~~~~~~~
 
@@ -362,11 +375,31 @@ Clock tree
 The clock enters at the middle of the west edge and runs east on a buffered
 trunk on M6/M7, tapped into a regional tree for each zone. The trunk has the
 default width, since the kit's width table holds no double width on these
-layers. The tree builder would put the SRAMs on a macro tree of their own,
-far ahead of their flops, so the flow takes the macro clock pins off before
-the tree is built and afterwards gives each macro a buffer of its own, fed
-from the regional tree net that brings its clock pins about 30 ps ahead of
-the flops within 30 um of it.
+layers. An early zone's tap is followed by padding buffers, one at a time
+until its mean arrival on the placed tree is within 7 ps of the latest
+zone's.
+
+Before the trees are built, every clock gate is moved to the middle of its
+registers and sized up to ICGx3. A gate whose registers spread over more
+than 48 um is copied, one copy for each 48 um of their span (and at least 16
+registers a copy), each copy clocking the registers nearest it and standing
+halfway between the gate and their middle. A copy has the gate's clock,
+enable and test enable, so its registers see the same clock. The 95 gates
+take 48 copies. The copies of a gate whose enable has less than 200 ps of
+slack on ideal clocks stand with the gate instead, since the enable would
+otherwise run across the unit. These are the SAD units' gates, whose enables
+come from the issue grant. The gates and their copies are held in place once
+the trees are built, since repair would move them towards their enables.
+
+The tree builder would put the SRAMs on a macro tree of their own, far ahead
+of their flops, so the flow takes the macro clock pins off before the tree is
+built and afterwards gives each macro a BUFx6f of its own beside its clock
+pins. The buffer is fed from the net of a zone tree, or from a feeder buffer
+at the zone's tap ahead of its padding, that brings the macro's clock pins
+about 20 ps ahead of the flops within 30 um of it. The padding nets
+themselves feed no macro, since a macro's wire on one of them loads the whole
+zone. A feeder that no macro takes is removed; in run 010 every macro found
+a zone tree's net in time, and no feeder stayed.
 
 .. list-table::
    :header-rows: 1
@@ -374,36 +407,42 @@ the flops within 30 um of it.
    * - Macro group
      - Clock pins
      - Target
-     - Measured at SS, run 009
+     - Measured at SS, run 010
    * - register banks
      - 32
-     - 30 ps
-     - 19 to 47 ps
+     - 20 ps
+     - -17 to 25 ps
    * - local store
      - 4
-     - 30 ps
-     - 15 to 21 ps
+     - 20 ps
+     - 16 to 18 ps
    * - firmware memory
      - 1
-     - 30 ps
-     - 33 ps
+     - 20 ps
+     - 22 ps
    * - scaling memory
      - 1
-     - 30 ps
-     - 17 ps
+     - 20 ps
+     - 24 ps
 
 The figures are the distance from the macro's clock pins to the mean arrival
-at the flops within 30 um, from the hand-off clock report.
+at the flops within 30 um, from the flow's clock report of the routed block;
+a negative one is a macro clocked after its flops. Some bank macros of zone
+C stayed up to 32 ps behind their targets on the placed tree, where the
+search found no net early enough within its reach, and came out up to 17 ps
+after their flops once routed.
 
 The reason is the read paths launched from the macros. The bank read through
-the read select network into the operand registers is the longest path of the
-design, and every macro clocked early starts its read early by the same
-amount. The offset shrinks with the tree's delay, to 3 to 25 ps at FF
-(run 009), where hold rather than setup binds. In return the macro inputs
-are captured early, so the 50 ps of hold that every macro input needs is met
-with about two delay cells when the input is launched in the same zone and
-up to four from another zone, and the setup of paths into the macros loses
-the offset. The skew budget of 80 ps covers it.
+the read select network into the operand registers was the longest path of
+the design, and every macro clocked early starts its read early by the same
+amount. The offset shrinks with the tree's delay at FF, where hold rather
+than setup binds. In return the macro inputs are captured early, so the
+50 ps of hold that every macro input needs is partly met by the offset (in
+release 1.1 only 296 of the 8,225 hold cells served macro inputs), and the
+setup of paths into the macros loses the offset. Release 1.1 aimed 30 ps
+ahead; its first layouts with the new trees left the bank inputs 5 ps of
+setup and the bank reads 76 ps, so release 1.2 aims 20 ps ahead. The skew
+budget of 80 ps covers it.
 
 The abstract macros carry no internal clock latency: their Liberty views have
 no clock-tree path arcs, and the kit gives one typical view for every corner.
@@ -416,9 +455,9 @@ requirement with it, and the offsets above would be set again from its views.
 Spare cells
 -----------
 
-The base layout, metal revision 1, carries spare cells, so that a change of
-function can be made in the metal layers alone, as release 1.1 does to reach
-revision 2. A flow step after the global placement inserts them in clusters,
+The block carries spare cells, so that a change of function can be made in
+the metal layers alone, as release 1.1 did to reach revision 2 from a base
+at revision 1. A flow step after the global placement inserts them in clusters,
 once the scan chains are stitched, and the detailed placement legalizes them
 with the other cells; the clock tree, routing and fill follow as usual. Each
 spare is named ``spare_<zone><cluster>_<kind><index>`` (``spare_B3_xor2``,
@@ -450,9 +489,9 @@ so that a change finds them by pattern.
      - 129
    * - NOR2
      - NOR2x1
-     - 4
+     - 6
      - 2
-     - 86
+     - 104
    * - AOI21
      - AOI21x1
      - 3
@@ -494,9 +533,9 @@ flow reads, and none is SLVT. The kit has no two-input multiplexer, so the mux
 is AO22x1, which takes the select on one AND input and its inverse, from a
 spare inverter, on the other. The sizes are the x1 cells that the flow uses
 elsewhere, so that a patch synthesized for a change maps onto them one for
-one. The 883 spares take 89.6 um2, 0.98% of the 9,148 um2 of the function's
-standard cells in the base layout, and leak 0.08 uW at the typical corner
-of sign-off's power check, 0.003% of the block's 3.1 mW of leakage (run 009).
+one. The 901 spares take 91.1 um2, 1.11% of the 8,220 um2 of the other
+standard cells at global placement, and leak 0.08 uW at the typical corner of
+sign-off's power check (run 010).
 
 .. list-table::
    :header-rows: 1
@@ -509,14 +548,14 @@ of sign-off's power check, 0.003% of the block's 3.1 mW of leakage (run 009).
    * - A
      - 4
      - among the cells of ``ahb_if`` (two), ``cdc`` and ``thread_ctl``
-     - 148
-     - 15.3
+     - 156
+     - 16.0
    * - B
      - 7
      - among the cells of ``ahb_if`` below the firmware memory (three) and
        of ``thread_ctl`` (two); two spread along the zone
-     - 229
-     - 23.6
+     - 239
+     - 24.5
    * - C
      - 9
      - spread along the zone, a third and two thirds of the way up in turn
@@ -536,13 +575,13 @@ of sign-off's power check, 0.003% of the block's 3.1 mW of leakage (run 009).
 A cluster among a unit stands at the median of an equal share of that unit's
 cells in the zone, taken west to east. The register change of a release lands
 in ``ahb_if`` and ``thread_ctl``, so zones A and B hold the larger clusters,
-rich in XOR, NAND, NOR, AOI and OAI cells: 220 such gates, 20 muxes,
-42 inverters, 22 buffers and 11 flops. The change of release 1.1 took 81 of
-them (26 NOR2, 21 inverters, 20 NAND2, 8 AO22, 4 XOR2 and 2 AOI21), all in
-zones A and B. The two zones hold every kind twice over but NOR2, 40 against
-52. An AOI21 with one input tied high is a NOR2, but the patch writer takes
-only spares of the mapped cell's own master, so a second change of this kind
-would take 12 NOR2 from the nearest clusters of zone C.
+rich in XOR, NAND, NOR, AOI and OAI cells: 238 such gates, 20 muxes,
+42 inverters, 22 buffers and 11 flops. The change from revision 1 to 2 takes
+81 of them (26 NOR2, 21 inverters, 20 NAND2, 8 AO22, 4 XOR2 and 2 AOI21),
+all in zones A and B, and the two zones hold every kind at least twice over
+for it: 58 NOR2, 42 inverters, 60 NAND2, 20 AO22, 58 XOR2 and 31 AOI21. The
+patch writer takes only spares of the mapped cell's own master, so the
+NOR2 count is set by that change's 26.
 
 Every input of a spare is tied low, by a tie-low cell of its cluster for at
 most 16 inputs, so that no gate floats to mid-rail, where it would leak and
@@ -567,18 +606,21 @@ Revisions and the metal-only change
 -----------------------------------
 
 The repository holds one RTL, at the function of the newest release. The
-macro ``VPU_REVISION`` (default 2) gives the metal revision, which is
-``ID[7:0]``, and switches the register added since: at revision 1 the word at
-0x001C is not decoded and its read term is 0, so that the function at the
+macro ``VPU_REVISION`` (default 2) gives the revision of the function, which
+is ``ID[7:0]``, and switches the register added since: at revision 1 the word
+at 0x001C is not decoded and its read term is 0, so that the function at the
 ports is that of release 1.0.
-The base layout is synthesized with ``VPU_REVISION`` set to 1 and signed off
-as ``vpu-base`` (design file ``design_base.json``, whose bench expects
-revision 1). The released layout is the base layout with the change of
-release 1.1 made in its metal layers, and is signed off as ``vpu`` against
-the RTL at revision 2.
+
+The block of release 1.2 is a layout of revision 2 in all layers, with its
+spare cells, signed off as ``vpu``. The metal-only change from revision 1 to
+revision 2, with which release 1.1 was made, stays in the flow as a tested
+stage: a base of revision 1 is built by the same scripts (``build/eco-base``),
+the change is made on it (``build/eco``), and it is signed off as ``vpu-eco``,
+whose ``frozen`` check holds it to that base. CI rebuilds and checks it on
+every landing. Release 1.1 itself is built from its release commit.
 
 The change is a chain of scripted stages on the routed base database (make
-``eco``):
+``eco-change``):
 
 1. The RTL is synthesized at revision 2 with the base's settings.
 2. Every endpoint (output port, register data pin, clock-gate enable and
@@ -622,8 +664,8 @@ Budgets
      - Figure
    * - Bank read path
      - 889 ps less 30 ps uncertainty, 240 ps macro access, 25 ps flop setup
-       and 40 ps OCV, plus the 30 ps macro clock offset
-     - 584 ps for the 16:1 select (about 160 ps) and up to 230 um of repeated
+       and 40 ps OCV, plus the 20 ps macro clock offset
+     - 574 ps for the 16:1 select (about 160 ps) and up to 230 um of repeated
        wire to the butterfly's operand registers (about 140 ps)
    * - Butterfly result to bank
      - 4 + 32 / ``NUM_MULT`` cycles
@@ -632,13 +674,14 @@ Budgets
      - 360 um trunk and a regional tree
      - at most 350 ps
    * - Skew, flops and macro clock pins
-     - including the 30 ps macro offset
+     - including the 20 ps macro offset
      - at most 80 ps
    * - Hold buffers
-     - delay cells at macro inputs and on shift paths
+     - RVT delay cells, mostly between clock leaves on shift paths
      - under 10% of cell area
    * - SLVT
-     - LVT first, SLVT for repair
+     - LVT first, SLVT for repair; after routing, one threshold up where
+       18 ps of setup stays, down on paths short of it
      - at most 32% of cells
    * - Static IR drop
      - 45 mW of macros plus the logic, bumps at 50 um

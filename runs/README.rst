@@ -19,10 +19,24 @@ Releases
    * - 1.1
      - 1888965
      - 009
-     - spare cells in a new base layout at metal revision 1; a metal-only
-       change of that layout to revision 2 (``IRQ_STATUS`` at 0x001C, the
-       revision in ``ID[7:0]``); the ECO stages; ``rst_n`` in the timing
-       views
+     - spare cells in a new base layout at revision 1; a metal-only change
+       of that layout to revision 2 (``IRQ_STATUS`` at 0x001C, the revision
+       in ``ID[7:0]``); the ECO stages; ``rst_n`` in the timing views
+   * - 1.2
+     - e41107f
+     - 010
+     - a new layout of release 1.1's function in all layers, inside the same
+       outline, pins and grid: clock gates on 691 more registers, scan chains
+       in clock-leaf order, RVT delay cells for hold, copies of spread clock
+       gates, threshold voltage by slack after routing; 10.9% less
+       standard-cell power, 17.7% less leakage, 60% less area of hold cells
+
+A release is rebuilt from its commit: ``git checkout COMMIT`` and ``make
+signoff`` with the locked files beside the checkout. At 1888965 that builds
+release 1.1's base at revision 1 (``build/flow``) and its metal-only change
+(``build/eco``), whose views are release 1.1's; at e41107f it builds release
+1.2 (``build/flow``), and the change on a base of revision 1 as a test of the
+ECO stages.
 
 Table of runs
 -------------
@@ -184,3 +198,69 @@ Each run has a short record beside this table.
      - 0
      - as the base
      - 009-release-1.1.rst
+   * - 010 t1 to t26
+     - working tree
+     - GDS, trial layouts of release 1.2
+     - -133.9 to +25.2 (flow)
+     -
+     - +4.1 to +7.8 (flow, FF)
+     -
+     -
+     - 8,980 to 9,130
+     - 010-release-1.2.rst
+   * - 010
+     - 2a27670
+     - GDS of the block and the change; stopped at the change's equivalence
+       proof (no answer)
+     - +23.8 (flow)
+     - 0
+     - +6.6 (flow, FF)
+     -
+     - 0
+     - as below
+     - 010-release-1.2.rst
+   * - 010
+     - 23dc43c
+     - the change's sign-off: ``frozen`` FAIL (8,736 cells' thresholds
+       changed)
+     - +24.0 (flow)
+     - 0
+     - +6.4 (flow, FF)
+     -
+     - 0
+     - as below
+     - 010-release-1.2.rst
+   * - 010
+     - 8437eae
+     - the block through ``power``, ``ir`` and ``macros``: PASS; stopped in
+       ``drc``, since its pins were not release 1.1's
+     - +29.6 (sign-off)
+     - 0
+     - +6.4 (sign-off, FF)
+     -
+     - 0
+     - 8,986
+     - 010-release-1.2.rst
+   * - 010
+     - ac9a6f6
+     - GDS, release run: the block SIGNOFF PASS (28 checks passed, six not
+       applicable); the own checks of the change's layout failed on skew
+       (113 ps)
+     - +21.9 (sign-off)
+     - 0
+     - +6.7 (sign-off, FF)
+     -
+     - 0
+     - 9,120
+     - 010-release-1.2.rst
+   * - 010
+     - e41107f
+     - GDS, release run: SIGNOFF PASS (28 checks passed, six not applicable),
+       the change's three checks, every own check and the views passed
+     - +21.9 (sign-off)
+     - 0
+     - +6.7 (sign-off, FF)
+     -
+     - 0
+     - 9,120
+     - 010-release-1.2.rst

@@ -131,3 +131,52 @@ input:
    * - Instance count in ``flow/eco.tcl``
      - the patch with one buffer created at its end
      - ``[ERROR FLW-0964] ECO: 146969 instances before and 146970 after``
+
+Release 1.2
+-----------
+
+From release 1.2 on, ``make ci`` runs the bench at revision 1 from the
+locked bench's own script (``bench-revision1``) in place of a second sign-off
+configuration, the power classes' bad inputs (``power-classes-self-test``),
+and the metal-only change on a base of revision 1 built by the block's own
+scripts (``eco-change``), which sign-off then holds to that base with its
+``lock`` and ``frozen`` checks. On a fresh clone of commit e41107f, the
+release commit, with an empty HOME, ``.ci/run`` passed in 37 min 38 s at
+four cores, with run 010 sharing the machine (an earlier pass on another
+machine, beside a sign-off run, took 27 min 37 s)::
+
+  PASS  eco-patch        eco/patch.tcl is the patch written from this base and RTL
+  PASS  frozen       9 of 9 items passed, 214 s
+  SIGNOFF PARTIAL vpu-eco (not signed off): 2 passed; not run: ...
+
+The checks that release 1.2 writes were each seen to fail once on a bad
+input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scripts/power_classes.py``
+     - seven broken reports, DEFs and netlists in ``tests/cases/checks``
+       (``power-classes-self-test``)
+     - each ``FAIL  power_classes  cannot classify: ...``, as the cases
+       expect
+   * - ``scripts/compare_lef.py``
+     - twelve altered abstracts in ``tests/cases/checks``
+       (``handoff-lef-compare-self-test``)
+     - each fails with the message its case expects
+   * - The walk of each scan chain in ``flow/scan_restitch.tcl``
+     - a trial layout in which repair had put buffer trees on scan wires,
+       with the first form of the walk
+     - ``[ERROR FLW-0956] Scan chain 0 stops after 64 elements, short of
+       scan_out[0]``
+   * - The end of ``flow/vt_swap.tcl``
+     - release 1.1's routed base, with the first form of the stage
+     - ``[ERROR FLW-0961] Threshold swap left setup -21.5 ps and hold
+       8.1 ps`` (the message's number was FLW-0961 then)
+   * - The fold of clock gate copies in ``tools/equivalence.py``
+     - a small netlist whose copy takes another enable than its gate
+     - ``clock gate copy u_icg_copy1: ENA comes from ('a', False), its
+       gate's from ('en', False)``
