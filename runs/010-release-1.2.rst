@@ -414,5 +414,9 @@ placed as buffers. Hold at FF, +6.7 ps in both modes (+6.4 ps), the scan
 link from ``u_bfly.chain[1][3][9]`` (QN) to ``u_bfly.chain[2][3][12]`` (SI)
 on one leaf of a butterfly gate copy.
 
-The release run (``signoff run signoff/vpu.toml --release``) on this
-build had not ended when this record was written.
+The release run on this build, ``signoff run signoff/vpu.toml --release -D
+build=build/flow -j 4``, with the figures that run 010 recorded in
+``runs/signoff.csv``, took 59 min 39 s::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS vpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

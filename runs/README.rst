@@ -256,7 +256,8 @@ Each run has a short record beside this table.
    * - 010
      - e41107f
      - GDS, release run: SIGNOFF PASS (28 checks passed, six not applicable),
-       the change's three checks, every own check and the views passed
+       the change's three checks, every own check and the views passed;
+       ``--release`` on its build: SIGNOFF PASS, 29 passed
      - +21.9 (sign-off)
      - 0
      - +6.7 (sign-off, FF)

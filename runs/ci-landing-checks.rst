@@ -143,7 +143,9 @@ scripts (``eco-change``), which sign-off then holds to that base with its
 ``lock`` and ``frozen`` checks. On a fresh clone of commit e41107f, the
 release commit, with an empty HOME, ``.ci/run`` passed in 37 min 38 s at
 four cores, with run 010 sharing the machine (an earlier pass on another
-machine, beside a sign-off run, took 27 min 37 s)::
+machine, beside a sign-off run, took 27 min 37 s). On commit ca9a67b,
+which adds run 010's record, it passed in 42 min 55 s beside the release
+run of sign-off. The run on e41107f printed::
 
   PASS  eco-patch        eco/patch.tcl is the patch written from this base and RTL
   PASS  frozen       9 of 9 items passed, 214 s

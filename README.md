@@ -78,8 +78,10 @@ the lock compared, and SIGNOFF PARTIAL for the change with the three checks
 that it is judged by (`lock`, `frozen`, `equiv`) passed. Every own check
 passed on both layouts, the views passed `make handoff-compare`, and the
 abstract passed `make handoff-lef-compare` against release 1.1's.
-The release run of the sign-off command (`signoff run --release`) on run
-010's build had not ended at this commit.
+The release run of the sign-off command on run 010's build
+(`signoff run signoff/vpu.toml --release`, with the recorded figures of
+runs/signoff.csv) gave SIGNOFF PASS with 29 checks passed, `record`
+included.
 
 Three recovery targets of release 1.2 are missed. Each is given with its
 best figure, what limits it, and the attempts made (runs/010-release-1.2.rst
