@@ -385,9 +385,9 @@ than 48 um is copied, one copy for each 48 um of their span (and at least 16
 registers a copy), each copy clocking the registers nearest it and standing
 halfway between the gate and their middle. A copy has the gate's clock,
 enable and test enable, so its registers see the same clock. The 95 gates
-take 48 copies. The copies of a gate whose enable has less than 200 ps of
-slack on ideal clocks stand with the gate instead, since the enable would
-otherwise run across the unit. These are the SAD units' gates, whose enables
+take 48 copies in the release layout. The copies of a gate whose enable has
+less than 200 ps of slack on ideal clocks stand with the gate instead, since
+the enable would otherwise run across the unit. These are the SAD units' gates, whose enables
 come from the issue grant. The gates and their copies are held in place once
 the trees are built, since repair would move them towards their enables.
 

@@ -316,9 +316,8 @@ The block's sign-off figures equal those of the build of commit ac9a6f6
 to the last digit (919,743 um of wire, 9,120.5 um2 of cells, setup
 +21.9 ps), and an earlier build of this commit on another machine, cut off
 in sign-off, gave the same ``final.def`` and ``final.v`` as ac9a6f6's by
-SHA-256. The change's three
-checks are ``lock``, ``frozen`` (9 of 9 items) and ``equiv``. The equivalence
-checker proved the change's routed netlist after folding 52 copies of clock
+SHA-256. The change's three checks are ``lock``, ``frozen`` (9 of 9 items)
+and ``equiv``. The equivalence checker proved the change's routed netlist after folding 52 copies of clock
 gates into their gates (``EQUIVALENT``), and ``eco/patch.tcl`` was written
 again from the change's base and found equal.
 
@@ -393,9 +392,9 @@ Hold cells by the endpoint of their chain, release 1.2 (release 1.1)::
   all chains                                       2194 (5495)    4002 (8225)   270.07 (667.31)
 
 The scan links fell from 6,739 cells to 1,551 with the chains ordered by
-leaf. The macro inputs took 693 more, since the macros are now clocked 16 to
-24 ps ahead of their flops rather than about 30, and with them delay cells
-are 2,826 of the 4,002, against none before.
+leaf. The macro inputs took 693 more, since the macros are now aimed 20 ps
+ahead of their flops rather than 30. Of the 4,002 hold cells, 2,826 are RVT
+delay cells, where release 1.1 had none.
 
 Clock at SS, from the own check with the port's BUFx4 driver: insertion
 delay 283.5 to 341.5 ps at the flops, 294.0 to 309.5 ps at the bank macros,
@@ -407,8 +406,7 @@ delay 283.5 to 341.5 ps at the flops, 294.0 to 309.5 ps at the bank macros,
 Worst paths at sign-off. Setup in ``func`` at SS, +21.9 ps (release 1.1:
 +32.9 ps), from ``u_lsu.u_result_fifo.room_two`` through the issue grant to
 the enable of ``u_sad1.u_clock_gate.u_icg``, whose clock passes four of zone
-C's padding buffers. In ``shift`` at SS, +86.5 ps (+417.7
-ps), the crossing from ``u_ahb.staging[2][21]`` to the scaling memory's
+C's padding buffers. In ``shift`` at SS, +86.5 ps (+417.7 ps), the crossing from ``u_ahb.staging[2][21]`` to the scaling memory's
 ``wd_in[85]``, held to one core period, through four delay cells that repair
 placed as buffers. Hold at FF, +6.7 ps in both modes (+6.4 ps), the scan
 link from ``u_bfly.chain[1][3][9]`` (QN) to ``u_bfly.chain[2][3][12]`` (SI)
