@@ -145,7 +145,8 @@ release commit, with an empty HOME, ``.ci/run`` passed in 37 min 38 s at
 four cores, with run 010 sharing the machine (an earlier pass on another
 machine, beside a sign-off run, took 27 min 37 s). On commit ca9a67b,
 which adds run 010's record, it passed in 42 min 55 s beside the release
-run of sign-off. The run on e41107f printed::
+run of sign-off, and on commit cacb6d9 in 40 min 47 s alone on the
+machine, twice the 20 minutes that CI aims at. The run on e41107f printed::
 
   PASS  eco-patch        eco/patch.tcl is the patch written from this base and RTL
   PASS  frozen       9 of 9 items passed, 214 s

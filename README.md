@@ -215,7 +215,8 @@ change: its base of revision 1 routed, the patch written again and compared
 with `eco/patch.tcl`, the change routed, proved against the RTL and held to
 its base by sign-off's `frozen` check (`make eco-change`). It took 38 minutes
 from a clean clone of the release commit, with run 010 sharing the machine,
-against the 20 minutes that CI aims at.
+and 41 minutes alone on that machine for a later commit, against the
+20 minutes that CI aims at (runs/ci-landing-checks.rst).
 
 `make signoff` rebuilds the block (build/flow), the change's base at
 revision 1 (build/eco-base) and the change (build/eco) from a clean checkout
