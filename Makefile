@@ -17,6 +17,10 @@ ECO_BUILD ?= build/eco
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_WORK = $(ECO_BUILD)/patch
 
+# Core clock period in ps, which every SDC reads: the layout is built for the
+# 1.25 GHz grade and signed off at both grades
+export VPU_CLK_PERIOD ?= 800
+
 RTL_FILES = rtl/vpu_pkg.sv $(filter-out rtl/vpu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 VPU_SDC = $(firstword $(wildcard constraints/flow.sdc) $(BUILD)/provisional.sdc)
 VPU_NETLIST = $(abspath $(SYNTH_DIR)/vpu.v)
@@ -77,6 +81,7 @@ $(RESULTS)/1_2_yosys.sdc: $(STAMPS)/constraints
 	mkdir -p $(@D)
 	cmp -s $(VPU_SDC) $@ || { rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc; cp $(VPU_SDC) $@; }
 
+$(STAMPS)/constraints: STAMP_SETTINGS = $(VPU_CLK_PERIOD)
 $(STAMPS)/constraints: $(VPU_SDC) $(wildcard constraints/*.sdc) FORCE
 	$(call content_stamp,rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc;)
 

@@ -7,7 +7,7 @@ if {[info exists ::env(CONSTRAINTS_DIR)]} {
   set constraints_dir [file dirname [info script]]
 }
 
-set clk_period 889
+source [file join $constraints_dir period.sdc]
 set hclk_period 2500
 source [file join $constraints_dir clocks.sdc]
 

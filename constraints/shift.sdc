@@ -7,6 +7,10 @@ if {[info exists ::env(CONSTRAINTS_DIR)]} {
   set constraints_dir [file dirname [info script]]
 }
 
+# The functional core period bounds the crossings below
+source [file join $constraints_dir period.sdc]
+set core_period $clk_period
+
 set clk_period 5000
 set hclk_period 5000
 source [file join $constraints_dir clocks.sdc]
@@ -29,9 +33,9 @@ source [file join $constraints_dir ports.sdc]
 # latch is level-sensitive and stays out of the list.
 set hclk_launch [all_registers -clock hclk -edge_triggered -clock_pins]
 set clk_launch [all_registers -clock clk -edge_triggered -clock_pins]
-set_max_delay 889 -ignore_clock_latency -from $hclk_launch -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $hclk_launch -to [get_clocks clk]
 # Capture never pulses both clocks together, see the comment above.
 set_false_path -hold -from $hclk_launch -to [get_clocks clk]
-set_max_delay 889 -ignore_clock_latency -from $clk_launch -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from $clk_launch -to [get_clocks hclk]
 # Capture never pulses both clocks together, see the comment above.
 set_false_path -hold -from $clk_launch -to [get_clocks hclk]

@@ -6,6 +6,7 @@ design = "design.json"
 
 [vars]
 build = "build/flow"
+clk_period = "889"
 
 [files]
 synth = "$build/synth/vpu.v"

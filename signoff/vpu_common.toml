@@ -1,14 +1,16 @@
 # Modes, port budgets, macros, scan, crossings and structure, shared by the
 # block's sign-off configurations
 
-# Modes
+# Modes, at the core period that the including configuration sets
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { VPU_CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { VPU_CLK_PERIOD = "$clk_period" }
 
 # Ports that the specification gives no budget: hresetn, released on an hclk
 # edge, takes the AHB inputs' budget, and the scan ports a fifth of their

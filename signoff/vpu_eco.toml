@@ -8,6 +8,7 @@ design = "design.json"
 [vars]
 build = "build/eco"
 base = "build/eco-base"
+clk_period = "800"
 
 # The synthesized netlist is revision 2's, so that equivalence proves the
 # changed layout against the new function
