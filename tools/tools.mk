@@ -21,7 +21,7 @@ SYNTH_UNITS = ahb_if cdc thread_ctl fetch issue regfile sad butterfly lsu
 # Synthesis reruns when the sources, constraints, script or settings change
 # in content. gatesyn gives the same netlist at any thread count, so that
 # count is left out of the stamp.
-$(STAMPS)/synth: STAMP_SETTINGS = $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_UNITS) $(SYNTH_DEFINES)
+$(STAMPS)/synth: STAMP_SETTINGS = $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_UNITS) $(SYNTH_DEFINES) $(VPU_CLK_PERIOD)
 $(STAMPS)/synth: tools/synth.tcl $(RTL_FILES) $(VPU_SDC) $(wildcard $(dir $(VPU_SDC))*.sdc) FORCE
 	$(call content_stamp,)
 
@@ -37,7 +37,7 @@ $(SYNTH_DIR)/vpu.v: $(STAMPS)/synth
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 
 # The release's function, for the metal-only change
-$(STAMPS)/eco_synth: STAMP_SETTINGS = $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_UNITS)
+$(STAMPS)/eco_synth: STAMP_SETTINGS = $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_UNITS) $(VPU_CLK_PERIOD)
 $(STAMPS)/eco_synth: tools/synth.tcl $(RTL_FILES) $(VPU_SDC) $(wildcard $(dir $(VPU_SDC))*.sdc) FORCE
 	$(call content_stamp,)
 
