@@ -4,8 +4,8 @@
 // flags say which buffer carries the tag of the pc's line, whether the line
 // after it is held or on its way, and whether the head bundle can be used, so
 // the head outputs are a plain mux of registers. The mux select is kept
-// decoded (buffer and bundle position) so that it spreads over the 64 bits in
-// one step.
+// decoded (buffer and bundle position) in four equal copies, one for each
+// 16 bits of the bundle, so that it spreads over the 64 bits in one step.
 module fetch_thread
   import vpu_pkg::*;
 (
@@ -39,7 +39,7 @@ module fetch_thread
   logic         head_hit;
   logic         head_buffer;
   logic         head_ready;
-  logic [7:0]   head_way;
+  logic [7:0]   head_way [4];
   logic         next_hit;
   logic         next_buffer;
   logic         fill_valid;
@@ -193,7 +193,9 @@ module fetch_thread
       head_hit <= 1'b0;
       head_buffer <= 1'b0;
       head_ready <= 1'b0;
-      head_way <= 8'd1;
+      for (int c = 0; c < 4; c++) begin
+        head_way[c] <= 8'd1;
+      end
       next_hit <= 1'b0;
       next_buffer <= 1'b0;
     end else begin
@@ -201,7 +203,9 @@ module fetch_thread
       head_hit <= |head_select;
       head_buffer <= head_select[1];
       head_ready <= head_select[1] ? line_valid_next[1] : head_select[0] & line_valid_next[0];
-      head_way <= head_way_next;
+      for (int c = 0; c < 4; c++) begin
+        head_way[c] <= head_way_next;
+      end
       next_hit <= |next_select;
       next_buffer <= next_select[1];
     end
@@ -225,11 +229,16 @@ module fetch_thread
   end
 
   // Head bundle
+  // Each copy of the select drives 16 bits. With one copy, every select bit
+  // loaded 64 mux gates, and the first paths of the issue stage, from the
+  // select through the decode and the grants, missed 800 ps (runs/011).
   always_comb begin
     head_bundle = '0;
-    for (int k = 0; k < 4; k++) begin
-      head_bundle = head_bundle | (g_buffer[0].data[64*k +: 64] & {64{head_way[k]}});
-      head_bundle = head_bundle | (g_buffer[1].data[64*k +: 64] & {64{head_way[4+k]}});
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        head_bundle[16*c +: 16] = head_bundle[16*c +: 16] | (g_buffer[0].data[64*k + 16*c +: 16] & {16{head_way[c][k]}});
+        head_bundle[16*c +: 16] = head_bundle[16*c +: 16] | (g_buffer[1].data[64*k + 16*c +: 16] & {16{head_way[c][4+k]}});
+      end
     end
   end
   assign head_valid = head_ready & run;

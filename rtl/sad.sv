@@ -38,7 +38,11 @@ module sad
   logic active;
   logic pipe_clk;
 
-  assign active = op_valid || request_valid || operand_valid || difference_valid || wr_valid;
+  // The request stage runs on the free clock and the gate opens from the
+  // cycle after issue. The issue grant reached this gate's enable too late
+  // at 800 ps (runs/011), since a gate's clock pin sits a gated tree ahead of
+  // the registers that it clocks.
+  assign active = request_valid || operand_valid || difference_valid || wr_valid;
 
   vpu_clock_gate u_clock_gate (
     .clk         (clk),
@@ -47,14 +51,19 @@ module sad
     .gclk        (pipe_clk)
   );
 
+  always_ff @(posedge clk) begin
+    if (rst)
+      request_valid <= 1'b0;
+    else
+      request_valid <= op_valid;
+  end
+
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
-      request_valid <= 1'b0;
       operand_valid <= 1'b0;
       difference_valid <= 1'b0;
     end
     else begin
-      request_valid <= op_valid;
       operand_valid <= request_valid;
       difference_valid <= operand_valid;
     end
@@ -78,14 +87,17 @@ module sad
   logic [63:0] operand_b0;
   logic [63:0] operand_b1;
 
-  always_ff @(posedge pipe_clk) begin
+  // The request fields are read only under request_valid
+  always_ff @(posedge clk) begin
     request_thread <= op_thread;
     request_first <= op_first;
     request_write <= op_write;
     request_off <= op_off;
     request_bank <= op_wbank;
     request_index <= op_widx;
+  end
 
+  always_ff @(posedge pipe_clk) begin
     operand_thread <= request_thread;
     operand_first <= request_first;
     operand_write <= request_write;
