@@ -63,16 +63,30 @@ utl::info FLW 930 "Took [llength $macro_clock_pins] macro clock pins off clk."
 # them ended the latest branches of the block. A copy has the same clock,
 # enable and test enable as its gate, so the registers see the same clock.
 # Each copy stands halfway between the gate and the middle of its own
-# registers. The copies of a gate whose enable has less than 200 ps of slack
-# on ideal clocks stand with the gate instead: the SAD gates' enables come
-# late from the issue grant (about 170 ps there), and copies across the unit left
-# them up to 90 ps short on global routes.
+# registers, but no farther than half a span from that middle: at 800 ps a
+# local-store stage gate stood 100 um east of registers that the placer had
+# pulled to the bank macros, and its tree ended 25 ps after the rest of the
+# block (runs/011). The copies of a gate whose enable has less than 200 ps
+# of slack on ideal clocks stand with the gate instead: the SAD gates'
+# enables come late from the issue grant (about 170 ps there), and copies
+# across the unit left them up to 90 ps short on global routes.
 set gate_master [$db findMaster ICGx3_ASAP7_75t_SL]
 set gate_span 48.0
 set enable_reserve 200.0
 estimate_parasitics -placement
 set moved_gates 0
 set gate_copies 0
+
+# Halfway between a gate's middle and its own group's, within half a span
+# of the group's middle along the strip
+proc place_near_group {inst group gate_x gate_y span} {
+  place_at_middle $inst $group
+  lassign [$inst getLocation] x y
+  set reach [expr {round($span / 2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set half_x [expr {($x + $gate_x) / 2}]
+  set half_x [expr {max($x - $reach, min($x + $reach, $half_x))}]
+  $inst setLocation $half_x [expr {($y + $gate_y) / 2}]
+}
 
 proc place_at_middle {inst iterms} {
   set sum_x 0.0
@@ -127,9 +141,7 @@ foreach inst $gates {
     }
     if {$part == 0} {
       if {$parts > 1 && !$with_gate} {
-        place_at_middle $inst $group
-        lassign [$inst getLocation] x y
-        $inst setLocation [expr {($x + $gate_x) / 2}] [expr {($y + $gate_y) / 2}]
+        place_near_group $inst $group $gate_x $gate_y $gate_span
       }
       incr moved_gates
       continue
@@ -149,9 +161,7 @@ foreach inst $gates {
       $copy setLocation $gate_x $gate_y
       $copy setPlacementStatus PLACED
     } else {
-      place_at_middle $copy $group
-      lassign [$copy getLocation] x y
-      $copy setLocation [expr {($x + $gate_x) / 2}] [expr {($y + $gate_y) / 2}]
+      place_near_group $copy $group $gate_x $gate_y $gate_span
     }
     incr gate_copies
   }

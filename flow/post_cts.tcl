@@ -270,19 +270,21 @@ foreach name $zone_names {
 set_dont_touch [get_cells $macro_cells]
 write_clock_report $::env(REPORTS_DIR)/4_clock_before_repair.txt
 
-# Setup and hold at both corners
-# Hold is mended with the kit's RVT delay cells, which the platform's list
-# bars. At the fast corner HB4 gives three times the delay of an LVT BUFx2 in
-# 1.4 times its area, and RVT leaks a tenth of LVT. Setup repair in the same
-# call takes some of them as buffers too, on paths that keep slack here. A
-# repair of setup before freeing them gave a tree 12 ps later and 2.5 ps more
-# skew once routed (run 010), so the call stays whole.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+# Setup, then hold, at both corners
 # The clock gates and their copies stay where the trees were built from them.
 # Repair moved one of the local store's gates 100 um from its registers, to
 # its enable, and its tree ended the latest branch of the block.
 set_dont_touch [get_cells -filter "ref_name =~ ICG*" *]
-repair_timing_helper
+
+# Hold is mended with the kit's RVT delay cells, which the platform's list
+# bars. At the fast corner HB4 gives three times the delay of an LVT BUFx2 in
+# 1.4 times its area, and RVT leaks a tenth of LVT. Setup is repaired first
+# with them barred: in one call with hold, setup repair took 969 of them as
+# buffers (release 1.2), and an HB1 cost 81 ps on a routed path.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
