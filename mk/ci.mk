@@ -6,15 +6,17 @@
 
 PLACED_DEF = $(BUILD)/placed.def
 CI_SIGNOFF_OUT ?= build/signoff/vpu.ci
+CI_SIGNOFF_1G25_OUT ?= build/signoff/vpu-1g25.ci
 CI_ECO_OUT ?= build/signoff/vpu-eco.ci
 CI_EARLY_OUT ?= build/signoff/vpu.early
 
 .PHONY: ci ci-signoff bench-revision1 ci-early ci-floorplan ci-floorplan-self-test ci-eco
 
-ci: ci-signoff bench-revision1 ci-floorplan-self-test power-classes-self-test ci-flow equivalence ci-early ci-floorplan bench8 ci-eco
+ci: ci-signoff bench-revision1 ci-floorplan-self-test power-classes-self-test path-classes-self-test ci-flow equivalence ci-early ci-floorplan bench8 ci-eco
 
 ci-signoff:
 	signoff run signoff/vpu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_SIGNOFF_OUT)
+	signoff run signoff/vpu-1g25.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_SIGNOFF_1G25_OUT)
 
 # The bench at revision 1, the function of the metal-only change's base
 bench-revision1:

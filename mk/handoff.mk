@@ -176,25 +176,28 @@ handoff-compare-self-test: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF
 # Full sign-off
 # The block is rebuilt from the checkout up to GDS first, then the base of the
 # metal-only change and the change, since every later step reads them.
-# Sign-off of the block and of the change, the project's own checks and the
-# views then each run whatever the others gave, and the target fails at the
-# end if any did. A whole sign-off run takes about 40 minutes and up to 36 GB
-# at four jobs, so the two run side by side at two jobs each, each into a log.
-# The power classes read the block's sign-off power report, so they come last.
+# Sign-off of the block at both speed grades and of the change, the project's
+# own checks and the views then each run whatever the others gave, and the
+# target fails at the end if any did. A whole sign-off run takes about 40
+# minutes and up to 36 GB at four jobs, so the runs go side by side at two
+# jobs each, each into a log. The power classes read the block's sign-off
+# power report and the path classes the 1.25 GHz grade's timing, so they come
+# last.
 SIGNOFF_JOBS ?= 2
+SIGNOFF_1G25_OUT ?= build/signoff/vpu-1g25
 SIGNOFF_ECO_OUT ?= build/signoff/vpu-eco
 
 # A release run adds the release bars: make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-run signoff-run-eco checks-eco
+.PHONY: signoff signoff-run signoff-run-1g25 signoff-run-eco checks-eco
 
 signoff:
 	$(MAKE) --no-print-directory synth final power-sources
 	$(MAKE) --no-print-directory eco-change
-	$(MAKE) --no-print-directory -j3 -k signoff-run signoff-run-eco signoff-own
-	$(MAKE) --no-print-directory power-classes
-	@echo "signoff: sign-off of the block, the change held to its base and proved, checks and hand-off views passed"
+	$(MAKE) --no-print-directory -j4 -k signoff-run signoff-run-1g25 signoff-run-eco signoff-own
+	$(MAKE) --no-print-directory power-classes path-classes
+	@echo "signoff: sign-off of the block at both grades, the change held to its base and proved, checks and hand-off views passed"
 
 # The own checks and the views run beside the two sign-off runs; every one
 # runs, and the target fails at the end if any missed
@@ -213,6 +216,9 @@ signoff_run = mkdir -p $(dir $(2)) && \
 
 signoff-run:
 	$(call signoff_run,signoff/vpu.toml,$(SIGNOFF_OUT),$(SIGNOFF_FLAGS) -D build=$(BUILD))
+
+signoff-run-1g25:
+	$(call signoff_run,signoff/vpu-1g25.toml,$(SIGNOFF_1G25_OUT),$(SIGNOFF_FLAGS) -D build=$(BUILD))
 
 # The change's layout is a test of the metal-only stages on a base of
 # revision 1, not a released block: sign-off holds it to its base and proves

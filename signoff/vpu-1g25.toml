@@ -11,3 +11,7 @@ clk_period = "800"
 synth = "$build/synth/vpu.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
+
+# The sustained workload runs the core clock at this grade's period
+[power]
+workload = "test=workload +period_ns=0.800"
