@@ -9,6 +9,7 @@ CI_SIGNOFF_OUT ?= build/signoff/vpu.ci
 CI_SIGNOFF_1G25_OUT ?= build/signoff/vpu-1g25.ci
 CI_ECO_OUT ?= build/signoff/vpu-eco.ci
 CI_EARLY_OUT ?= build/signoff/vpu.early
+CI_EARLY_1G25_OUT ?= build/signoff/vpu-1g25.early
 
 .PHONY: ci ci-signoff bench-revision1 ci-early ci-floorplan ci-floorplan-self-test ci-eco
 
@@ -30,6 +31,7 @@ $(BUILD)/placed.def $(BUILD)/placed.v: ci-flow ;
 
 ci-early: ci-flow
 	signoff run signoff/vpu.toml --early $(PLACED_DEF) -j $(NUM_CORES) --out $(CI_EARLY_OUT)
+	signoff run signoff/vpu-1g25.toml --early $(PLACED_DEF) -j $(NUM_CORES) --out $(CI_EARLY_1G25_OUT)
 
 ci-floorplan: ci-flow
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk
