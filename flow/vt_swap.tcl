@@ -129,6 +129,59 @@ foreach inst [$block getInsts] {
   }
 }
 set frozen [dict create]
+
+# The cells between the ports and their first registers keep their
+# threshold. Raised to RVT, the AHB read data paths slewed at up to 100 ps a
+# stage, and the slow timing model's clock-to-output arc of one of them came
+# out 6.8 ps above the routed block's, over the 5 ps that the views are held
+# to; the SoC also keeps the ports' slack. scan_en, which reaches every
+# flop, and the clocks and resets stay out of the cones.
+proc sequential {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]}]
+}
+set kept 0
+set seen [dict create]
+set stack {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[regexp {^(clk|hclk|rst_n|scan_en)$} [$bterm getName]] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lappend stack [list [$bterm getNet] [$bterm getIoType]]
+}
+while {[llength $stack] > 0} {
+  set stack [lassign $stack entry]
+  lassign $entry net direction
+  foreach iterm [$net getITerms] {
+    # Back from an output through drivers, forward from an input through loads
+    if {($direction eq "OUTPUT") != [$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    if {[dict exists $may_change $name] && ![dict exists $frozen $name]} {
+      dict set frozen $name 1
+      incr kept
+    }
+    if {[sequential $inst]} {
+      continue
+    }
+    foreach next [$inst getITerms] {
+      set next_net [$next getNet]
+      if {$next_net eq "NULL" || [$next_net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {($direction eq "OUTPUT") != [$next isOutputSignal]} {
+        lappend stack [list $next_net $direction]
+      }
+    }
+  }
+}
+utl::info FLW 973 "Threshold swap: $kept cells on port paths keep their threshold."
 utl::info FLW 970 "Threshold swap: [llength $candidates(logic)] logic cells and [llength $candidates(registers)] registers may change."
 
 set routed_setup [worst_slack -max -corner slow]
