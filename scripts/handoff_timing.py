@@ -47,6 +47,16 @@ EXPLANATIONS = (
     {"variant": "no_derate", "group": "*", "quantity": "input setup|input hold", "range": (-40.0, 0.0),
      "text": "the model keeps its input checks with the block's 5 % derates, which this variant leaves off the "
              "block; its output arcs carry none and follow the SDC's derates like the block"},
+    # Release 1.3: ahb_hrdata[10]'s second clock-to-output arc has load
+    # points at 0.78, 5.76, 46 and 92 fF, and the straight line between the
+    # first two reads 5.1 ps above the block at the 4.78 fF of the top.
+    {"variant": "*", "group": "``ahb_*``, ``irq``, ``hresetn``", "quantity": "clock to output, max",
+     "range": (0.0, 6.5),
+     "text": "the model writer chooses each arc's load points, and an AHB output arc read between two far-apart "
+             "points comes out late, so the model is pessimistic"},
+    {"variant": "*", "group": "``ahb_*``, ``irq``, ``hresetn``", "quantity": "output setup",
+     "range": (-6.5, 0.0),
+     "text": "the same arc's output setup, pessimistic by as much"},
 )
 
 SESSION = re.compile(r"^session (top|flat) (\w+) (\S+)$")
