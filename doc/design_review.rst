@@ -6,8 +6,8 @@ had only the requirements and the plan. They worked concrete cases through it
 and reported the faults they could show. A second reading of the plan later
 added cases S1 to S5, a reading of the constraints and records against the
 signed-off layout added S6 and S7, the metal-only change of release 1.1
-added E1 to E8, and the power and area recovery of release 1.2 added P1 to
-P13. Each row gives the failing case, its
+added E1 to E8, the power and area recovery of release 1.2 added P1 to
+P13, and the 1.25 GHz grade of release 1.3 added G1 to G8. Each row gives the failing case, its
 severity, what was changed, and the bench run (``+test=NAME``) or flow run that
 covers it.
 
@@ -356,6 +356,81 @@ covers it.
        they are within 5 ps (``flow/post_cts.tcl``); the release layout had
        none early and is unchanged.
      - run 010: ``make checks-eco`` (clock tree)
+   * - G1
+     - Setup repair after the tree ran in one call with hold repair, once
+       the RVT delay cells were free, and took 969 of them as buffers in
+       release 1.2 (an HB1 cost 81 ps on one path). Timed at 800 ps, the
+       crossing from the AHB staging registers to the scaling memory, which
+       passed four of them, missed its one-period bound.
+     - serious
+     - Setup is repaired first with the delay cells barred, then hold with
+       them free (``flow/post_cts.tcl``).
+     - run 011: path classes (crossings), delay cells by name in the layout
+   * - G2
+     - The shift mode bounded the crossings by a literal 889 ps, so a faster
+       grade would have kept the slower grade's bound.
+     - minor
+     - Every SDC takes the core period from one parameter,
+       ``VPU_CLK_PERIOD`` (``constraints/period.sdc``), which stops the
+       session when it is unset.
+     - run 011: sign-off ``slack`` of ``vpu-1g25``, mode ``shift``
+   * - G3
+     - Sign-off's power check of the 800 ps configuration ran the workload
+       at the bench's default period of 889 ps and failed its period item.
+     - minor
+     - The 1.25 GHz configuration passes ``+period_ns=0.800`` to the
+       workload.
+     - run 011: sign-off ``power`` of ``vpu-1g25``
+   * - G4
+     - Each bit of a thread's decoded head select loaded 64 mux gates. On
+       release 1.2's layout timed at 800 ps, the issue stage's paths from
+       the select through the decode and the grants missed by up to 67 ps,
+       and the placed estimate of a new layout by 141 ps.
+     - serious
+     - Four copies of the select, each for 16 bits of the bundle
+       (``rtl/fetch_thread.sv``).
+     - run 011: path classes; locked bench at 16 and 8 multipliers, mutants
+   * - G5
+     - A SAD unit's clock gate took the issue grant as its enable in the
+       issue cycle. The gate's clock pin sits a gated tree ahead of the
+       unit's registers, and that enable missed 800 ps after every other
+       class had met it.
+     - serious
+     - The request stage runs on the free clock and the gate opens from the
+       cycle after issue (``rtl/sad.sv``); no latency changes.
+     - run 011: path classes; locked bench, mutants
+   * - G6
+     - A clock gate's copy stood halfway between the gate's middle and its
+       own registers. Once the placer pulled one local-store stage's
+       registers to the bank macros, a gate stood 100 um from them, and
+       that trial's routed tree came to 361 ps of insertion delay and 82 ps
+       of skew, against 350 and 80.
+     - serious
+     - Copies stand at most half a span (24 um) from their own registers'
+       middle (``flow/cts.tcl``).
+     - run 011: ``make checks`` (clock tree)
+   * - G7
+     - The lock now holds the 1.25 GHz limits, which the commits of
+       releases 1.1 and 1.2 do not have, so their lock check fails when a
+       rebuild has the lock beside it.
+     - minor
+     - Older releases are rebuilt without the lock beside the checkout,
+       where the lock check has nothing to compare (runs/README.rst).
+     - run 011: lock check on a clone of e41107f with and without the lock
+   * - G8
+     - The threshold stage raised the AHB read data paths to RVT, where they
+       slewed at up to 100 ps a stage, and the slow timing model's
+       clock-to-output arc of ``ahb_hrdata[10]`` came out 6.8 ps above the
+       routed block's, past the 5 ps that the views are held to. With those
+       cells at their threshold it was still 5.1 ps above: the model writer
+       chose load points at 0.78 and 5.76 fF for that arc, and the straight
+       line between them reads high at the top's 4.78 fF.
+     - minor
+     - The cells between the ports and their first registers keep their
+       threshold (``flow/vt_swap.tcl``); the view comparison explains AHB
+       output differences up to 6.5 ps on the pessimistic side
+       (``scripts/handoff_timing.py``).
+     - run 011: ``make handoff-compare``
 
 The second reading left open, and the specification now settles, the unit
 latencies (4, 5 and 4 + 32 / ``NUM_MULT``) and the FIFO depths (8 words each).

@@ -13,7 +13,10 @@ west edge.
 
 The block is built flat in ASAP7 with about 50,000 standard cells and 22 SRAM
 macros, and runs its core clock at 1.125 GHz (889 ps) at the SS corner
-(0.63 V, 100 C). The SoC carries four copies. What is visible at the ports and
+(0.63 V, 100 C). A faster grade of the same block runs the core clock at
+1.25 GHz (800 ps) at that corner, with the same function, outline and pins.
+From release 1.3 one layout is built for the 800 ps clock and signed off at
+both periods. The SoC carries four copies. What is visible at the ports and
 registers is specified in the Haridwar-VPU interface document; this page
 covers the internal organisation, the floorplan, the clocking and the budgets
 that the implementation is held to.
@@ -212,7 +215,11 @@ takes the memory for one cycle and the displaced fetch is retried.
 Clocks and resets
 -----------------
 
-``clk`` (889 ps) and ``hclk`` (2.5 ns) are asynchronous. Every crossing goes
+``clk`` (889 ps, or 800 ps in the 1.25 GHz grade) and ``hclk`` (2.5 ns) are
+asynchronous. The constraints take the core period as one parameter
+(``VPU_CLK_PERIOD``, set by the Makefile and by each sign-off configuration),
+and every figure that follows the core clock, the crossing bounds and the
+scan port budgets among them, is derived from it. Every crossing goes
 through ``cdc``, which uses four-phase request and acknowledge handshakes with
 the data held stable behind them and sampled only under a synchronized request
 or acknowledge. Synchronizers are two flops behind ``vpu_sync2``.
@@ -383,12 +390,13 @@ Before the trees are built, every clock gate is moved to the middle of its
 registers and sized up to ICGx3. A gate whose registers spread over more
 than 48 um is copied, one copy for each 48 um of their span (and at least 16
 registers a copy), each copy clocking the registers nearest it and standing
-halfway between the gate and their middle. A copy has the gate's clock,
-enable and test enable, so its registers see the same clock. The 95 gates
-take 48 copies in the release layout. The copies of a gate whose enable has
-less than 200 ps of slack on ideal clocks stand with the gate instead, since
-the enable would otherwise run across the unit. These are the SAD units' gates, whose enables
-come from the issue grant. The gates and their copies are held in place once
+halfway between the gate and their middle, but no more than 24 um from that
+middle. A copy has the gate's clock, enable and test enable, so its
+registers see the same clock. The copies of a gate whose enable has less
+than 200 ps of slack on ideal clocks stand with the gate instead, since the
+enable would otherwise run across the unit. These are the SAD units' gates,
+whose enables open from the cycle after issue (the request stage before them
+runs on the free clock). The gates and their copies are held in place once
 the trees are built, since repair would move them towards their enables.
 
 The tree builder would put the SRAMs on a macro tree of their own, far ahead
@@ -664,9 +672,11 @@ Budgets
      - Figure
    * - Bank read path
      - 889 ps less 30 ps uncertainty, 240 ps macro access, 25 ps flop setup
-       and 40 ps OCV, plus the 20 ps macro clock offset
+       and 40 ps OCV, plus the 20 ps macro clock offset; at 800 ps the same
+       less 89 ps
      - 574 ps for the 16:1 select (about 160 ps) and up to 230 um of repeated
-       wire to the butterfly's operand registers (about 140 ps)
+       wire to the butterfly's operand registers (about 140 ps); 485 ps at
+       800 ps
    * - Butterfly result to bank
      - 4 + 32 / ``NUM_MULT`` cycles
      - 6 at 16 multipliers, 8 at 8
@@ -681,7 +691,8 @@ Budgets
      - under 10% of cell area
    * - SLVT
      - LVT first, SLVT for repair; after routing, one threshold up where
-       18 ps of setup stays, down on paths short of it
+       18 ps of setup stays, down on paths short of it, and the cells of the
+       port paths as repair left them
      - at most 32% of cells
    * - Static IR drop
      - 45 mW of macros plus the logic, bumps at 50 um
@@ -690,7 +701,8 @@ Budgets
      - 12 chains
      - lengths within 5% of each other
    * - Port budgets
-     - north 400 ps, south 330 ps in and out of 889 ps; AHB 1.1 ns of 2.5 ns
+     - north 400 ps, south 330 ps in and out of 889 ps, the same absolute
+       delays at 800 ps; AHB 1.1 ns of 2.5 ns
      - port registers next to the pins
 
 Throughput

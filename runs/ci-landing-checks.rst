@@ -183,3 +183,28 @@ input:
      - a small netlist whose copy takes another enable than its gate
      - ``clock gate copy u_icg_copy1: ENA comes from ('a', False), its
        gate's from ('en', False)``
+
+Release 1.3
+-----------
+
+From release 1.3 on, ``make ci`` also runs sign-off's quick groups (lock,
+design, bench, coverage, mutants) and the early run on the placed DEF under
+``signoff/vpu-1g25.toml``, the 800 ps configuration, and the path classes'
+bad inputs (``path-classes-self-test``). On a fresh clone of commit d8487de
+with an empty HOME, ``.ci/run`` passed in 53 min 41 s at four cores, sharing
+the machine with two sign-off runs of a trial layout and with run 011's
+layout. That is over the 20 minutes that CI aims at; the second
+configuration's groups took about 10 minutes of it, and the metal-only
+change most of the rest, as before. From the log::
+
+  SIGNOFF PARTIAL vpu (not signed off): 5 passed; not run: ...
+  SIGNOFF PARTIAL vpu-1g25 (not signed off): 5 passed; not run: ...
+  7 passed, 0 failed                       (path classes' bad inputs)
+  Verdict: EQUIVALENT (exit 0)             (the change's routed netlist)
+  PASS  frozen       9 of 9 items passed, 215 s
+
+``scripts/path_classes.py`` was seen to fail on each of its bad inputs in
+``tests/cases/path_classes``: a report with an unknown line kind, a slack
+line short of a field, a slack that is not a number, no worst-slack line, a
+register whose clock no sink line gives, and a good report whose timing
+session has no script to read.
