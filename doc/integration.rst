@@ -7,8 +7,8 @@ frame-buffer DMA, the result port on the south edge facing the entropy coder,
 and AHB-Lite, the interrupt, clocks, resets and scan on the west edge. The SoC
 places four copies. These notes give what is needed to place, power, clock and
 test the block. Its behaviour at the ports and registers is in the
-Haridwar-VPU interface document. The figures below come from run 010, the
-release 1.2 run (runs/), unless they are given as release 1.1's.
+Haridwar-VPU interface document. The figures below come from run 011, the
+release 1.3 run (runs/), unless they are given as an earlier release's.
 
 Pins
 ----
@@ -106,7 +106,7 @@ Clocks
      - Relation
      - Entry
    * - ``clk``
-     - 889 ps (1.125 GHz)
+     - 800 ps (1.25 GHz) in the views; signed off at 889 ps (1.125 GHz) too
      - core
      - west edge, y 47.532 um
    * - ``hclk``
@@ -124,12 +124,13 @@ block's boundary in functional use.
 
 Insertion delay of ``clk`` from the pin to the registers and macro clock pins,
 with extracted parasitics and the 5% late derate, from the hand-off clock
-reports of run 010. The pin has no driver in these reports, since the SoC
+reports of run 011. The pin has no driver in these reports, since the SoC
 brings its own. With the BUFx4 driver of the port budgets, as the block's own
-clock check times it, the slow figures are about 15 ps higher (341 ps at most,
-against the specification's 350 ps). The skew over the flops and macro clock
-pins is 70 ps at the slow corner either way, against the specification's
-80 ps.
+clock check times it, the slow figures are about 16 ps higher (336 ps at
+most, against the specification's 350 ps). The skew over the flops and macro
+clock pins is 64 ps at the slow corner either way, against the
+specification's 80 ps. The tree does not depend on the period, so these
+figures hold at 889 ps too.
 
 .. list-table::
    :header-rows: 1
@@ -140,30 +141,30 @@ pins is 70 ps at the slow corner either way, against the specification's
      - Typical (ps)
      - Fast (ps)
    * - flops
-     - 10,313
-     - 267.3 to 325.5
-     - 205.3 to 252.4
-     - 172.4 to 215.1
+     - 10,409
+     - 256.1 to 319.8
+     - 199.9 to 249.7
+     - 170.1 to 214.3
    * - register banks
      - 32
-     - 277.8 to 293.2
-     - 214.4 to 225.8
-     - 181.1 to 193.1
+     - 267.8 to 288.3
+     - 206.1 to 224.1
+     - 174.2 to 192.8
    * - local store
      - 4
-     - 272.1 to 274.5
-     - 213.6 to 214.4
-     - 182.3 to 183.5
+     - 274.0 to 277.4
+     - 216.7 to 219.1
+     - 186.8 to 188.6
    * - firmware memory
      - 1
-     - 255.4
-     - 198.4
-     - 168.7
+     - 259.2
+     - 201.2
+     - 170.7
    * - scaling memory
      - 1
-     - 279.2
-     - 219.1
-     - 187.3
+     - 292.9
+     - 232.6
+     - 201.4
 
 The macro clock pins are placed ahead of the flops beside them on purpose
 (Haridwar-VPU specification, section "Clock tree"). The abstract macros
@@ -337,57 +338,62 @@ a small top and times it against the routed block, flat, with that corner's
 libraries and one shared SDC: the ``func`` port budgets with the block's 5%
 derates and no driving cell. The budgets count from the port reference that
 each corner's clock report names (the register nearest the mean clock
-arrival; at the slow corner 252.4 ps early and 290.6 ps late for ``clk``,
-56.5 and 68.3 ps for ``hclk``). Worst slack per port group, and the range of
+arrival; at the slow corner 255.2 ps early and 291.4 ps late for ``clk``,
+55.4 and 66.8 ps for ``hclk``). Worst slack per port group, and the range of
 clock-to-output delay, in ps as model / block, with the largest difference of
-the three corners (run 010):
+the three corners (run 011, at 800 ps):
 
 ===============================  ====================  =============  =============  ===============  ==================
 Group                            Quantity              slow           typical        fast             Largest difference
 ===============================  ====================  =============  =============  ===============  ==================
-``pix_*``                        input setup           55.9 / 55.9    172.4 / 172.4  238.9 / 238.9    0.0
-``pix_*``                        input hold            88.8 / 88.8    57.3 / 57.3    32.9 / 32.9      0.0
-``pix_*``                        output setup          30.6 / 31.0    147.8 / 148.5  217.7 / 217.9    0.7
-``pix_*``                        output hold           267.7 / 267.9  187.4 / 187.6  140.2 / 140.3    0.2
-``pix_*``                        clock to output, min  568.3 / 568.5  423.8 / 423.9  342.6 / 342.7    0.2
-``pix_*``                        clock to output, max  680.8 / 680.4  508.4 / 507.7  409.6 / 409.4    0.7
-``res_*``                        input setup           57.1 / 57.1    206.8 / 206.8  278.1 / 278.1    0.0
-``res_*``                        input hold            87.1 / 87.1    52.8 / 52.8    36.7 / 36.7      0.0
-``res_*``                        output setup          46.3 / 46.5    174.6 / 175.0  246.2 / 246.6    0.4
-``res_*``                        output hold           91.3 / 91.3    54.8 / 55.0    33.5 / 33.7      0.2
-``res_*``                        clock to output, min  391.9 / 391.9  291.2 / 291.4  235.9 / 236.1    0.2
-``res_*``                        clock to output, max  735.1 / 734.9  551.7 / 551.2  451.1 / 450.7    0.4
-``ahb_*``, ``irq``, ``hresetn``  input setup           549.6 / 549.6  827.9 / 827.9  982.3 / 982.3    0.0
-``ahb_*``, ``irq``, ``hresetn``  input hold            36.7 / 36.7    18.0 / 18.0    8.2 / 8.2        0.0
-``ahb_*``, ``irq``, ``hresetn``  output setup          699.3 / 700.0  926.6 / 927.0  1051.7 / 1051.8  0.6
-``ahb_*``, ``irq``, ``hresetn``  output hold           142.8 / 142.9  90.8 / 90.8    60.9 / 61.0      0.1
-``ahb_*``, ``irq``, ``hresetn``  clock to output, min  221.0 / 221.2  153.5 / 153.6  115.8 / 115.9    0.1
-``ahb_*``, ``irq``, ``hresetn``  clock to output, max  727.2 / 726.5  487.5 / 487.2  356.3 / 356.1    0.6
-``scan_*``                       input setup           214.9 / 214.9  369.4 / 369.4  457.4 / 457.4    0.0
-``scan_*``                       input hold            36.5 / 36.5    22.1 / 22.1    9.3 / 9.3        0.0
-``scan_*``                       output setup          133.2 / 133.4  288.9 / 289.4  377.7 / 378.1    0.5
-``scan_*``                       output hold           165.7 / 165.8  103.1 / 103.1  66.4 / 66.5      0.1
-``scan_*``                       clock to output, min  466.2 / 466.4  339.5 / 339.5  268.9 / 268.9    0.1
-``scan_*``                       clock to output, max  800.4 / 800.2  589.6 / 589.1  471.8 / 471.4    0.5
-``rst_n``                        input setup           827.5 / 827.5  850.2 / 850.2  862.5 / 862.5    0.0
+``pix_*``                        input setup           68.4 / 68.4    132.6 / 132.6  168.0 / 168.0    0.0
+``pix_*``                        input hold            79.9 / 79.9    46.9 / 46.9    26.2 / 26.2      0.0
+``pix_*``                        output setup          36.7 / 36.9    123.3 / 123.4  171.9 / 171.9    0.2
+``pix_*``                        output hold           197.7 / 198.1  144.5 / 144.7  113.5 / 113.8    0.4
+``pix_*``                        clock to output, min  499.0 / 499.5  382.6 / 382.8  317.8 / 318.0    0.5
+``pix_*``                        clock to output, max  588.5 / 588.3  446.0 / 445.9  368.3 / 368.2    0.2
+``res_*``                        input setup           46.9 / 46.9    152.5 / 152.5  208.2 / 208.2    0.0
+``res_*``                        input hold            70.3 / 70.3    46.5 / 46.5    29.6 / 29.6      0.0
+``res_*``                        output setup          46.5 / 46.7    149.9 / 149.9  207.5 / 207.6    0.2
+``res_*``                        output hold           46.7 / 46.7    29.7 / 29.7    19.0 / 19.0      0.0
+``res_*``                        clock to output, min  348.1 / 348.1  267.8 / 267.8  223.2 / 223.3    0.1
+``res_*``                        clock to output, max  648.7 / 648.5  489.5 / 489.4  402.7 / 402.6    0.2
+``ahb_*``, ``irq``, ``hresetn``  input setup           921.8 / 921.8  1054.8 / 1054.8  1128.5 / 1128.5  0.0
+``ahb_*``, ``irq``, ``hresetn``  input hold            25.2 / 25.2    12.5 / 12.5    6.8 / 6.8        0.0
+``ahb_*``, ``irq``, ``hresetn``  output setup          821.6 / 822.2  984.0 / 984.5  1076.1 / 1076.5  0.6
+``ahb_*``, ``irq``, ``hresetn``  output hold           87.1 / 87.2    57.0 / 57.1    39.4 / 39.4      0.1
+``ahb_*``, ``irq``, ``hresetn``  clock to output, min  163.9 / 163.9  118.4 / 118.4  92.7 / 92.7      0.0
+``ahb_*``, ``irq``, ``hresetn``  clock to output, max  603.8 / 603.2  429.1 / 428.6  330.6 / 330.2    0.6
+``scan_*``                       input setup           371.6 / 371.6  438.1 / 438.1  479.9 / 479.9    0.0
+``scan_*``                       input hold            32.5 / 32.5    17.2 / 17.2    9.3 / 9.3        0.0
+``scan_*``                       output setup          246.2 / 246.4  372.0 / 372.1  441.9 / 441.9    0.2
+``scan_*``                       output hold           115.3 / 115.5  73.0 / 73.2    46.7 / 46.9      0.2
+``scan_*``                       clock to output, min  416.7 / 416.9  311.2 / 311.3  251.0 / 251.1    0.2
+``scan_*``                       clock to output, max  618.9 / 618.8  437.3 / 437.2  338.3 / 338.3    0.1
+``rst_n``                        input setup           783.1 / 783.1  788.8 / 788.8  791.5 / 791.5    0.0
 ===============================  ====================  =============  =============  ===============  ==================
 
-Every port group agrees within 0.7 ps, and every port within 1.07 ps
-(``ahb_hrdata[5]``, output setup, slow corner). The differences at the outputs
-come from the reference: a ``-reference_pin`` earns the block a little clock
-reconvergence credit at its outputs that a number in the top's SDC cannot
-carry. Every input check agrees exactly, the AHB inputs' setup included,
-which read up to 0.8 ps worse in the models of release 1.1.
+Every port group agrees within 0.6 ps, and every port within 1.1 ps but one.
+The slow model's clock-to-output arc of ``ahb_hrdata[10]`` reads 5.1 ps
+later than the block (3.9 ps typical, 3.2 ps fast): the model writer chose
+that arc's load points at 0.78 and 5.76 fF, and the straight line between
+them lies above the block's delay at the top's 4.78 fF. The model is
+pessimistic there, which is safe, and the comparison lists it as understood
+(design review G8). The other differences at the outputs come from the
+reference: a ``-reference_pin`` earns the block a little clock reconvergence
+credit at its outputs that a number in the top's SDC cannot carry. Every
+input check agrees exactly.
 Two points matter to the SoC:
 
 - ``rst_n`` reaches only the set and clear pins of the two reset synchronizer
   stages, and the block bounds it to one core period with clock latency
   ignored. The models hold that bound as a setup check of ``rst_n`` against
-  ``clk`` that counts no clock latency inside the block: 61.5, 38.8 and
-  26.5 ps at the slow, typical and fast corners, the input buffer's delay plus
-  the synchronizer's recovery time. The input buffer of ``rst_n`` is an HB1
-  delay cell in this layout, where release 1.1 had 14.5, 10.5 and 8.6 ps. The SoC bounds ``rst_n`` the same way,
-  ``set_max_delay 889 -ignore_clock_latency`` to each instance's ``rst_n``
+  ``clk`` that counts no clock latency inside the block: 16.9, 11.2 and
+  8.5 ps at the slow, typical and fast corners, the input buffer's delay plus
+  the synchronizer's recovery time. Release 1.2, whose ``rst_n`` input
+  buffer was an HB1 delay cell, had 61.5, 38.8 and 26.5 ps. The SoC bounds
+  ``rst_n`` the same way, ``set_max_delay 800 -ignore_clock_latency`` (889
+  at the 1.125 GHz clock) to each instance's ``rst_n``
   and no hold check, and then reads the slack that flat timing would give.
   Timed as a synchronous input against ``clk`` instead, the check is
   pessimistic by the synchronizer's clock arrival, which is safe. Only the
@@ -434,6 +440,75 @@ What the models leave out:
   every clock figure at a macro pin is an estimate.
 - The ``shift`` mode. The models are written in ``func``; the scan ports'
   arcs are there, at the functional periods.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 is the block's 1.25 GHz grade: a new layout of release 1.2's
+function, built for the core clock at 800 ps and signed off at 800 ps and at
+889 ps, so it serves SoCs with either clock. Releases 1.1 and 1.2 serve the
+1.125 GHz clock only. The outline, the pins with their layers, places and
+order, the supplies, the M8 and M9 straps and the bump points are release
+1.2's, and ``make handoff-lef-compare`` held run 011's abstract to release
+1.2's::
+
+  PASS  lef_compare        262 pins and the header of vpu agree; obstructions differ on 0 layers
+
+What the SoC sees change:
+
+- The period. The views of release 1.3 (timing models, flat SDC, clock
+  reports) are written for ``clk`` at 800 ps. The neighbours' port delays
+  are absolute and unchanged (north 400 ps, south 330 ps, AHB 1.1 ns of
+  2.5 ns), so at 800 ps the north inputs leave the block 400 ps and the
+  south inputs 470 ps. ``hclk`` stays at 2.5 ns and scan shift at 5 ns.
+- Latency. None changes at any port: the head-select copies and the SAD
+  request stage on the free clock keep every cycle of the interface.
+- The port slacks and arcs, below. Every port group keeps positive slack
+  against its budget at 800 ps, the least being 25.2 ps (the AHB inputs' hold at the slow corner) and the
+  least setup slack 36.7 ps (the ``pix_*`` outputs).
+
+Worst slack per port group and the range of clock-to-output delay at the
+slow corner with the derate, from the models of run 010 (release 1.2, at
+889 ps) and run 011 (release 1.3, at 800 ps) (``make handoff-compare``, in
+ps):
+
+===============================  ====================  ===========  ===========  ========
+Group                            Quantity              Release 1.2  Release 1.3  Change
+===============================  ====================  ===========  ===========  ========
+``pix_*``                        input setup           55.9         68.4         +12.5
+``pix_*``                        input hold            88.8         79.9         -8.9
+``pix_*``                        output setup          30.6         36.7         +6.1
+``pix_*``                        output hold           267.7        197.7        -70.0
+``pix_*``                        clock to output, min  568.3        499.0        -69.3
+``pix_*``                        clock to output, max  680.8        588.5        -92.3
+``res_*``                        input setup           57.1         46.9         -10.2
+``res_*``                        input hold            87.1         70.3         -16.8
+``res_*``                        output setup          46.3         46.5         +0.2
+``res_*``                        output hold           91.3         46.7         -44.6
+``res_*``                        clock to output, min  391.9        348.1        -43.8
+``res_*``                        clock to output, max  735.1        648.7        -86.4
+``ahb_*``, ``irq``, ``hresetn``  input setup           549.6        921.8        +372.2
+``ahb_*``, ``irq``, ``hresetn``  input hold            36.7         25.2         -11.5
+``ahb_*``, ``irq``, ``hresetn``  output setup          699.3        821.6        +122.3
+``ahb_*``, ``irq``, ``hresetn``  output hold           142.8        87.1         -55.7
+``ahb_*``, ``irq``, ``hresetn``  clock to output, min  221.0        163.9        -57.1
+``ahb_*``, ``irq``, ``hresetn``  clock to output, max  727.2        603.8        -123.4
+``scan_*``                       input setup           214.9        371.6        +156.7
+``scan_*``                       input hold            36.5         32.5         -4.0
+``scan_*``                       output setup          133.2        246.2        +113.0
+``scan_*``                       output hold           165.7        115.3        -50.4
+``scan_*``                       clock to output, min  466.2        416.7        -49.5
+``scan_*``                       clock to output, max  800.4        618.9        -181.5
+``rst_n``                        input setup           827.5        783.1        -44.4
+===============================  ====================  ===========  ===========  ========
+
+The north inputs and the AHB and scan setup gained slack although the period
+fell by 89 ps, because the threshold stage now leaves the port paths at the
+threshold that repair gave them, where release 1.2 raised them to RVT.
+Clock-to-output delays fell by up to 181.5 ps (``scan_*``) for the same
+reason, and the south inputs kept 46.9 ps of their budget at 800 ps. The SoC
+must time the block with the new models, and hold at its side of the ports
+with the shorter clock-to-output delays.
 
 Changes from release 1.1
 ------------------------
