@@ -2,17 +2,34 @@ name,figure,value
 vpu,bench_multipliers,16
 vpu,bench_sad_cycles,32
 vpu,bench_transform_cycles,32
-vpu,cell_area_um2,9120.5
+vpu,cell_area_um2,9137.55
 vpu,core_area_um2,33704.3
 vpu,die_area_um2,35719.8
 vpu,excepted_endpoints,2582
 vpu,exceptions,12
-vpu,hold_slack_ns,0.006744
+vpu,hold_slack_ns,0.007141
 vpu,max_delays_ns,0.889
 vpu,period_ns,0.889
-vpu,power_mw,170.307
-vpu,setup_slack_ns,0.021937
-vpu,synth_cells,45522
-vpu,timed_endpoints,58227
+vpu,power_mw,170.669
+vpu,setup_slack_ns,0.111052
+vpu,synth_cells,45189
+vpu,timed_endpoints,58719
 vpu,transform_multiplier_cycles,512
-vpu,wire_length_um,919743
+vpu,wire_length_um,918338
+vpu-1g25,bench_multipliers,16
+vpu-1g25,bench_sad_cycles,32
+vpu-1g25,bench_transform_cycles,32
+vpu-1g25,cell_area_um2,9137.55
+vpu-1g25,core_area_um2,33704.3
+vpu-1g25,die_area_um2,35719.8
+vpu-1g25,excepted_endpoints,2582
+vpu-1g25,exceptions,12
+vpu-1g25,hold_slack_ns,0.007141
+vpu-1g25,max_delays_ns,0.8
+vpu-1g25,period_ns,0.8
+vpu-1g25,power_mw,184.287
+vpu-1g25,setup_slack_ns,0.022052
+vpu-1g25,synth_cells,45189
+vpu-1g25,timed_endpoints,58719
+vpu-1g25,transform_multiplier_cycles,512
+vpu-1g25,wire_length_um,918338
