@@ -64,8 +64,9 @@ straps, 1.76 um wide, running the full height of the core (90.74 um). They
 stand in groups of three (two ``VSS``, one ``VDD``) every 8.33 um, a sixth of
 the assumed bump pitch, and the SoC connects to them from its bumps.
 
-The static drop figure of the block (2.33% on ``VDD`` and 2.38% on ``VSS``
-of the 0.63 V supply at SS in run 010, as in releases 1.0 and 1.1) assumes the
+The static drop figure of the block (2.45% on ``VDD`` and 2.51% on ``VSS``
+of the 0.63 V supply at SS at 800 ps in run 011, and 2.33% and 2.38% at
+889 ps, as in releases 1.0 to 1.2) assumes the
 following bumps over the block, each a 16 um pad on a 50 um grid per rail and
 fed as four points along every M9 strap of its rail under the pad:
 

@@ -30,13 +30,28 @@ Releases
        in clock-leaf order, RVT delay cells for hold, copies of spread clock
        gates, threshold voltage by slack after routing; 10.9% less
        standard-cell power, 17.7% less leakage, 60% less area of hold cells
+   * - 1.3
+     - d8487de
+     - 011
+     - the 1.25 GHz grade: one layout built for 800 ps and signed off at
+       800 and 889 ps, with release 1.2's function, outline, pins and grid;
+       four copies of the head select, the SAD request stage on the free
+       clock, setup repair with the delay cells barred, gate copies near
+       their registers, port paths kept at their threshold
 
+Releases 1.1 and 1.2 serve the 1.125 GHz part and release 1.3 both grades.
 A release is rebuilt from its commit: ``git checkout COMMIT`` and ``make
-signoff`` with the locked files beside the checkout. At 1888965 that builds
-release 1.1's base at revision 1 (``build/flow``) and its metal-only change
-(``build/eco``), whose views are release 1.1's; at e41107f it builds release
-1.2 (``build/flow``), and the change on a base of revision 1 as a test of the
-ECO stages.
+signoff``. Release 1.3 is rebuilt with the locked files beside the checkout,
+and sign-off compares its lock. The lock now also holds the 1.25 GHz
+grade's limits, which the commits of releases 1.1 and 1.2 do not have, so
+those two are rebuilt in a checkout with no lock beside it: their own limits
+file is in their commit, and the lock check then has nothing to compare (a
+clone of e41107f showed both cases, design review G7). At 1888965 ``make
+signoff`` builds release 1.1's base at revision 1 (``build/flow``) and its
+metal-only change (``build/eco``), whose views are release 1.1's; at e41107f
+it builds release 1.2 (``build/flow``), and at the release 1.3 commit the
+block for both grades; both later commits also build the change on a base of
+revision 1 as a test of the ECO stages.
 
 Table of runs
 -------------
@@ -265,3 +280,105 @@ Each run has a short record beside this table.
      - 0
      - 9,120
      - 010-release-1.2.rst
+   * - 011
+     - e41107f
+     - release 1.2's routed layout timed at 800 ps (sign-off ``timing`` only)
+     - -67.1 (sign-off)
+     - -53,320
+     - +6.7 (sign-off, FF)
+     -
+     - 0
+     - 9,120
+     - 011-release-1.3.rst
+   * - 011 t1
+     - d9b9fe8
+     - GDS, release 1.2's scripts at 800 ps
+     - -13.3 (sign-off)
+     - -94
+     - +6.7 (flow, FF)
+     -
+     -
+     - 9,056
+     - 011-release-1.3.rst
+   * - 011 t2
+     - d9b9fe8 and the repair order of 373bff6
+     - GDS
+     - -6.1 (sign-off)
+     - -28
+     - +5.7 (flow, FF)
+     -
+     -
+     - 9,161
+     - 011-release-1.3.rst
+   * - 011 t3
+     - t2 and fetch gates on earlier nets
+     - GDS
+     - -36.2 (flow)
+     - -3,117
+     - +3.0 (flow, FF)
+     -
+     -
+     - 9,022
+     - 011-release-1.3.rst
+   * - 011 t4
+     - t3, arrivals read back
+     - GDS
+     - -23.5 (flow)
+     - -398
+     - +6.2 (flow, FF)
+     -
+     -
+     - 9,138
+     - 011-release-1.3.rst
+   * - 011 t5
+     - t2, setup margin 20 ps
+     - detailed routing, stopped (150 violations after 8 iterations)
+     - -42.3 (flow, global route)
+     - -3,784
+     -
+     -
+     -
+     -
+     - 011-release-1.3.rst
+   * - 011 t6
+     - t2 and the head select copies of cbf83b7
+     - GDS
+     - -3.1 (sign-off)
+     - -11
+     - +6.3 (flow, FF)
+     -
+     -
+     - 9,212
+     - 011-release-1.3.rst
+   * - 011 t7
+     - t6 and the gate copies of 373bff6
+     - GDS
+     - -13.0 (flow)
+     - -13
+     - +1.0 (flow, FF)
+     -
+     -
+     - 9,086
+     - 011-release-1.3.rst
+   * - 011 t8
+     - cbf83b7 to 8591e19
+     - GDS
+     - +22.1 (sign-off)
+     - 0
+     - +7.1 (sign-off, FF)
+     -
+     -
+     - 9,082
+     - 011-release-1.3.rst
+   * - 011
+     - d8487de
+     - GDS, release run of both grades: SIGNOFF PASS under ``vpu`` and under
+       ``vpu-1g25`` (28 checks passed in each), the change's three
+       checks, every own check and the views passed; ``--release`` not run
+     - +22.1 at 800 ps, +111.1 at 889 ps (sign-off)
+     - 0
+     - +7.1 (sign-off, FF)
+     -
+     - 0
+     - 9,138
+     - 011-release-1.3.rst
