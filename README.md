@@ -188,10 +188,10 @@ the floorplan and scan settings check, the bad inputs of the power classes
 and of the path classes, and the metal-only
 change: its base of revision 1 routed, the patch written again and compared
 with `eco/patch.tcl`, the change routed, proved against the RTL and held to
-its base by sign-off's `frozen` check (`make eco-change`). It took 38 minutes
-from a clean clone of the release commit, with run 010 sharing the machine,
-and 41 minutes alone on that machine for a later commit, against the
-20 minutes that CI aims at (runs/ci-landing-checks.rst).
+its base by sign-off's `frozen` check (`make eco-change`). It took 53 min
+41 s from a clean clone of release 1.3's commit, sharing the machine with
+run 011's layout and two other sign-off runs, against the 20 minutes that CI
+aims at (runs/ci-landing-checks.rst).
 
 `make signoff` rebuilds the block (build/flow), the change's base at
 revision 1 (build/eco-base) and the change (build/eco) from a clean checkout
