@@ -289,8 +289,27 @@ release 1.2's, from run 010's build of e41107f. The IR drop at 800 ps is
 2.45% VDD, 2.51% VSS (889 ps: 2.33% VDD, 2.38% VSS; release 1.2: 2.33% and 2.38%), and the
 power on the sustained workload 184.29 mW at 800 ps and 170.67 mW at 889 ps.
 
-Not run: ``signoff run --release`` on run 011's build, for either
-configuration. The figures that run 011 recorded are in runs/signoff.csv;
-the release runs, about an hour each, did not fit the time that was left
-after run 011 and stay the next step of the release.
+Release runs
+------------
+
+The release bars were run on run 011's build, from a checkout of 451d01e,
+whose runs/signoff.csv holds the figures that run 011 recorded for both
+grades. The two runs went side by side with four jobs each
+(``signoff run signoff/vpu.toml --release -D build=build/flow -j 4``, and the
+same with ``signoff/vpu-1g25.toml``), in 71 min 37 s and 67 min 0 s::
+
+  PASS  slack        39 of 39 items passed, 1931 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS vpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  PASS  slack        39 of 39 items passed, 1256 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS vpu-1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 800 ps run's ``record`` line read setup +22.052 ps, hold +7.141 ps,
+184.29 mW and 58,719 timed endpoints, the figures of run 011. In both runs
+DRC ran on 76 of the die's 380 windows, and the 73,293 markers in the 14
+rules that stock blocks break too were not judged, as in run 011.
 

@@ -374,7 +374,8 @@ Each run has a short record beside this table.
      - d8487de
      - GDS, release run of both grades: SIGNOFF PASS under ``vpu`` and under
        ``vpu-1g25`` (28 checks passed in each), the change's three
-       checks, every own check and the views passed; ``--release`` not run
+       checks, every own check and the views passed; ``--release`` on its
+       build: SIGNOFF PASS under both, 29 passed in each
      - +22.1 at 800 ps, +111.1 at 889 ps (sign-off)
      - 0
      - +7.1 (sign-off, FF)
