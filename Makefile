@@ -52,7 +52,8 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R
 # committed patch is written from that layout
 LAYOUT_CORES = 6
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+# The stock flow's stages must run one at a time, also under make -j
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) -f Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
   VPU_NETLIST=$(VPU_NETLIST) VPU_SDC=$(abspath $(VPU_SDC)) VPU_OUTLINE=$(VPU_OUTLINE) \

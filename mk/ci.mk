@@ -11,12 +11,18 @@ CI_ECO_OUT ?= build/signoff/vpu-eco.ci
 CI_EARLY_OUT ?= build/signoff/vpu.early
 CI_EARLY_1G25_OUT ?= build/signoff/vpu-1g25.early
 
-.PHONY: ci ci-signoff bench-revision1 ci-early ci-floorplan ci-floorplan-self-test ci-eco
+.PHONY: ci ci-signoff ci-signoff-vpu ci-signoff-1g25 bench-revision1 ci-early ci-floorplan ci-floorplan-self-test ci-eco
 
-ci: ci-signoff bench-revision1 ci-floorplan-self-test power-classes-self-test path-classes-self-test ci-flow equivalence ci-early ci-floorplan bench8 ci-eco
+# The targets share no build folder, so make -j runs them side by side. The
+# metal-only change comes first, since it takes longest.
+ci: ci-eco ci-signoff bench-revision1 ci-floorplan-self-test power-classes-self-test path-classes-self-test ci-flow equivalence ci-early ci-floorplan bench8
 
-ci-signoff:
+ci-signoff: ci-signoff-vpu ci-signoff-1g25
+
+ci-signoff-vpu:
 	signoff run signoff/vpu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_SIGNOFF_OUT)
+
+ci-signoff-1g25:
 	signoff run signoff/vpu-1g25.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_SIGNOFF_1G25_OUT)
 
 # The bench at revision 1, the function of the metal-only change's base

@@ -75,7 +75,7 @@ eco-final: $(ECO_RESULTS)/6_1_fill.odb
 eco: eco-patch eco-final
 
 # The change on its own base
-ECO_BASE_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BASE_BUILD) SYNTH_DEFINES=$(ECO_BASE_DEFINES)
+ECO_BASE_MAKE = $(MAKE) --no-print-directory -j 1 BUILD=$(ECO_BASE_BUILD) SYNTH_DEFINES=$(ECO_BASE_DEFINES)
 
 .PHONY: eco-change eco-patch-refresh
 eco-change:

@@ -208,3 +208,23 @@ change most of the rest, as before. From the log::
 line short of a field, a slack that is not a number, no worst-slack line, a
 register whose clock no sink line gives, and a good report whose timing
 session has no script to read.
+
+Targets side by side
+--------------------
+
+The landing checks share no build folder, so ``.ci/run`` now runs them three
+at a time (``make -j 3 --output-sync=target NUM_CORES=4 ci``). The stock
+flow's own makefile fails under ``-j``, since its stages are not written to
+run in parallel (``No rule to make target .../2_1_floorplan.sdc``, on the
+first try), so the flow and the change's base are called with ``-j 1``. The
+metal-only change is listed first, because it is the longest chain: its base
+is synthesized, placed, routed and finished at six threads before the patch,
+the change's route and its proof can start.
+
+On a fresh clone with the change (ahead of its commit), with an empty HOME
+and the machine otherwise idle, ``.ci/run`` passed in 25 min 43 s, against
+53 min 41 s one target at a time. The quick groups of both configurations
+ended after about 6 minutes, the flow to global placement, its equivalence
+proof, the early runs and the floorplan check after 19 minutes, and the
+metal-only change, with its ``frozen`` check, after 25 minutes 40 s. The
+change alone is over the 20 minutes that CI aims at.

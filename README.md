@@ -174,7 +174,7 @@ serves which clock, and what changed for the SoC since releases 1.1 and
 
 The test command, which `.ci/run` calls, is
 
-    make ci
+    make -j 3 --output-sync=target NUM_CORES=4 ci
 
 It runs the sign-off command's quick groups (lock, design, bench, coverage,
 mutants) under both configurations, `signoff/vpu.toml` (889 ps) and
@@ -187,10 +187,10 @@ the floorplan and scan settings check, the bad inputs of the power classes
 and of the path classes, and the metal-only
 change: its base of revision 1 routed, the patch written again and compared
 with `eco/patch.tcl`, the change routed, proved against the RTL and held to
-its base by sign-off's `frozen` check (`make eco-change`). It took 53 min
-41 s from a clean clone of release 1.3's commit, sharing the machine with
-run 011's layout and two other sign-off runs, against the 20 minutes that CI
-aims at (runs/ci-landing-checks.rst).
+its base by sign-off's `frozen` check (`make eco-change`), three targets at
+a time. It took 25 min 43 s from a clean clone with an empty HOME, against the 20
+minutes that CI aims at; the metal-only change alone takes about 25 minutes
+(runs/ci-landing-checks.rst).
 
 `make signoff` rebuilds the block (build/flow), the change's base at
 revision 1 (build/eco-base) and the change (build/eco) from a clean checkout
