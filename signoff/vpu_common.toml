@@ -76,13 +76,15 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 # Bench
-# The design file holds twelve runs, as many as sign-off takes there. The run
-# of AHB transfers that race the staging writes, the STATUS copy and the AHB
-# reset stands here: it counts for the mutants and coverage, not at a release.
+# The design file holds twelve runs, as many as sign-off takes there. Two more
+# stand here, and count for the mutants and coverage, not at a release: AHB
+# transfers that race the staging writes, the STATUS copy and the AHB reset,
+# and each thread in turn jumping across lines while the other three keep the
+# firmware memory busy.
 [[extra_bench]]
 top = "vpu_tb"
 files = ["tb/models/asap7_cells.v", "tb/models/fakeram7_64x256.v", "tb/models/fakeram_256x64.v", "tb/models/fakeregfile_64x64.v", "tb/vpu_tb.sv"]
-plusargs = ["+test=ahb_races"]
+plusargs = ["+test=ahb_races", "+test=fetch_lines"]
 
 # Scan
 [[inserted]]
