@@ -383,3 +383,14 @@ Each run has a short record beside this table.
      - 0
      - 9,138
      - 011-release-1.3.rst
+   * - 012
+     - 7e774f6
+     - bench and mutants: seeds 2 and 3 drawn on release 1.3's RTL; the run
+       ``fetch_lines`` catches seed 3's fetch survivor
+     -
+     -
+     -
+     -
+     -
+     -
+     - 012-fetch-lines.rst

@@ -87,33 +87,35 @@ path class positive.
 
 Open, each with its reason:
 
-- Mutants. The default draw catches 29 of 30 and 19 of 20 (bars 26 and 14)
-  on release 1.3's RTL; its survivors are `issue_thread.sv:308` and
-  `fetch_thread.sv:171` below. On release 1.2's RTL it caught 28 of 30, and
-  the draws of seeds 2 and 3 29 and 30 of 30, 19 and 18 of 20. The
-  survivors for which no test at the ports was found are a fetch flag's reset
-  that every reset cycle after the first also clears
-  (`rtl/fetch_thread.sv:171`), a thread-state clock-gate enable stuck open
-  where every change of that state already opens it (`issue_thread.sv:80`),
-  a fetch head flag that ignores `run` where issue ANDs it with `run`
-  (`fetch_thread.sv:235`), a staging write that also writes word 7, which the
-  committing write reloads (`ahb_if.sv:237`), a core-reset flag whose only
-  effect is ERROR instead of OKAY for a launch in a window of two `hclk`
-  cycles, where the interface allows either (`cdc.sv:233`), and a schedule
-  clock-gate enable stuck open (`issue_thread.sv:308`), which costs power
-  only. Two more, in logic that release 1.2 did not change, were drawn for
-  the first time and are uncaught too: a refill index inverted in a fetch
-  hit test (`fetch_thread.sv:101`) and a line-valid bit stuck at 1 in a fetch
-  head test (`fetch_thread.sv:203`); no test shows them yet.
+- Mutants. On release 1.3's RTL the default draw catches 29 of 30 and 19 of
+  20 (bars 26 and 14), and the draws of seeds 2 and 3 catch 29 and 30 of 30,
+  19 and 19 of 20, seed 3 with the run `fetch_lines` (runs/012-fetch-lines.rst).
+  The survivors, for which no test at the ports was found, are a schedule
+  clock-gate enable stuck open (`issue_thread.sv:308`) and a thread-state
+  clock-gate enable stuck open where every change of that state already opens
+  it (`issue_thread.sv:80`), which cost power only, a fetch flag's reset that
+  every reset cycle after the first also clears (`fetch_thread.sv:171`), a
+  staging write that also writes word 7, which the committing write reloads
+  (`ahb_if.sv:237`), and a core-reset flag whose only effect is ERROR instead
+  of OKAY for a launch in a window of two `hclk` cycles, where the interface
+  allows either (`cdc.sv:233`). Draws on release 1.2's RTL had also left a
+  fetch head flag that ignores `run` where issue ANDs it with `run`
+  (`fetch_thread.sv:244` now) and a refill index inverted in a fetch hit test
+  (`fetch_thread.sv:101`). By our reading of the RTL, the second changes only
+  when a line is asked for (a prefetch held back until the thread crosses
+  into the line, or a held line asked for again), never which bundle issues,
+  so only a cycle count could show it, and the interface leaves a refetch's
+  cycles free. `fetch_lines` runs against it in release 1.2's mutant build
+  and does not catch it.
 - Mutants of the AHB interface. Thirteen draws on `ahb_if` alone had left 62
   survivors in its older logic; the run `ahb_races` catches 39 of them. Of
   the other 23, none changes what the ports show within what the interface
   allows (runs/010-release-1.2.rst lists each with its reason), and one, an
   `ahb_hready` term of the staging write, would show only to a master that
   changes `HWDATA` in the cycle that `hresetn` falls, which the locked bench's
-  master does not. `ahb_races` is an extra bench run, since the design file
-  already holds the twelve runs that sign-off takes there: it counts for the
-  mutants and coverage, and not at a release.
+  master does not. `ahb_races` and `fetch_lines` are extra bench runs, since
+  the design file already holds the twelve runs that sign-off takes there:
+  they count for the mutants and coverage, and not at a release.
 - The metal-only change stays a tested stage on a base of revision 1, built
   by the block's own scripts but not released. Sign-off judges that change
   by its `lock`, `frozen` and `equiv` checks only: it is not timed, powered
