@@ -228,3 +228,7 @@ ended after about 6 minutes, the flow to global placement, its equivalence
 proof, the early runs and the floorplan check after 19 minutes, and the
 metal-only change, with its ``frozen`` check, after 25 minutes 40 s. The
 change alone is over the 20 minutes that CI aims at.
+
+A clean clone of b73eabd, which adds the bench run ``fetch_lines`` to the
+mutants and coverage, passed in 24 min 21 s in the same way (exit 0, no
+``FAIL`` line; both mutant draws 29 of 30 and 19 of 20).
