@@ -138,10 +138,10 @@ t1     release 1.2's scripts at 800 ps                   -20.8    -13.3     +6.7
 t2     setup repair before hold, delay cells barred      -12.1    -6.1      +5.7   220.5   334.1      63.1
 t3     fetch gates moved to earlier nets, first form     -36.2              +3.0   181.6   330.5      66.6
 t4     fetch gates 15 ps early, arrivals read back       -23.5              +6.2   181.4   341.6      77.2
-t5     t2 with a setup repair margin of 20 ps            (stopped in detailed routing)
+t5     t2 with a setup repair margin of 20 ps            stopped
 t6     t2 with four copies of the head select            -8.9     -3.1      +6.3   299.5   360.8      82.4
 t7     t6 with copies near their registers               -13.0              +1.0   191.3   327.2      66.8
-t8     t7 with the SAD request stage on the free clock   +24.0    +22.1    +7.3   151.2   336.1      63.7
+t8     t7 with the SAD request stage on the free clock   +24.0    +22.1     +7.3   151.2   336.1      63.7
 =====  ================================================  =======  ========  =====  ======  =========  ======
 
 What the trials taught:
@@ -312,4 +312,21 @@ The 800 ps run's ``record`` line read setup +22.052 ps, hold +7.141 ps,
 184.29 mW and 58,719 timed endpoints, the figures of run 011. In both runs
 DRC ran on 76 of the die's 380 windows, and the 73,293 markers in the 14
 rules that stock blocks break too were not judged, as in run 011.
+
+More DRC windows
+----------------
+
+Because each draw of the deck checks 76 of the 380 windows, the drc check
+was run three more times on the same build with other draws
+(``signoff run signoff/vpu.toml --only drc --seed N -D build=build/flow -j 4``,
+N = 2, 3, 4, each with its own output folder). Each passed::
+
+  seed 2: PASS  drc   3 of 3 items passed, 1241 s   (73,695 markers in 13 stock rules, not judged)
+  seed 3: PASS  drc   3 of 3 items passed, 1326 s   (72,869 markers in 17 stock rules, not judged)
+  seed 4: PASS  drc   3 of 3 items passed, 1325 s   (74,447 markers in 14 stock rules, not judged)
+
+The draws overlap. Counted by the centre of the smallest box that holds the
+M1, M2, V1 and active shapes of each window's cut-out, a count made by hand
+with KLayout and not kept as a script, the four draws cover about 180 of the
+380 windows. The rest of the die has not been checked by the deck.
 

@@ -148,8 +148,11 @@ Open, each with its reason:
   setup and slew repair no longer take delay cells.
 - The clock trunk has the default width: the kit's width table has no double
   width on M6 and M7.
-- The kit's DRC deck runs on a sample of the die's windows only, so part of
-  the die was never checked. Markers in rules that stock blocks also break
+- The kit's DRC deck runs on a sample of the die's windows only, 76 of 380 a
+  draw, so part of the die was never checked. On release 1.3's layout the
+  default draw and the draws of seeds 2, 3 and 4 passed; they overlap, and
+  cover about 180 of the 380 windows, counted by the centres of their cut-outs
+  (runs/011-release-1.3.rst). Markers in rules that stock blocks also break
   are not judged.
 - The timing models leave out the crossings between `hclk` and `clk`, and
   carry no derate on their output arcs (the SoC derates the instance by 5%;
