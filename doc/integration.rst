@@ -344,35 +344,35 @@ arrival; at the slow corner 255.2 ps early and 291.4 ps late for ``clk``,
 clock-to-output delay, in ps as model / block, with the largest difference of
 the three corners (run 011, at 800 ps):
 
-===============================  ====================  =============  =============  ===============  ==================
-Group                            Quantity              slow           typical        fast             Largest difference
-===============================  ====================  =============  =============  ===============  ==================
-``pix_*``                        input setup           68.4 / 68.4    132.6 / 132.6  168.0 / 168.0    0.0
-``pix_*``                        input hold            79.9 / 79.9    46.9 / 46.9    26.2 / 26.2      0.0
-``pix_*``                        output setup          36.7 / 36.9    123.3 / 123.4  171.9 / 171.9    0.2
-``pix_*``                        output hold           197.7 / 198.1  144.5 / 144.7  113.5 / 113.8    0.4
-``pix_*``                        clock to output, min  499.0 / 499.5  382.6 / 382.8  317.8 / 318.0    0.5
-``pix_*``                        clock to output, max  588.5 / 588.3  446.0 / 445.9  368.3 / 368.2    0.2
-``res_*``                        input setup           46.9 / 46.9    152.5 / 152.5  208.2 / 208.2    0.0
-``res_*``                        input hold            70.3 / 70.3    46.5 / 46.5    29.6 / 29.6      0.0
-``res_*``                        output setup          46.5 / 46.7    149.9 / 149.9  207.5 / 207.6    0.2
-``res_*``                        output hold           46.7 / 46.7    29.7 / 29.7    19.0 / 19.0      0.0
-``res_*``                        clock to output, min  348.1 / 348.1  267.8 / 267.8  223.2 / 223.3    0.1
-``res_*``                        clock to output, max  648.7 / 648.5  489.5 / 489.4  402.7 / 402.6    0.2
+===============================  ====================  =============  ===============  ===============  ==================
+Group                            Quantity              slow           typical          fast             Largest difference
+===============================  ====================  =============  ===============  ===============  ==================
+``pix_*``                        input setup           68.4 / 68.4    132.6 / 132.6    168.0 / 168.0    0.0
+``pix_*``                        input hold            79.9 / 79.9    46.9 / 46.9      26.2 / 26.2      0.0
+``pix_*``                        output setup          36.7 / 36.9    123.3 / 123.4    171.9 / 171.9    0.2
+``pix_*``                        output hold           197.7 / 198.1  144.5 / 144.7    113.5 / 113.8    0.4
+``pix_*``                        clock to output, min  499.0 / 499.5  382.6 / 382.8    317.8 / 318.0    0.5
+``pix_*``                        clock to output, max  588.5 / 588.3  446.0 / 445.9    368.3 / 368.2    0.2
+``res_*``                        input setup           46.9 / 46.9    152.5 / 152.5    208.2 / 208.2    0.0
+``res_*``                        input hold            70.3 / 70.3    46.5 / 46.5      29.6 / 29.6      0.0
+``res_*``                        output setup          46.5 / 46.7    149.9 / 149.9    207.5 / 207.6    0.2
+``res_*``                        output hold           46.7 / 46.7    29.7 / 29.7      19.0 / 19.0      0.0
+``res_*``                        clock to output, min  348.1 / 348.1  267.8 / 267.8    223.2 / 223.3    0.1
+``res_*``                        clock to output, max  648.7 / 648.5  489.5 / 489.4    402.7 / 402.6    0.2
 ``ahb_*``, ``irq``, ``hresetn``  input setup           921.8 / 921.8  1054.8 / 1054.8  1128.5 / 1128.5  0.0
-``ahb_*``, ``irq``, ``hresetn``  input hold            25.2 / 25.2    12.5 / 12.5    6.8 / 6.8        0.0
-``ahb_*``, ``irq``, ``hresetn``  output setup          821.6 / 822.2  984.0 / 984.5  1076.1 / 1076.5  0.6
-``ahb_*``, ``irq``, ``hresetn``  output hold           87.1 / 87.2    57.0 / 57.1    39.4 / 39.4      0.1
-``ahb_*``, ``irq``, ``hresetn``  clock to output, min  163.9 / 163.9  118.4 / 118.4  92.7 / 92.7      0.0
-``ahb_*``, ``irq``, ``hresetn``  clock to output, max  603.8 / 603.2  429.1 / 428.6  330.6 / 330.2    0.6
-``scan_*``                       input setup           371.6 / 371.6  438.1 / 438.1  479.9 / 479.9    0.0
-``scan_*``                       input hold            32.5 / 32.5    17.2 / 17.2    9.3 / 9.3        0.0
-``scan_*``                       output setup          246.2 / 246.4  372.0 / 372.1  441.9 / 441.9    0.2
-``scan_*``                       output hold           115.3 / 115.5  73.0 / 73.2    46.7 / 46.9      0.2
-``scan_*``                       clock to output, min  416.7 / 416.9  311.2 / 311.3  251.0 / 251.1    0.2
-``scan_*``                       clock to output, max  618.9 / 618.8  437.3 / 437.2  338.3 / 338.3    0.1
-``rst_n``                        input setup           783.1 / 783.1  788.8 / 788.8  791.5 / 791.5    0.0
-===============================  ====================  =============  =============  ===============  ==================
+``ahb_*``, ``irq``, ``hresetn``  input hold            25.2 / 25.2    12.5 / 12.5      6.8 / 6.8        0.0
+``ahb_*``, ``irq``, ``hresetn``  output setup          821.6 / 822.2  984.0 / 984.5    1076.1 / 1076.5  0.6
+``ahb_*``, ``irq``, ``hresetn``  output hold           87.1 / 87.2    57.0 / 57.1      39.4 / 39.4      0.1
+``ahb_*``, ``irq``, ``hresetn``  clock to output, min  163.9 / 163.9  118.4 / 118.4    92.7 / 92.7      0.0
+``ahb_*``, ``irq``, ``hresetn``  clock to output, max  603.8 / 603.2  429.1 / 428.6    330.6 / 330.2    0.6
+``scan_*``                       input setup           371.6 / 371.6  438.1 / 438.1    479.9 / 479.9    0.0
+``scan_*``                       input hold            32.5 / 32.5    17.2 / 17.2      9.3 / 9.3        0.0
+``scan_*``                       output setup          246.2 / 246.4  372.0 / 372.1    441.9 / 441.9    0.2
+``scan_*``                       output hold           115.3 / 115.5  73.0 / 73.2      46.7 / 46.9      0.2
+``scan_*``                       clock to output, min  416.7 / 416.9  311.2 / 311.3    251.0 / 251.1    0.2
+``scan_*``                       clock to output, max  618.9 / 618.8  437.3 / 437.2    338.3 / 338.3    0.1
+``rst_n``                        input setup           783.1 / 783.1  788.8 / 788.8    791.5 / 791.5    0.0
+===============================  ====================  =============  ===============  ===============  ==================
 
 Every port group agrees within 0.6 ps, and every port within 1.1 ps but one.
 The slow model's clock-to-output arc of ``ahb_hrdata[10]`` reads 5.1 ps
