@@ -1,7 +1,16 @@
 # Haridwar-VPU implementation flow
 
 NUM_CORES ?= 8
-BUILD ?= build/flow
+
+# Layouts of the one RTL, each with its floorplan plan, frozen outline and
+# build folder: the 4:1 strip (vpu) and the 2:1 derivative (vpu-2to1)
+LAYOUT ?= vpu
+VPU_PLAN ?= flow/plan/$(LAYOUT).plan
+OUTLINE_FILE ?= flow/outline$(if $(filter-out vpu,$(LAYOUT)),-$(LAYOUT)).mk
+BUILD ?= build/$(if $(filter-out vpu,$(LAYOUT)),$(LAYOUT),flow)
+# A derivative's outline meets its own locked die goals at its plan's aspect
+OUTLINE_GOALS = $(if $(filter-out vpu,$(LAYOUT)),--aspect $(word 2,$(shell grep '^aspect' $(VPU_PLAN))) --limits signoff/$(LAYOUT).limits.toml)
+OUTLINE_CELLS_LABEL ?= $(OUTLINE_CELLS)
 SYNTH_DIR = $(BUILD)/synth
 WORK_HOME = $(abspath $(BUILD)/orfs)
 RESULTS = $(WORK_HOME)/results/asap7/vpu/base
@@ -17,14 +26,15 @@ ECO_BUILD ?= build/eco
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_WORK = $(ECO_BUILD)/patch
 
-# Core clock period in ps, which every SDC reads: the layout is built for the
-# 1.25 GHz grade and signed off at both grades
-export VPU_CLK_PERIOD ?= 800
+# Core clock period in ps, which every SDC reads: the strip is built for the
+# 1.25 GHz grade and signed off at both grades, the derivative is built and
+# signed off at the specification's 889 ps
+export VPU_CLK_PERIOD ?= $(if $(filter vpu,$(LAYOUT)),800,889)
 
 RTL_FILES = rtl/vpu_pkg.sv $(filter-out rtl/vpu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 VPU_SDC = $(firstword $(wildcard constraints/flow.sdc) $(BUILD)/provisional.sdc)
 VPU_NETLIST = $(abspath $(SYNTH_DIR)/vpu.v)
-VPU_OUTLINE = $(abspath $(firstword $(wildcard flow/outline.mk) $(BUILD)/outline.mk))
+VPU_OUTLINE = $(abspath $(firstword $(wildcard $(OUTLINE_FILE)) $(BUILD)/outline.mk))
 
 # Content stamps
 # A stage's stamp holds a hash of its inputs and is written again only when
@@ -56,17 +66,17 @@ LAYOUT_CORES = 6
 ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) -f Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
-  VPU_NETLIST=$(VPU_NETLIST) VPU_SDC=$(abspath $(VPU_SDC)) VPU_OUTLINE=$(VPU_OUTLINE) \
+  VPU_NETLIST=$(VPU_NETLIST) VPU_SDC=$(abspath $(VPU_SDC)) VPU_OUTLINE=$(VPU_OUTLINE) VPU_PLAN=$(abspath $(VPU_PLAN)) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc \
   $(foreach input,$(FLOORPLAN_SCRIPTS) $(PLACE_SCRIPTS) $(VPU_SDC),-o $(abspath $(input)))
 
-.PHONY: synth floorplan place ci-flow cts route final picture clean-flow
+.PHONY: synth floorplan place ci-flow cts grt route final picture clean-flow
 
 synth: $(SYNTH_DIR)/vpu.v
 
 $(abspath $(BUILD)/outline.mk): $(SYNTH_DIR)/vpu.v flow/outline.py
-	python3 flow/outline.py $(SYNTH_DIR)/cells_flat.txt --output $@ \
+	python3 flow/outline.py $(SYNTH_DIR)/cells_flat.txt --output $@ $(OUTLINE_GOALS) \
 	  --liberty $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
 	  --lef $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
 
@@ -90,7 +100,7 @@ $(STAMPS)/constraints: $(VPU_SDC) $(wildcard constraints/*.sdc) FORCE
 # would also restart a stage whose hook is newer than its database, so it is
 # told to take these files as old.
 FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/zones.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_places.tcl flow/scan_swap.tcl \
-  flow/tapcell.tcl flow/pdn.tcl flow/stage_setup.tcl $(VPU_OUTLINE)
+  flow/tapcell.tcl flow/pdn.tcl flow/stage_setup.tcl $(VPU_OUTLINE) $(VPU_PLAN)
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/spares.tcl flow/global_place_def.tcl flow/place_reports.tcl
 
 $(STAMPS)/floorplan: STAMP_SETTINGS = $(DONT_USE_CELLS)
@@ -123,7 +133,7 @@ place: $(FLOW_INPUTS) $(STAMPS)/place
 picture: $(BUILD)/vpu_placed.png
 
 $(BUILD)/vpu_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VPU_PLAN=$(abspath $(VPU_PLAN)) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/picture.tcl
 
 # Landing checks

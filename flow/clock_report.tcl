@@ -106,7 +106,7 @@ proc write_clock_report {path} {
     set found {}
     foreach sink $sinks {
       lassign $sink iterm arrival x y
-      if {$x >= $zone($name,x0) && $x < $zone($name,x1) && ![[[$iterm getInst] getMaster] isBlock]} {
+      if {[zone_at $x $y] eq $name && ![[[$iterm getInst] getMaster] isBlock]} {
         lappend found $arrival
       }
     }

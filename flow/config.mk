@@ -27,8 +27,10 @@ export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/stage_setup.tcl
 
 # Floorplan
-# The outline is computed from the synthesized area until it is frozen.
+# The outline is computed from the synthesized area until it is frozen. The
+# layout's plan (VPU_PLAN) gives its zones, macro rows and pin edges.
 -include $(VPU_OUTLINE)
+export VPU_PLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl

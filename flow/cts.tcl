@@ -26,16 +26,6 @@ proc new_clock_net {name} {
   return $net
 }
 
-proc zone_of {x} {
-  global zone zone_names
-  foreach name $zone_names {
-    if {$x < $zone($name,x1)} {
-      return $name
-    }
-  }
-  return [lindex $zone_names end]
-}
-
 # Macro clock pins off the net
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # far ahead of their flops. We take them off here and hang them on the
@@ -176,7 +166,8 @@ foreach name $zone_names {
 foreach iterm [$clock_net getITerms] {
   set box [[$iterm getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  lappend zone_sinks([zone_of $x]) $iterm
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  lappend zone_sinks([zone_at $x $y]) $iterm
 }
 
 # Trunk along the middle of the strip
@@ -215,8 +206,9 @@ set trunk_nets [list clk [$root getName] [$branch(west) getName] [$east_feed get
 set tap_nets {}
 foreach name $zone_names {
   set x [expr {($zone($name,x0) + $zone($name,x1)) / 2}]
+  set y [expr {($zone($name,y0) + $zone($name,y1)) / 2}]
   set side [expr {$x < $strip_middle ? "west" : "east"}]
-  set tap [new_buffer clock_tap_$name $tap_master $x [expr {$middle_y - 1.08}]]
+  set tap [new_buffer clock_tap_$name $tap_master $x [expr {$y - 1.08}]]
   set tap_net [new_clock_net clock_zone_$name]
   foreach iterm $zone_sinks($name) {
     $iterm disconnect

@@ -1,13 +1,6 @@
-# Macro placement, keep-outs and pins, by zone
+# Macro placement, keep-outs and pins, by the zones of the layout's plan
 
 source $::env(FLOW_DIR)/zones.tcl
-
-# Macro queries
-set firmware_pattern *u_fetch.*
-set scaling_pattern *u_bfly.*
-set bank_master fakeregfile_64x64
-set store_master fakeram_256x64
-set line_master fakeram7_64x256
 
 proc macros_of {master {pattern *}} {
   global block
@@ -61,24 +54,48 @@ proc hard_blockage {x0 y0 x1 y1} {
   odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
 }
 
-# Firmware SRAM on the north edge of zone B, pins facing fetch and issue
-set firmware [macros_of $line_master $firmware_pattern]
-expect_count firmware $firmware 1
-put_macro [lindex $firmware 0] $zone(B,x0) north east
+proc macro_width {inst} {
+  return [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
+}
 
-# Scaling SRAM in the middle of the south edge of zone D, pins facing the
-# multipliers. At either end of the zone it would close the way to zone C or E.
-set scaling [macros_of $line_master $scaling_pattern]
-expect_count scaling $scaling 1
-set scaling_width [expr {[[[lindex $scaling 0] getMaster] getWidth] / double($dbu)}]
-put_macro [lindex $scaling 0] [expr {($zone(D,x0) + $zone(D,x1) - $scaling_width) / 2}] south west
+# A point along a zone, as a fraction of its width
+proc along_zone {name fraction} {
+  global zone
+  if {$fraction == 0} {
+    return $zone($name,x0)
+  } elseif {$fraction == 1} {
+    return $zone($name,x1)
+  }
+  return [expr {$zone($name,x0) + $fraction * ($zone($name,x1) - $zone($name,x0))}]
+}
 
-# Register banks in zone C, 0 to 3 north and 4 to 7 south, each bank's two
-# macros facing one pin channel
+# Macro groups of the plan, each found by query and counted
+foreach row [plan_rows_of macros] {
+  lassign $row group master pattern count
+  set group_macros($group) [macros_of $master $pattern]
+  expect_count $group $group_macros($group) $count
+}
+
+# Single macros: flush with an edge at the west end, the middle or the east
+# end of their zone. The firmware SRAM's pins face fetch and issue, and the
+# scaling SRAM stands in the middle of the butterfly's zone, pins facing the
+# multipliers, where it closes the way to no other zone.
+foreach row [plan_rows_of single] {
+  lassign $row group name edge place pins
+  set inst [lindex $group_macros($group) 0]
+  set width [macro_width $inst]
+  switch $place {
+    west {set x $zone($name,x0)}
+    centre {set x [expr {($zone($name,x0) + $zone($name,x1) - $width) / 2}]}
+    east {set x [expr {$zone($name,x1) - $width}]}
+  }
+  put_macro $inst $x $edge $pins
+}
+
+# Register banks in pairs, each bank's two macros facing one pin channel
 # A bank's two copies differ in the index that takes two values; the bank
 # index is the one that takes eight, or half of a single index of 0 to 15.
-set banks [macros_of $bank_master]
-expect_count bank $banks 16
+set banks $group_macros(bank)
 set numbers {}
 foreach inst $banks {
   lappend numbers [name_numbers [$inst getName]]
@@ -102,47 +119,49 @@ foreach inst $banks n $numbers {
   lappend bank_macros($bank) $inst
 }
 
-set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
+set bank_width [macro_width [lindex $banks 0]]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
 set back_gap 1.08
-set pair_pitch [expr {($zone(C,x1) - $zone(C,x0)) / 4.0}]
-set channel [expr {$pair_pitch - $back_gap - 2 * $bank_width}]
-utl::info FLW 902 [format "Bank pin channels are %.2f um wide, at a pitch of %.2f um." $channel $pair_pitch]
-foreach bank [lsort -integer [array names bank_macros]] {
-  set slot [expr {$bank % 4}]
-  set edge [expr {$bank < 4 ? "north" : "south"}]
-  set left [expr {$zone(C,x0) + $slot * $pair_pitch + $back_gap / 2}]
-  set right [expr {$left + $bank_width + $channel}]
-  lassign [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $bank_macros($bank)] first second
-  put_macro $first $left $edge east
-  put_macro $second $right $edge west
+foreach row [plan_rows_of banks] {
+  set row_banks [lassign $row name edge from to]
+  set west [along_zone $name $from]
+  set east [along_zone $name $to]
+  set pair_pitch [expr {($east - $west) / [llength $row_banks]}]
+  set channel [expr {$pair_pitch - $back_gap - 2 * $bank_width}]
+  utl::info FLW 902 [format "Bank pin channels on the %s edge are %.2f um wide, at a pitch of %.2f um." $edge $channel $pair_pitch]
+  foreach bank $row_banks slot [lsearch -all $row_banks *] {
+    set left [expr {$west + $slot * $pair_pitch + $back_gap / 2}]
+    set right [expr {$left + $bank_width + $channel}]
+    lassign [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $bank_macros($bank)] first second
+    put_macro $first $left $edge east
+    put_macro $second $right $edge west
 
-  # Pin channel and the gaps behind the pair are for wires only
-  if {$edge eq "north"} {
-    set y0 [expr {$core_y1 - $bank_height}]
-    set y1 $core_y1
-  } else {
-    set y0 $core_y0
-    set y1 [expr {$core_y0 + $bank_height}]
+    # Pin channel and the gaps behind the pair are for wires only
+    if {$edge eq "north"} {
+      set y0 [expr {$core_y1 - $bank_height}]
+      set y1 $core_y1
+    } else {
+      set y0 $core_y0
+      set y1 [expr {$core_y0 + $bank_height}]
+    }
+    hard_blockage [expr {$left + $bank_width}] $y0 $right $y1
+    hard_blockage [expr {$left - $back_gap / 2}] $y0 $left $y1
+    hard_blockage [expr {$right + $bank_width}] $y0 [expr {$right + $bank_width + $back_gap / 2}] $y1
   }
-  hard_blockage [expr {$left + $bank_width}] $y0 $right $y1
-  hard_blockage [expr {$left - $back_gap / 2}] $y0 $left $y1
-  hard_blockage [expr {$right + $bank_width}] $y0 [expr {$right + $bank_width + $back_gap / 2}] $y1
 }
 
-# Local store in zone E, alternating north and south and staggered so that no
-# two stand one above the other. The outer two face the middle of the zone.
-set stores [macros_of $store_master]
-expect_count "local store" $stores 4
+# Local store, north and south in turn as the plan gives, and staggered so
+# that no two stand one above the other. The outer two face the middle of
+# the zone.
 set stores [lsort -command {apply {{a b} {
   expr {[lindex [name_numbers [$a getName]] end] - [lindex [name_numbers [$b getName]] end]}
-}}} $stores]
-set store_width [expr {[[[lindex $stores 0] getMaster] getWidth] / double($dbu)}]
-set step [expr {($zone(E,x1) - $zone(E,x0) - $store_width) / 3.0}]
-foreach inst $stores i {0 1 2 3} {
-  set edge [expr {$i % 2 == 0 ? "north" : "south"}]
-  set pins [expr {$i < 2 ? "east" : "west"}]
-  put_macro $inst [expr {$zone(E,x0) + $i * $step}] $edge $pins
+}}} $group_macros(store)]
+set store_edges [lassign [lindex [plan_rows_of stores] 0] name]
+set store_width [macro_width [lindex $stores 0]]
+set step [expr {($zone($name,x1) - $zone($name,x0) - $store_width) / ([llength $stores] - 1)}]
+foreach inst $stores edge $store_edges i [lsearch -all $stores *] {
+  set pins [expr {$i < [llength $stores] / 2 ? "east" : "west"}]
+  put_macro $inst [expr {$zone($name,x0) + $i * $step}] $edge $pins
 }
 
 foreach inst [$block getInsts] {

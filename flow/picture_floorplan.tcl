@@ -48,12 +48,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  foreach name $zone_names {
-    if {$x < $zone($name,x1)} {
-      break
-    }
-  }
-  gui::highlight_inst [$inst getName] [dict get $zone_group $name]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  gui::highlight_inst [$inst getName] [dict get $zone_group [zone_at $x $y]]
 }
 
 # Spare clusters as white crosses at their centres
@@ -63,10 +59,16 @@ foreach cluster [array names spare_x] {
   add_label -position [list $x $y] -anchor center -color white -size 10 "+"
 }
 
-# Zone letters below the south edge, clear of the pin markers
+# Zone letters below the south edge, clear of the pin markers, or inside a
+# zone that shares its columns with another
 foreach name $zone_names {
   set x [expr {($zone($name,x0) + $zone($name,x1)) / 2.0}]
-  add_label -position [list $x -12.0] -anchor center -color white -size 12 $name
+  set y -12.0
+  if {$zone($name,y0) > $core_y0 || $zone($name,y1) < $core_y1 || [llength $zone($name,boxes)] > 1} {
+    lassign [lindex $zone($name,boxes) end] x0 y0 x1 y1
+    set y [expr {($y0 + $y1) / 2.0}]
+  }
+  add_label -position [list $x $y] -anchor center -color white -size 12 $name
 }
 
 # Role names in the larger macros; the banks are too narrow for text

@@ -1,23 +1,9 @@
-# Spare cells for metal-only changes, in clusters along the strip
+# Spare cells for metal-only changes, in clusters over the zones
 
 source $::env(FLOW_DIR)/zones.tcl
 
-# Clusters by zone
-# Each row gives a number of clusters, the unit whose cells they stand among
-# (- spreads them along the zone), and the cells of one cluster. Zones A and B
-# take the change to the AHB registers and the thread control behind them.
-#   zone  clusters  among     inv buf nand nor aoi oai xor mux flop tiehi
-set spare_plan {
-    A     2         u_ahb     4   2   6    6   3   3   6   2   1    1
-    A     1         u_cdc     4   2   6    6   3   3   6   2   1    1
-    A     1         u_thread  4   2   6    6   3   3   6   2   1    1
-    B     3         u_ahb     4   2   6    6   3   3   6   2   1    1
-    B     2         u_thread  4   2   6    6   3   3   6   2   1    1
-    B     2         -         3   2   3    2   2   2   2   1   1    1
-    C     9         -         3   2   3    2   2   2   2   1   1    1
-    D     8         -         3   2   3    2   2   2   2   1   1    1
-    E     6         -         3   2   3    2   2   2   2   1   1    1
-}
+# Clusters by zone, from the layout's plan
+set spare_plan [concat {*}[plan_rows_of spare]]
 set spare_kinds {inv buf nand nor aoi oai xor mux flop tiehi}
 
 # Masters, all RVT for leakage
@@ -64,12 +50,16 @@ proc spots_among {unit zone_name count} {
     }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    if {$x >= $zone($zone_name,x0) && $x < $zone($zone_name,x1)} {
-      lappend points [list $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[zone_holding $x $y] eq $zone_name} {
+      lappend points [list $x $y]
     }
   }
+  # A zone where the placer left too few of the unit's cells spreads the
+  # clusters along itself instead
   if {[llength $points] < 10 * $count} {
-    utl::error FLW 951 "Zone $zone_name holds [llength $points] cells of $unit, too few for $count spare clusters."
+    utl::warn FLW 951 "Zone $zone_name holds [llength $points] cells of $unit, too few for $count spare clusters among them; they go along the zone."
+    return [spots_along $zone_name $count]
   }
   set points [lsort -real -index 0 $points]
   set spots {}
@@ -83,14 +73,21 @@ proc spots_among {unit zone_name count} {
   return $spots
 }
 
-# Along a zone: evenly spaced, a third and two thirds of the way up in turn
+# Along a zone: evenly spaced, a third and two thirds of the way up in turn,
+# or in the middle of each of its bands in turn
 proc spots_along {zone_name count} {
-  global zone core_y0 core_y1
+  global zone
   set spots {}
+  set boxes $zone($zone_name,boxes)
   set step [expr {($zone($zone_name,x1) - $zone($zone_name,x0)) / $count}]
   for {set i 0} {$i < $count} {incr i} {
     set x [expr {$zone($zone_name,x0) + ($i + 0.5) * $step}]
-    set y [expr {$core_y0 + ($i % 2 == 0 ? 1 : 2) * ($core_y1 - $core_y0) / 3.0}]
+    if {[llength $boxes] == 1} {
+      set y [expr {$zone($zone_name,y0) + ($i % 2 == 0 ? 1 : 2) * ($zone($zone_name,y1) - $zone($zone_name,y0)) / 3.0}]
+    } else {
+      lassign [lindex $boxes [expr {$i % [llength $boxes]}]] x0 y0 x1 y1
+      set y [expr {($y0 + $y1) / 2}]
+    }
     lappend spots [list $x $y]
   }
   return $spots

@@ -40,7 +40,7 @@ ci-early: ci-flow
 	signoff run signoff/vpu-1g25.toml --early $(PLACED_DEF) -j $(NUM_CORES) --out $(CI_EARLY_1G25_OUT)
 
 ci-floorplan: ci-flow
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk --plan $(VPU_PLAN)
 
 # The change's base is routed, the patch is written again and must equal the
 # committed one, the change is routed and proved against the RTL, and sign-off

@@ -19,6 +19,10 @@ LAYOUT_INPUTS = $(FLOW_INPUTS) $(STAMPS)/place
 cts: $(LAYOUT_INPUTS) $(STAMPS)/cts
 	$(ORFS) cts
 
+# Global route alone, to judge a floorplan before detailed routing
+grt: $(LAYOUT_INPUTS) $(STAMPS)/route
+	$(ORFS) grt
+
 route: $(LAYOUT_INPUTS) $(STAMPS)/route
 	$(ORFS) route
 
@@ -29,11 +33,12 @@ final: $(LAYOUT_INPUTS) $(STAMPS)/final
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 
-# Bumps over the block as sign-off's power sources
+# Bumps over the block as sign-off's power sources, one file for each layout
 .PHONY: power-sources
-power-sources: signoff/vpu.power.toml
+POWER_SOURCES = signoff/$(LAYOUT).power.toml
+power-sources: $(POWER_SOURCES)
 
-signoff/vpu.power.toml: $(BUILD)/final.def scripts/power_sources.py
+$(POWER_SOURCES): $(BUILD)/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py --def $< --output $@
 
 # Picture of the routed block
@@ -41,5 +46,5 @@ signoff/vpu.power.toml: $(BUILD)/final.def scripts/power_sources.py
 picture-routed: $(BUILD)/vpu_routed.png
 
 $(BUILD)/vpu_routed.png: $(BUILD)/final.def flow/picture_routed.tcl
-	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VPU_PLAN=$(abspath $(VPU_PLAN)) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/picture_routed.tcl

@@ -11,25 +11,26 @@ from collections import defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+from layout_plan import Plan, PlanError, plan_path, zone_holding  # noqa: E402
 
-# Targets of the specification's floorplan and scan plan
+# Targets of the specification's floorplan and scan plan. The aspect, the
+# macros' edges, the chains and the spare clusters come from the layout's plan.
 UTILIZATION = 0.52
 # Taps, ties and port buffers come on top of the synthesized cells that sized
 # the outline, so a placed design may read a few points either way.
 UTILIZATION_TOLERANCE = 0.04
-ASPECT = 4.0
-ASPECT_TOLERANCE = 0.05
 # A macro counts as flush when it lies within one row of the core's edge
 FLUSH_UM = 0.27
 # A blockage within this distance of a macro counts as its keep-out
 KEEPOUT_REACH_UM = 1.5
-CHAINS = 12
-CHAIN_SPREAD = 0.05
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 SUPPLY_PIN_LAYER = "M9"
 NORTH_ORIENTS = {"N", "FN"}
 SOUTH_ORIENTS = {"S", "FS"}
+# Orientation of a macro by its edge and the side that its pins face
+ORIENT_OF = {("north", "west"): "N", ("north", "east"): "FN", ("south", "west"): "FS", ("south", "east"): "S"}
 RESET_SYNCHRONIZER_FLOP = "DFFASRHQNx1_ASAP7_75t_R"
 # Spare cells for metal-only changes; their flops stay off the chains
 SPARE = re.compile(r"^spare_[A-Z]\d+_[a-z]+\d+$")
@@ -276,12 +277,12 @@ def macro_boxes(design, sizes, blocks):
     return found
 
 
-def check_outline(design, report, core):
+def check_outline(design, report, core, plan):
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = width / height if height else 0.0
-    report.line("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
+    report.line("aspect", abs(aspect / plan.aspect - 1) <= plan.aspect_tolerance,
                 f"core {width:.2f} x {height:.2f} um, {aspect:.2f}:1, long edges {'north/south' if width > height else 'east/west'} "
-                f"(wanted {ASPECT:g}:1 within {ASPECT_TOLERANCE:.0%}, long edges north/south)")
+                f"(wanted {plan.aspect:g}:1 within {plan.aspect_tolerance:.0%}, long edges north/south)")
     if width <= height:
         report.failed.append("aspect")
 
@@ -303,7 +304,7 @@ def check_utilization(design, report, core, sizes):
                 f"{share:.1%} of {core_area:.0f} um2 in cells and macros (wanted {UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.0%})")
 
 
-def check_macros(design, report, core, macros):
+def check_macros(design, report, core, macros, plan):
     if not macros:
         report.line("macros_inside", False, "no macro found")
         return
@@ -323,10 +324,23 @@ def check_macros(design, report, core, macros):
     report.line("macros_flush", not loose, f"{len(edges)} macros flush with the north or south edge"
                 + (f"; away from both: {', '.join(loose[:4])}" if loose else ""))
 
-    wrong = [f"{name} {macros[name][4]} on the {edge} edge" for name, edge in edges.items()
-             if macros[name][4] not in (NORTH_ORIENTS if edge == "north" else SOUTH_ORIENTS)]
+    # Macros that the plan names stand on its edge, turned to face its side
+    wanted, faults = plan.macro_edges({name: component["master"] for name, component in design.components.items() if name in macros})
+    report.line("macro_groups", not faults, f"{len(wanted)} macros placed by the plan's rows"
+                + (f"; {'; '.join(faults[:3])}" if faults else ""))
+    astray = [f"{name} on the {edges.get(name, 'no')} edge, planned {edge}" for name, (edge, _) in wanted.items() if edges.get(name) != edge]
+    report.line("macro_edges", not astray, "every planned macro on its planned edge"
+                + (f"; {', '.join(astray[:4])}" if astray else ""))
+    wrong = []
+    for name, edge in edges.items():
+        orient = macros[name][4]
+        if name in wanted and wanted[name][0] == edge:
+            if orient != ORIENT_OF[(edge, wanted[name][1])]:
+                wrong.append(f"{name} {orient} on the {edge} edge, pins facing {wanted[name][1]}")
+        elif orient not in (NORTH_ORIENTS if edge == "north" else SOUTH_ORIENTS):
+            wrong.append(f"{name} {orient} on the {edge} edge")
     report.line("macro_orientation", not wrong,
-                "north R0/MY (N, FN), south MX/R180 (FS, S)" + (f"; wrong: {', '.join(wrong[:4])}" if wrong else ""))
+                "north R0/MY (N, FN), south MX/R180 (FS, S), by the side that the pins face" + (f"; wrong: {', '.join(wrong[:4])}" if wrong else ""))
 
     bare = []
     for name, (x0, y0, x1, y1, *_) in macros.items():
@@ -347,12 +361,11 @@ def side_of(design, pin):
     return min(gaps, key=gaps.get)
 
 
-def check_pins(design, report):
-    wanted_of = [(r"pix_", "north"), (r"res_", "south"), (r"(ahb_|irq$|clk$|hclk$|rst_n$|hresetn$|scan_)", "west")]
+def check_pins(design, report, plan):
     wrong, unplaced, unknown = [], [], []
     signals = [pin for pin in design.pins.values() if pin["use"] not in ("POWER", "GROUND")]
     for pin in signals:
-        wanted = next((side for pattern, side in wanted_of if re.match(pattern, pin["name"])), None)
+        wanted = plan.side_of_pin(pin["name"].replace("\\", ""))
         if wanted is None:
             unknown.append(pin["name"])
         elif pin["place"] is None:
@@ -390,7 +403,7 @@ def check_layers(design, report, settings):
                 + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
 
-def trace_chains(design):
+def trace_chains(design, chain_count):
     """Follows each chain from scan_in[i] through SI pins and the lockup latch to scan_out[i], across buffers and inverters."""
     pins_of = defaultdict(dict)
     port_net = {}
@@ -428,7 +441,7 @@ def trace_chains(design):
         return found
 
     chains, faults = {}, []
-    for index in range(CHAINS):
+    for index in range(chain_count):
         source, sink = f"scan_in[{index}]", f"scan_out[{index}]"
         net = port_net.get(source)
         if net is None:
@@ -459,16 +472,16 @@ def trace_chains(design):
     return chains, faults
 
 
-def check_scan(design, report):
+def check_scan(design, report, plan):
     if not design.nets:
         report.line("scan_chains", False, "the DEF has no NETS section to trace")
         return
-    chains, faults = trace_chains(design)
+    chains, faults = trace_chains(design, plan.chains)
     lengths = [len(flops) for flops in chains.values()]
     spread = (max(lengths) / min(lengths) - 1) if lengths and min(lengths) else 1.0
-    report.line("scan_chains", len(chains) == CHAINS and not faults and spread <= CHAIN_SPREAD,
-                f"{len(chains)} of {CHAINS} chains traced, {min(lengths, default=0)} to {max(lengths, default=0)} flops "
-                f"({spread:.1%} apart, at most {CHAIN_SPREAD:.0%})" + (f"; {'; '.join(faults[:3])}" if faults else ""))
+    report.line("scan_chains", len(chains) == plan.chains and not faults and spread <= plan.chain_spread,
+                f"{len(chains)} of {plan.chains} chains traced, {min(lengths, default=0)} to {max(lengths, default=0)} flops "
+                f"({spread:.1%} apart, at most {plan.chain_spread:.0%})" + (f"; {'; '.join(faults[:3])}" if faults else ""))
 
     chained = {inst for flops in chains.values() for inst in flops}
     flops = {name for name, component in design.components.items() if re.match(r"(S?DFF|SDF|DHL|DLL)", component["master"])}
@@ -484,6 +497,34 @@ def check_scan(design, report):
                 f"and {len(spare_flops - chained)} spare flops are left out"
                 + (f"; plain flops: {', '.join(plain[:3])}" if plain else "") + (f"; unchained: {', '.join(loose[:3])}" if loose else "")
                 + (f"; spare flops on a chain: {', '.join(chained_spares[:3])}" if chained_spares else ""))
+
+
+def check_spares(design, report, core, sizes, plan):
+    """Spare clusters by zone against the plan, each cluster's cells inside its zone."""
+    zones = plan.zones(core)
+    clusters = defaultdict(set)
+    astray = []
+    for name, component in design.components.items():
+        match = re.match(r"^spare_([A-Z])(\d+)_", name)
+        if not match:
+            continue
+        clusters[match.group(1)].add(match.group(2))
+        if component["place"] is not None:
+            width, height = sizes.get(component["master"], (0.0, 0.0))
+            x = design.um(component["place"][0]) + width / 2
+            y = design.um(component["place"][1]) + height / 2
+            if zone_holding({match.group(1): zones.get(match.group(1), [])}, x, y) is None:
+                astray.append(name)
+    wanted = defaultdict(int)
+    for zone, count, _ in plan.spares:
+        wanted[zone] += count
+    differ = [f"zone {zone} {len(clusters.get(zone, ()))} of {count}" for zone, count in sorted(wanted.items())
+              if len(clusters.get(zone, ())) != count]
+    differ += [f"zone {zone} {len(found)} unplanned" for zone, found in sorted(clusters.items()) if zone not in wanted]
+    report.line("spare_clusters", not differ and not astray,
+                f"{sum(len(found) for found in clusters.values())} spare clusters, {sum(wanted.values())} planned by zone"
+                + (f"; {', '.join(differ[:4])}" if differ else "")
+                + (f"; outside their zone: {', '.join(astray[:3])}" if astray else ""))
 
 
 def read_settings(paths):
@@ -508,26 +549,28 @@ def lef_files():
     return found
 
 
-def check(def_path, settings_paths):
+def check(def_path, settings_paths, plan_file):
     report = Report()
-    print(f"floorplan and scan of {def_path}")
+    print(f"floorplan and scan of {def_path}, by the plan {plan_file}")
     try:
+        plan = Plan(plan_file)
         sizes, blocks = lef_sizes(lef_files())
         settings = read_settings(settings_paths)
         design = Def(def_path)
         rows = core_box(design)
         core = core_of(design, rows, sizes)
         macros = macro_boxes(design, sizes, blocks)
-    except (Unreadable, KeyError, ValueError, IndexError) as error:
+    except (Unreadable, PlanError, KeyError, ValueError, IndexError) as error:
         report.line("read", False, str(error))
         return report
     report.line("read", True, f"{len(design.components)} components, {len(design.pins)} pins, {len(design.nets)} nets")
-    check_outline(design, report, core)
+    check_outline(design, report, core, plan)
     check_utilization(design, report, core, sizes)
-    check_macros(design, report, core, macros)
-    check_pins(design, report)
+    check_macros(design, report, core, macros, plan)
+    check_pins(design, report, plan)
     check_layers(design, report, settings)
-    check_scan(design, report)
+    check_scan(design, report, plan)
+    check_spares(design, report, core, sizes, plan)
     return report
 
 
@@ -540,7 +583,9 @@ def self_test():
         fails = [word for line in head if line.startswith("# fails:") for word in line.split(":", 1)[1].split()]
         passes = [word for line in head if line.startswith("# passes:") for word in line.split(":", 1)[1].split()]
         settings = case.with_suffix(".mk") if case.with_suffix(".mk").exists() else case.parent / "settings.mk"
-        run = subprocess.run([sys.executable, __file__, "--def", str(case), "--settings", str(settings)], capture_output=True, text=True)
+        layout = next((line.split(":", 1)[1].strip() for line in head if line.startswith("# plan:")), "vpu")
+        run = subprocess.run([sys.executable, __file__, "--def", str(case), "--settings", str(settings), "--plan", str(plan_path(layout))],
+                             capture_output=True, text=True)
         verdicts = {line.split()[1]: line.split()[0] for line in run.stdout.splitlines() if line.startswith(("PASS ", "FAIL "))}
         good = run.returncode != 0 and bool(fails) and all(verdicts.get(name) == "FAIL" for name in fails) \
             and all(verdicts.get(name) == "PASS" for name in passes)
@@ -557,11 +602,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", default="build/flow/placed.def", help="placed DEF")
     parser.add_argument("--settings", nargs="+", default=["flow/config.mk"], help="the flow's make settings")
+    parser.add_argument("--plan", default=str(plan_path("vpu")), help="the layout's floorplan plan")
     parser.add_argument("--self-test", action="store_true", help="run the bad inputs under tests/cases/floorplan")
     args = parser.parse_args()
     if args.self_test:
         return self_test()
-    report = check(args.def_path, args.settings)
+    report = check(args.def_path, args.settings, args.plan)
     print("floorplan check " + ("passed" if not report.failed else "FAILED: " + ", ".join(dict.fromkeys(report.failed))))
     return 1 if report.failed else 0
 

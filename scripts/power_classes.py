@@ -12,14 +12,11 @@ from pathlib import Path
 
 from check_common import (BUFFER, CASES, INVERTER, LOCKUP_LATCH, PHYSICAL_ONLY, SPARE, Unreadable, core_box, core_of,
                           lef_files, read_layout, run_cases, verdict)
+from layout_plan import Plan, PlanError, plan_path, zone_holding
 
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 CLOCK_PORTS = ("clk", "hclk")
 
-# Zones as the flow cuts them: planned widths scaled to the core, snapped
-ZONE_PLAN = (("A", 20.0), ("B", 60.0), ("C", 115.0), ("D", 90.0), ("E", 75.0))
-PLANNED_WIDTH_UM = 360.0
-ZONE_SNAP_UM = 0.432
 
 MACRO = re.compile(r"^(fakeram|fakeregfile)")
 HOLD_NAME = re.compile(r"^hold\d+$")
@@ -347,19 +344,9 @@ class Netlist:
 
 # Layout
 
-def zone_bounds(design, sizes):
-    """West and east edge of each zone in um, as the flow's zone script cuts them."""
-    west, _, east, _ = core_of(design, core_box(design), sizes)
-    width = east - west
-    bounds, x = [], west
-    for name, planned in ZONE_PLAN:
-        start = x
-        x += planned * width / PLANNED_WIDTH_UM
-        # Tcl's round, half away from zero
-        x = west + math.floor((x - west) / ZONE_SNAP_UM + 0.5) * ZONE_SNAP_UM
-        bounds.append([name, start, x])
-    bounds[-1][2] = east
-    return bounds
+def zone_bounds(design, sizes, plan):
+    """Boxes of each zone in um, as the flow's zone script cuts them from the layout's plan."""
+    return plan.zones(core_of(design, core_box(design), sizes))
 
 
 def zones_of(design, sizes, bounds):
@@ -367,10 +354,16 @@ def zones_of(design, sizes, bounds):
     for name, component in design.components.items():
         if component["place"] is None:
             continue
-        x, _, orient = component["place"]
+        x, y, orient = component["place"]
         width, height = sizes[component["master"]]
-        centre = design.um(x) + (height if orient in ("E", "W", "FE", "FW") else width) / 2
-        zones[name.replace("\\", "")] = next((zone for zone, _, east in bounds if centre < east), bounds[-1][0])
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        centre_x, centre_y = design.um(x) + width / 2, design.um(y) + height / 2
+        zone = zone_holding(bounds, centre_x, centre_y)
+        if zone is None:
+            zone = min(bounds, key=lambda zone_name: min(max(0.0, x0 - centre_x, centre_x - x1) + max(0.0, y0 - centre_y, centre_y - y1)
+                                                         for x0, y0, x1, y1 in bounds[zone_name]))
+        zones[name.replace("\\", "")] = zone
     return zones
 
 
@@ -888,7 +881,7 @@ def read_inputs(args):
     netlist = Netlist(args.netlist, lef)
     placed = {name.replace("\\", ""): component["master"] for name, component in design.components.items()}
     match_instances(power, netlist, placed)
-    bounds = zone_bounds(design, sizes)
+    bounds = zone_bounds(design, sizes, Plan(args.plan))
     zones = zones_of(design, sizes, bounds)
     unplaced = sorted(name for name in netlist.masters if name not in zones)
     if unplaced:
@@ -901,6 +894,7 @@ def main():
     parser.add_argument("--power", help="sign-off's instance power report (TSV, watts)")
     parser.add_argument("--netlist", help="the routed Verilog netlist")
     parser.add_argument("--def", dest="def_path", help="the routed DEF")
+    parser.add_argument("--plan", default=str(plan_path("vpu")), help="the layout's floorplan plan")
     parser.add_argument("--out", help="folder for a TSV copy of each table")
     parser.add_argument("--self-test", action="store_true", help="run the small layout and the bad inputs")
     args = parser.parse_args()
@@ -918,7 +912,7 @@ def main():
         chains = hold.chains()
         out = Path(args.out)
         out.mkdir(parents=True, exist_ok=True)
-    except (Unreadable, OSError) as error:
+    except (Unreadable, PlanError, OSError) as error:
         return verdict("power_classes", False, f"cannot classify: {error}")
 
     report(args, power, design, sizes, netlist, bounds, clock_cells, reached, stray, classes, chains, out)
@@ -932,8 +926,9 @@ def report(args, power, design, sizes, netlist, bounds, clock_cells, reached, st
     print(f"Power classes of {args.def_path}")
     print(f"  {len(power)} instances in {args.power}, {len(netlist.masters)} cells in {args.netlist}, "
           f"{len(design.components)} components in the DEF")
-    print("  zones (um, core west edge " f"{bounds[0][1]:.3f}): "
-          + ", ".join(f"{zone} {west:.3f} to {east:.3f}" for zone, west, east in bounds))
+    print("  zones (um, x then y): " + ", ".join(
+        f"{zone} " + " and ".join(f"{x0:.3f} to {x1:.3f}, {y0:.3f} to {y1:.3f}" for x0, y0, x1, y1 in boxes)
+        for zone, boxes in bounds.items()))
     print()
 
     power_table, threshold_table = class_tables(power, classes, sizes)

@@ -1,6 +1,6 @@
 # A north-edge bank macro turned as if it stood on the south edge
 # The case is far smaller than the block, so its utilization fails too.
-# fails: macro_orientation utilization
+# fails: macro_orientation utilization spare_clusters macro_groups
 # passes: read aspect macros_inside macros_flush keepouts pin_sides routing_layers supply_layers scan_chains full_scan
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
