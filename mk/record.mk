@@ -30,3 +30,17 @@ $(RECORD_DIR)/path_classes_889.txt: $(SIGNOFF_OUT)/timing/func/SS/sta.tsv script
 
 path-classes-self-test:
 	python3 scripts/path_classes.py --self-test
+
+# Setup endpoints of the placed block by path class, with placement
+# parasitics and ideal clocks, to judge a floorplan before the tree
+.PHONY: placed-classes
+PLACED_SLACK_MAX = 100
+
+placed-classes: $(BUILD)/placed_classes.txt
+
+$(BUILD)/placed_classes.txt: $(RESULTS)/3_place.odb flow/placed_endpoints.tcl scripts/path_classes.py
+	ENDPOINTS_OUT=$(abspath $(BUILD))/placed_endpoints.tsv ENDPOINTS_SLACK_MAX=$(PLACED_SLACK_MAX) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/placed_endpoints.tcl) RUN_LOG_NAME_STEM=3_endpoints > $(BUILD)/placed_endpoints.log 2>&1 \
+	  || { tail -20 $(BUILD)/placed_endpoints.log; exit 1; }
+	python3 scripts/path_classes.py --placed $(BUILD)/placed_endpoints.tsv --period $(VPU_CLK_PERIOD) \
+	  --slack-max $(PLACED_SLACK_MAX) --output $@

@@ -144,6 +144,45 @@ def read_facts(path):
     return slacks, clocks
 
 
+def read_placed(path):
+    """Setup slacks and clocks of the placed block's endpoints, as flow/placed_endpoints.tcl writes them."""
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        raise ReportError(f"cannot read {path}: {error}")
+    entries = []
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if len(fields) != 5:
+            raise ReportError(f"{path}:{number}: an endpoint line needs 5 fields, has {len(fields)}")
+        try:
+            slack = float(fields[0])
+        except ValueError:
+            raise ReportError(f"{path}:{number}: slack '{fields[0]}' is not a number")
+        start, end = (pin.replace("\\", "") for pin in fields[1:3])
+        entries.append((slack, start, end, fields[3] != fields[4]))
+    if not entries:
+        raise ReportError(f"{path}: no endpoints")
+    return entries
+
+
+def placed_table(args):
+    classes = {name: [] for name in CLASSES}
+    for slack, start, end, crossing in read_placed(args.placed):
+        classes[classify(start, end, crossing)].append((slack, start, end))
+    rows = []
+    for name in CLASSES:
+        if classes[name]:
+            failing = [slack for slack, _, _ in classes[name] if slack < 0]
+            worst, start, end = min(classes[name])
+            rows.append([name, len(classes[name]), len(failing), f"{worst:.1f}", f"{sum(failing):.0f}", f"{start} to {end}"])
+    total = sum(len([1 for slack, _, _ in entries if slack < 0]) for entries in classes.values())
+    count = sum(len(entries) for entries in classes.values())
+    return (f"Setup endpoints of the placed block by path class (placement parasitics, ideal clocks), "
+            f"core period {args.period:.0f} ps: {total} of the {count} endpoints within {args.slack_max:.0f} ps fail\n\n"
+            + table(rows, ["Class", "Endpoints", "Failing", "Worst (ps)", "TNS (ps)", "Worst path"]) + "\n")
+
+
 def clock_of(pin, clocks):
     """The clock of a register, macro or clock-gate pin. The sink lines list registers only; every macro and
     every clock gate of the block is on clk."""
@@ -199,18 +238,19 @@ def table(rows, header):
 
 def self_test():
     """tests/cases/path_classes: 'good' must pass, counts only, and fail once its timing session has no script;
-    every other case is a bad report and must fail."""
-    cases = sorted(path for path in (Path(__file__).resolve().parent.parent / "tests" / "cases" / "path_classes").iterdir()
-                   if path.is_dir())
-    runs = [(case, ["--no-details"], case.name == "good") for case in cases]
-    runs += [(case, [], False) for case in cases if case.name == "good"]
+    every other case is a bad report and must fail. Under placed/, good.tsv must pass and every other file fail."""
+    folder = Path(__file__).resolve().parent.parent / "tests" / "cases" / "path_classes"
+    cases = sorted(path for path in folder.iterdir() if path.is_dir() and path.name != "placed")
+    runs = [(case, ["--timing", str(case), "--no-details"], case.name == "good") for case in cases]
+    runs += [(case, ["--timing", str(case)], False) for case in cases if case.name == "good"]
+    runs += [(case, ["--placed", str(case)], case.name == "good.tsv") for case in sorted((folder / "placed").glob("*.tsv"))]
     failed = 0
     for case, extra, should_pass in runs:
-        run = subprocess.run([sys.executable, __file__, "--timing", str(case), "--period", "800"] + extra,
+        run = subprocess.run([sys.executable, __file__, "--period", "800"] + extra,
                              capture_output=True, text=True, timeout=600)
         good = (run.returncode == 0) == should_pass
         message = run.stderr.strip().splitlines()[-1] if run.stderr.strip() else ""
-        print(f"{'PASS' if good else 'FAIL'}  {case.name}{' ' + ' '.join(extra) if extra else ''}: "
+        print(f"{'PASS' if good else 'FAIL'}  {case.name}{' ' + ' '.join(word for word in extra if word.startswith('--')) if extra else ''}: "
               f"{'passes' if run.returncode == 0 else 'fails'} ({message})")
         failed += not good
     print(f"{len(runs) - failed} passed, {failed} failed")
@@ -221,13 +261,27 @@ def main():
     if "--self-test" in sys.argv[1:]:
         return self_test()
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--timing", required=True, type=Path, help="sign-off's timing folder of one mode and corner, e.g. OUT/timing/func/SS")
+    parser.add_argument("--timing", type=Path, help="sign-off's timing folder of one mode and corner, e.g. OUT/timing/func/SS")
+    parser.add_argument("--placed", type=Path, help="endpoints of a placed block, from flow/placed_endpoints.tcl")
+    parser.add_argument("--slack-max", type=float, default=100.0, help="the placed endpoints' slack limit in ps, for the header")
     parser.add_argument("--period", required=True, type=float, help="core period in ps, for the header")
     parser.add_argument("--command", default="openroad -no_splash -no_init -threads 4", help="timer that reads sign-off's inputs")
     parser.add_argument("--no-details", action="store_true", help="counts only, without the timing session")
     parser.add_argument("--output", type=Path, help="write the table here as well")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
+    if (args.timing is None) == (args.placed is None):
+        parser.error("give either --timing or --placed")
+    if args.placed:
+        try:
+            text = placed_table(args)
+        except ReportError as error:
+            print(f"path classes: {error}", file=sys.stderr)
+            return 1
+        print(text, end="")
+        if args.output:
+            args.output.write_text(text)
+        return 0
 
     try:
         slacks, clocks = read_facts(args.timing / "sta.tsv")
