@@ -32,13 +32,13 @@ check-slvt:
 	python3 scripts/check_slvt.py --def $(CHECK_DEF)
 
 check-scan-chains:
-	python3 scripts/check_scan_chains.py --def $(CHECK_DEF)
+	python3 scripts/check_scan_chains.py --def $(CHECK_DEF) --plan $(VPU_PLAN)
 
 check-utilization: $(CHECKS_BUILD)/floorplan.def
 	python3 scripts/check_utilization.py --def $<
 
 check-scan-shift:
-	python3 scripts/scan_shift.py --def $(CHECK_DEF) --work $(CHECKS_BUILD)/scan_shift
+	python3 scripts/scan_shift.py --def $(CHECK_DEF) --plan $(VPU_PLAN) --work $(CHECKS_BUILD)/scan_shift
 
 # Reset of the RTL in four states
 RESET_X_FILES = $(TB_MODEL_FILES) tests/reset_x_tb.sv

@@ -7,9 +7,7 @@ from pathlib import Path
 
 from check_common import (BUFFER, INVERTER, LOCKUP_LATCH, SCAN_FLOP, SPARE, Unreadable, connections,
                           read_layout, run_cases, verdict)
-
-CHAINS = 12
-SPREAD = 0.05
+from layout_plan import Plan, PlanError, plan_path
 # Buffers between two scan pins; more means a loop or a wrong turn
 MAX_STAGES = 64
 
@@ -98,7 +96,7 @@ def trace(design, chain_count):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", help="placed or routed DEF")
-    parser.add_argument("--chains", type=int, default=CHAINS, help="number of chains")
+    parser.add_argument("--plan", default=str(plan_path("vpu")), help="the layout's plan, which gives the chains and their spread")
     parser.add_argument("--self-test", action="store_true", help="run the bad inputs")
     args = parser.parse_args()
     if args.self_test:
@@ -107,12 +105,13 @@ def main():
         parser.error("--def is required")
 
     try:
+        plan = Plan(args.plan)
         design, _, _ = read_layout(args.def_path)
-    except Unreadable as error:
-        return verdict("scan_chains", False, f"cannot read the layout: {error}")
+    except (Unreadable, PlanError) as error:
+        return verdict("scan_chains", False, f"cannot read the layout or its plan: {error}")
     if not design.nets:
         return verdict("scan_chains", False, "the DEF has no NETS to trace")
-    chains, faults = trace(design, args.chains)
+    chains, faults = trace(design, plan.chains)
     for index, chain in sorted(chains.items()):
         print(f"      chain {index:2d}  {len(chain.flops):5d} flops  {len(chain.latches)} lockup latches  "
               f"{'inverting' if chain.inverts else 'non-inverting'}")
@@ -126,9 +125,9 @@ def main():
     if chained_spares:
         faults.append(f"spare flops on a chain: {', '.join(chained_spares[:3])}")
 
-    passed = len(chains) == args.chains and not faults and spread <= SPREAD
-    text = (f"{len(chains)} of {args.chains} chains traced, {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
-            f"{spread:.1%} apart (target within {SPREAD:.0%}); {len(spare_flops) - len(chained_spares)} spare flops off the chains")
+    passed = len(chains) == plan.chains and not faults and spread <= plan.chain_spread
+    text = (f"{len(chains)} of {plan.chains} chains traced, {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
+            f"{spread:.1%} apart (target within {plan.chain_spread:.0%}); {len(spare_flops) - len(chained_spares)} spare flops off the chains")
     if faults:
         text += "; " + "; ".join(faults[:4])
     return verdict("scan_chains", passed, text)

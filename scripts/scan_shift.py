@@ -10,7 +10,8 @@ from pathlib import Path
 
 from check_clock_tree import platform_dir, sta_inputs
 from check_common import ROOT, Unreadable, read_layout, run_cases, verdict
-from check_scan_chains import CHAINS, trace
+from check_scan_chains import trace
+from layout_plan import Plan, PlanError, plan_path
 
 MACRO_MODELS = ["tb/models/fakeram7_64x256.v", "tb/models/fakeregfile_64x64.v", "tb/models/fakeram_256x64.v"]
 TIMEOUT_S = 1800
@@ -78,7 +79,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", help="placed or routed DEF")
     parser.add_argument("--work", default="build/checks/scan_shift", help="build folder")
-    parser.add_argument("--chains", type=int, default=CHAINS, help="number of chains")
+    parser.add_argument("--plan", default=str(plan_path("vpu")), help="the layout's plan, which gives the chains")
     parser.add_argument("--seed", type=int, default=1, help="seed of the pattern and the start state")
     parser.add_argument("--self-test", action="store_true", help="run the bad inputs")
     args = parser.parse_args()
@@ -91,11 +92,12 @@ def main():
 
     # Chains and their polarity, from the layout
     try:
+        chain_count = Plan(args.plan).chains
         design, _, _ = read_layout(args.def_path)
-    except Unreadable as error:
-        return verdict("scan_shift", False, f"cannot read the layout: {error}")
-    chains, faults = trace(design, args.chains)
-    if faults or len(chains) != args.chains:
+    except (Unreadable, PlanError) as error:
+        return verdict("scan_shift", False, f"cannot read the layout or its plan: {error}")
+    chains, faults = trace(design, chain_count)
+    if faults or len(chains) != chain_count:
         return verdict("scan_shift", False, f"cannot trace every chain: {'; '.join(faults[:3])}")
     write_expectations(chains, work / "scan_chains.svh")
 

@@ -1,5 +1,5 @@
 # check: check_scan_chains.py
-# args: --def {case} --chains 2
+# args: --def {case} --plan {cases}/two_chains.plan
 # expect: FAIL scan_chains 25.0%
 # about: chains of 4 and 5 flops, 25% apart
 VERSION 5.8 ;

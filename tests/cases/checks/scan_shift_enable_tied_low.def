@@ -1,5 +1,5 @@
 # check: scan_shift.py
-# args: --def {case} --chains 2 --work {work}/scan_shift
+# args: --def {case} --plan {cases}/two_chains.plan --work {work}/scan_shift
 # expect: FAIL scan_shift 'not every chain'
 # about: the last flop of chain 1 has SE tied low, so it loads D and the chain traces whole but does not shift
 VERSION 5.8 ;
