@@ -8,6 +8,11 @@ LAYOUT ?= vpu
 VPU_PLAN ?= flow/plan/$(LAYOUT).plan
 OUTLINE_FILE ?= flow/outline$(if $(filter-out vpu,$(LAYOUT)),-$(LAYOUT)).mk
 BUILD ?= build/$(if $(filter-out vpu,$(LAYOUT)),$(LAYOUT),flow)
+# The 2:1 derivative, which CI and the full sign-off build beside the strip.
+# Its period is given, since a period that the strip exported would win.
+DERIVATIVE = vpu-2to1
+DERIVATIVE_BUILD = build/$(DERIVATIVE)
+DERIVATIVE_MAKE = $(MAKE) --no-print-directory LAYOUT=$(DERIVATIVE) BUILD=$(DERIVATIVE_BUILD) VPU_CLK_PERIOD=889
 # A derivative's outline meets its own locked die goals at its plan's aspect
 OUTLINE_GOALS = $(if $(filter-out vpu,$(LAYOUT)),--aspect $(word 2,$(shell grep '^aspect' $(VPU_PLAN))) --limits signoff/$(LAYOUT).limits.toml)
 OUTLINE_CELLS_LABEL ?= $(OUTLINE_CELLS)

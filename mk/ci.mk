@@ -15,7 +15,8 @@ CI_EARLY_1G25_OUT ?= build/signoff/vpu-1g25.early
 
 # The targets share no build folder, so make -j runs them side by side. The
 # metal-only change comes first, since it takes longest.
-ci: ci-eco ci-signoff bench-revision1 ci-floorplan-self-test power-classes-self-test path-classes-self-test ci-flow equivalence ci-early ci-floorplan bench8
+ci: ci-eco ci-2to1 ci-signoff bench-revision1 ci-floorplan-self-test power-classes-self-test path-classes-self-test ci-flow \
+  equivalence ci-early ci-floorplan outline-self-test bench8
 
 ci-signoff: ci-signoff-vpu ci-signoff-1g25
 
@@ -49,3 +50,35 @@ ci-eco:
 	$(MAKE) --no-print-directory eco-change
 	signoff run signoff/vpu_eco.toml --only lock,frozen -D build=$(ECO_BUILD) -D base=$(ECO_BASE_BUILD) \
 	  -j $(NUM_CORES) --out $(CI_ECO_OUT)
+
+# The 2:1 derivative: its lock, its flow through global placement with the
+# strip's landing checks and equivalence, and the early run on its placed
+# DEF. Its design, bench, coverage and mutant groups would repeat the strip's,
+# since both layouts take the same RTL and bench, so they run once, above.
+CI_2TO1_OUT ?= build/signoff/vpu-2to1.ci
+CI_EARLY_2TO1_OUT ?= build/signoff/vpu-2to1.early
+
+.PHONY: ci-2to1 outline-self-test
+ci-2to1:
+	signoff run signoff/vpu-2to1.toml --only lock -j $(NUM_CORES) --out $(CI_2TO1_OUT)
+	$(DERIVATIVE_MAKE) ci-flow equivalence ci-floorplan
+	signoff run signoff/vpu-2to1.toml --early $(DERIVATIVE_BUILD)/placed.def -j $(NUM_CORES) --out $(CI_EARLY_2TO1_OUT)
+
+# The derivative's committed outline is the one that the outline script gives
+# on the strip's synthesized netlist, and each bad goal makes it fail
+OUTLINE_2TO1 = $(BUILD)/outline-self-test
+outline-self-test: $(SYNTH_DIR)/vpu.v
+	mkdir -p $(OUTLINE_2TO1)
+	$(DERIVATIVE_MAKE) BUILD=$(OUTLINE_2TO1) OUTLINE_CELLS=$(SYNTH_DIR)/cells_flat.txt \
+	  OUTLINE_FILE=$(OUTLINE_2TO1)/outline.mk outline-freeze > $(OUTLINE_2TO1)/freeze.log
+	grep -v '^# Generated' $(OUTLINE_2TO1)/outline.mk > $(OUTLINE_2TO1)/computed.txt
+	grep -v '^# Generated' flow/outline-$(DERIVATIVE).mk > $(OUTLINE_2TO1)/committed.txt
+	diff $(OUTLINE_2TO1)/computed.txt $(OUTLINE_2TO1)/committed.txt
+	@echo "PASS  the derivative's outline is the one computed from this netlist"
+	@for bad in tests/cases/outline/*.limits.toml; do \
+	  if python3 flow/outline.py $(SYNTH_DIR)/cells_flat.txt --output $(OUTLINE_2TO1)/bad.mk --aspect 2.0 --limits $$bad \
+	    --liberty $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+	    --lef $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef) \
+	    > $(OUTLINE_2TO1)/bad.log 2>&1; then echo "FAIL  $$bad: the outline script passed"; exit 1; fi; \
+	  echo "PASS  $$bad: $$(tail -1 $(OUTLINE_2TO1)/bad.log)"; \
+	done

@@ -6,7 +6,7 @@ HANDOFF_RESULTS = $(RESULTS)
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_SCRIPT = flow/handoff.tcl
-SIGNOFF_OUT ?= build/signoff/vpu
+SIGNOFF_OUT ?= build/signoff/$(LAYOUT)
 
 # Frozen outline
 # The outline is computed once from the synthesized area and then committed,
@@ -178,15 +178,16 @@ handoff-compare-self-test: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF
 	  $(HANDOFF_BAD)/wrong_corner/compare_timing.txt
 
 # Full sign-off
-# The block is rebuilt from the checkout up to GDS first, then the base of the
-# metal-only change and the change, since every later step reads them.
-# Sign-off of the block at both speed grades and of the change, the project's
-# own checks and the views then each run whatever the others gave, and the
-# target fails at the end if any did. A whole sign-off run takes about 40
-# minutes and up to 36 GB at four jobs, so the runs go side by side at two
-# jobs each, each into a log. The power classes read the block's sign-off
-# power report and the path classes the 1.25 GHz grade's timing, so they come
-# last.
+# Both layouts are rebuilt from the checkout up to GDS first, then the base of
+# the metal-only change and the change, since every later step reads them.
+# Sign-off of the strip at both speed grades and of the change, the project's
+# own checks and the views then each run whatever the others gave. A whole
+# sign-off run takes about 40 minutes and up to 36 GB at four jobs, so the
+# runs go side by side at two jobs each, each into a log, and the 2:1
+# derivative's run and checks follow, since a third run beside them would
+# not fit the machine's memory. The target fails at the end if any missed.
+# The power classes read each layout's sign-off power report and the path
+# classes its timing, so they come last.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_1G25_OUT ?= build/signoff/vpu-1g25
 SIGNOFF_ECO_OUT ?= build/signoff/vpu-eco
@@ -198,17 +199,25 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory synth final power-sources
+	$(DERIVATIVE_MAKE) synth final power-sources
 	$(MAKE) --no-print-directory eco-change
-	$(MAKE) --no-print-directory -j4 -k signoff-run signoff-run-1g25 signoff-run-eco signoff-own
+	@status=0; \
+	$(MAKE) --no-print-directory -j4 -k signoff-run signoff-run-1g25 signoff-run-eco signoff-own || status=1; \
+	$(DERIVATIVE_MAKE) -j2 -k signoff-run signoff-own || status=1; \
+	exit $$status
 	$(MAKE) --no-print-directory power-classes path-classes
-	@echo "signoff: sign-off of the block at both grades, the change held to its base and proved, checks and hand-off views passed"
+	$(DERIVATIVE_MAKE) power-classes path-classes
+	@echo "signoff: sign-off of the strip at both grades and of the 2:1 derivative, the change held to its base and proved, checks and hand-off views passed"
 
-# The own checks and the views run beside the two sign-off runs; every one
-# runs, and the target fails at the end if any missed
+# The own checks and the views run beside the sign-off runs; every one runs,
+# and the target fails at the end if any missed. The metal-only change is a
+# test of the strip's layout.
+SIGNOFF_OWN_TARGETS = checks $(if $(filter vpu,$(LAYOUT)),checks-eco) handoff handoff-compare
+
 .PHONY: signoff-own
 signoff-own:
 	@failed=""; \
-	for target in checks checks-eco handoff handoff-compare; do \
+	for target in $(SIGNOFF_OWN_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff missed:$$failed"; exit 1; fi
@@ -219,7 +228,7 @@ signoff_run = mkdir -p $(dir $(2)) && \
   status=$$?; tail -1 $(2).log; exit $$status
 
 signoff-run:
-	$(call signoff_run,signoff/vpu.toml,$(SIGNOFF_OUT),$(SIGNOFF_FLAGS) -D build=$(BUILD))
+	$(call signoff_run,signoff/$(LAYOUT).toml,$(SIGNOFF_OUT),$(SIGNOFF_FLAGS) -D build=$(BUILD))
 
 signoff-run-1g25:
 	$(call signoff_run,signoff/vpu-1g25.toml,$(SIGNOFF_1G25_OUT),$(SIGNOFF_FLAGS) -D build=$(BUILD))

@@ -18,7 +18,7 @@ $(RECORD_DIR)/%.rpt: $(SIGNOFF_OUT)/layout/final.def flow/record_paths.tcl $(wil
 # Setup endpoints by path class at each grade, from the sign-off runs' timing
 # at the slow corner, with depth, wire and skew of each class's worst path
 .PHONY: path-classes path-classes-self-test
-path-classes: $(RECORD_DIR)/path_classes_800.txt $(RECORD_DIR)/path_classes_889.txt
+path-classes: $(RECORD_DIR)/path_classes_889.txt $(if $(filter vpu,$(LAYOUT)),$(RECORD_DIR)/path_classes_800.txt)
 
 $(RECORD_DIR)/path_classes_800.txt: $(SIGNOFF_1G25_OUT)/timing/func/SS/sta.tsv scripts/path_classes.py scripts/path_details.tcl
 	mkdir -p $(@D)
