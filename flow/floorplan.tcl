@@ -129,6 +129,12 @@ foreach row [plan_rows_of banks] {
   set pair_pitch [expr {($east - $west) / [llength $row_banks]}]
   set channel [expr {$pair_pitch - $back_gap - 2 * $bank_width}]
   utl::info FLW 902 [format "Bank pin channels on the %s edge are %.2f um wide, at a pitch of %.2f um." $edge $channel $pair_pitch]
+  # The tap step keeps a row piece of 14 um or more (flow/tapcell.tcl), and
+  # would put its end caps under the channel's blockage, which detailed
+  # placement refuses
+  if {$channel - 2 * $::env(MACRO_ROWS_HALO_X) >= 14.0} {
+    utl::error FLW 904 [format "Bank pin channels of %.2f um on the %s edge would keep rows of taps; the plan's span is too wide." $channel $edge]
+  }
   foreach bank $row_banks slot [lsearch -all $row_banks *] {
     set left [expr {$west + $slot * $pair_pitch + $back_gap / 2}]
     set right [expr {$left + $bank_width + $channel}]

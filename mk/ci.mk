@@ -58,10 +58,11 @@ ci-eco:
 CI_2TO1_OUT ?= build/signoff/vpu-2to1.ci
 CI_EARLY_2TO1_OUT ?= build/signoff/vpu-2to1.early
 
-.PHONY: ci-2to1 outline-self-test
+.PHONY: ci-2to1 outline-self-test plan-self-test
 ci-2to1:
 	signoff run signoff/vpu-2to1.toml --only lock -j $(NUM_CORES) --out $(CI_2TO1_OUT)
 	$(DERIVATIVE_MAKE) ci-flow equivalence ci-floorplan
+	$(MAKE) --no-print-directory plan-self-test
 	signoff run signoff/vpu-2to1.toml --early $(DERIVATIVE_BUILD)/placed.def -j $(NUM_CORES) --out $(CI_EARLY_2TO1_OUT)
 
 # The derivative's committed outline is the one that the outline script gives
@@ -82,3 +83,15 @@ outline-self-test: $(SYNTH_DIR)/vpu.v
 	    > $(OUTLINE_2TO1)/bad.log 2>&1; then echo "FAIL  $$bad: the outline script passed"; exit 1; fi; \
 	  echo "PASS  $$bad: $$(tail -1 $(OUTLINE_2TO1)/bad.log)"; \
 	done
+
+# A plan whose bank pin channels would keep rows of taps stops the floorplan
+# script, on a copy of the derivative's synthesis
+PLAN_BAD = build/plan-self-test
+plan-self-test:
+	rm -rf $(PLAN_BAD) && mkdir -p $(PLAN_BAD)/stamps
+	cp -a $(DERIVATIVE_BUILD)/synth $(PLAN_BAD)/synth
+	cp -a $(DERIVATIVE_BUILD)/stamps/synth $(PLAN_BAD)/stamps/synth
+	if $(DERIVATIVE_MAKE) BUILD=$(PLAN_BAD) VPU_PLAN=tests/cases/plan/wide_bank_channels.plan floorplan > $(PLAN_BAD)/floorplan.log 2>&1; then \
+	  echo "FAIL  wide_bank_channels.plan: the floorplan passed"; exit 1; fi
+	grep -q "FLW-0904" $(PLAN_BAD)/floorplan.log
+	@echo "PASS  wide_bank_channels.plan: $$(grep -m1 -o 'Bank pin channels of .*' $(PLAN_BAD)/floorplan.log)"
