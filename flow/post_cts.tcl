@@ -285,6 +285,40 @@ repair_timing_helper -setup
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
+# Port buffers that repair took out come back
+# Setup repair removes buffers that it can drive around, a port's own among
+# them: in the derivative's first layout it left rst_n wired straight to the
+# reset synchronizer, which sign-off's port check refuses. A port whose net
+# meets a cell other than a buffer or an inverter gets a buffer beside its
+# pin again. The clocks start their trees there, and the constant read data
+# bits are tie cells, which stay.
+set restored 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk hclk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set x [expr {min(max([$pin_box xMin] / double($dbu), $core_x0 + 1.0), $core_x1 - 1.0)}]
+  set y [expr {min(max([$pin_box yMin] / double($dbu), $core_y0 + 1.0), $core_y1 - 1.0)}]
+  set label [regsub -all {[][]} [$bterm getName] _]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name port_buffer_$label -net_name port_buffer_${label}_out -location [list $x $y]
+  set_dont_touch [get_cells port_buffer_$label]
+  utl::info FLW 942 "Port [$bterm getName] met logic with no buffer; one stands beside its pin again, held from repair."
+  incr restored
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

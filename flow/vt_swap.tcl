@@ -370,6 +370,67 @@ foreach {kind guard} $rounds {
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 }
 
+# Paths short of the hold margin, slower
+# The routed wires can leave a few hold paths below the margin that repair
+# kept on global routes: in the derivative's first layout, four pixel-port
+# inputs into registers that zone E's tree clocks 19 ps after the ports'
+# reference, at 1 ps in the flow and -1.4 ps at sign-off. Each pass raises
+# the threshold of the data cells on the paths that are short, the ports'
+# own buffers included, and takes back the cells of any path that the pass
+# leaves short of the setup margin. A layout whose hold is within the margin
+# is left as it was.
+set hold_raised 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set paths [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 500 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set changed [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set name [db_name [get_property $pin instance]]
+      set inst [$block findInst $name]
+      if {[dict exists $changed $name] || $inst eq "NULL" || [sequential $inst] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      set slower [next_flavour [[$inst getMaster] getName]]
+      if {!$clock_cell && $slower ne ""} {
+        dict set changed $name [[$inst getMaster] getName]
+        replace_cell $name $slower
+      }
+    }
+  }
+  if {[dict size $changed] == 0} {
+    break
+  }
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_floor -group_path_count 2000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port]} {
+        set name [db_name [get_property $pin instance]]
+        if {[dict exists $changed $name]} {
+          replace_cell $name [dict get $changed $name]
+          dict unset changed $name
+        }
+      }
+    }
+  }
+  incr hold_raised [dict size $changed]
+  puts $log [format "hold pass %d: %d paths short, %d cells raised; setup %.1f ps, hold %.1f ps" $pass \
+    [llength $paths] [dict size $changed] [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
+
 set after_setup [worst_slack -max -corner slow]
 set after_hold [worst_slack -min -corner fast]
 puts $log [format "after: setup %.1f ps (slow), hold %.1f ps (fast), %d slew violations" $after_setup $after_hold [sta::max_slew_violation_count]]

@@ -10,4 +10,4 @@ $(BUILD)/vpu_floorplan.png: $(BUILD)/final.def flow/picture_floorplan.tcl flow/z
 # The copy in doc/images is generated and changes only through this target
 picture-floorplan-doc: $(BUILD)/vpu_floorplan.png
 	mkdir -p doc/images
-	cp $< doc/images/vpu_floorplan.png
+	cp $< doc/images/$(LAYOUT)_floorplan.png
