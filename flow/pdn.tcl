@@ -52,20 +52,26 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Bank macros
+# Macros with a grid of their own, by the layout's plan
 # A bank macro draws about 8 mW over 8.4 by 28 um, through M4 rails across its
 # width. M5 and M7 pairs over each one take that current straight up to the
 # M8 mesh, where the core grid left it to run along thin M5 and M6. M6 is the
 # busiest signal layer, so it gets only two and a half times the core's straps.
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.0 0.5 1.0 0.5} \
-  -orient {R0 R180 MX MY}
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
-add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 0.5
-add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M6}
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid banks -layers {M7 M8}
+# The derivative's plan gives its local-store macros the same grid, since
+# its zone E packs all four, 14 mW, into 44 um beyond the last column of
+# VSS bumps.
+foreach row [plan_rows_of macro_grid] {
+  lassign $row grid_name master
+  define_pdn_grid -name $grid_name -voltage_domains CORE -macro -cells $master -halo {1.0 0.5 1.0 0.5} \
+    -orient {R0 R180 MX MY}
+  add_pdn_stripe -grid $grid_name -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+  add_pdn_stripe -grid $grid_name -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
+  add_pdn_stripe -grid $grid_name -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 0.5
+  add_pdn_connect -grid $grid_name -layers {M4 M5}
+  add_pdn_connect -grid $grid_name -layers {M5 M6}
+  add_pdn_connect -grid $grid_name -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid $grid_name -layers {M7 M8}
+}
 
 # Other macros, M4 supply pins to the core's M5 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 0.5 1.0 0.5} \
