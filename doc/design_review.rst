@@ -7,7 +7,9 @@ and reported the faults they could show. A second reading of the plan later
 added cases S1 to S5, a reading of the constraints and records against the
 signed-off layout added S6 and S7, the metal-only change of release 1.1
 added E1 to E8, the power and area recovery of release 1.2 added P1 to
-P13, and the 1.25 GHz grade of release 1.3 added G1 to G8. Each row gives the failing case, its
+P13, the 1.25 GHz grade of release 1.3 added G1 to G8, and the 2:1
+derivative of release 1.4 added D1 to D11: D1 to D5 from a reading of that
+job and its locked limits before filing, D6 to D11 found in the work. Each row gives the failing case, its
 severity, what was changed, and the bench run (``+test=NAME``) or flow run that
 covers it.
 
@@ -431,6 +433,109 @@ covers it.
        output differences up to 6.5 ps on the pessimistic side
        (``scripts/handoff_timing.py``).
      - run 011: ``make handoff-compare``
+   * - D1
+     - The locked die goal of the derivative (35,720 um2) is less than one
+       rounding step above the outline rule. At 2:1 the frozen area gives a
+       die of 265.25 x 133.92 = 35,522 um2, and 1.1% more scan-cell area
+       rounds the width up to 35,753 um2, over the goal.
+     - serious
+     - The outline is computed once from release 1.3's netlist; the script
+       takes the steps that meet both goals nearest 52% and fails when none
+       does (``flow/outline.py --limits``).
+     - CI ``outline-self-test``: the committed outline equals the computed
+       one, and two bad goals fail
+   * - D2
+     - The job let CI grow to 40 minutes against its 20-minute aim.
+     - serious
+     - The aim stands; the derivative's steps run beside the metal-only
+       change.
+     - CI record of a clean clone (runs/ci-landing-checks.rst): 26 min 46 s
+       on a loaded machine, over the aim, as the strip's alone was
+   * - D3
+     - Shared scripts reworked for an outline parameter would move the
+       strip's layout, since cell names follow the order of creation, and
+       leave the 1.3 product rebuilt differently, with the metal-only patch
+       changed and 800 ps closure reopened.
+     - serious
+     - The plan change landed alone first, accepted by a byte-for-byte
+       comparison with a build of d8487de.
+     - run 013: strip's routed DEF and netlist, the change's base and the
+       patch equal to release 1.3's
+   * - D4
+     - Sign-off's clock check holds port-path registers within 44.5 ps of
+       the mean arrival at every corner. The strip kept ``pix_`` and
+       ``res_`` registers on one zone tree, while a 2:1 plan may put them
+       on trees over 100 um apart.
+     - serious
+     - Both port groups stay in zone E, on one zone tree, 130 um apart at
+       most.
+     - run 013: sign-off ``clocks`` of ``vpu-2to1`` (20.7 ps at most);
+       ``scripts/port_group_arrivals.py`` per group (9.0 ps at most)
+   * - D5
+     - The own checks carried the strip's constants: the floorplan check
+       wanted 4:1 and the strip's macro edges, and the power-sources file
+       holds bumps up to x = 367 um, off a 265 um die, which an include
+       cannot override.
+     - serious
+     - Each check takes the aspect, macro edges, pin sides, zones, chains
+       and spare clusters from the layout's plan; ``vpu-2to1`` includes its
+       own power sources.
+     - ``make checks`` and the floorplan check on both layouts; bad inputs
+       ``firmware_south_2to1.def`` and ``two_chains.plan``; run 013:
+       sign-off ``ir`` of ``vpu-2to1``
+   * - D6
+     - A bank pin channel whose row piece reaches 14 um keeps its rows, and
+       the tap step put 832 end caps under the channels' blockages, which
+       detailed placement refused (DPL-0033), in the first placement of the
+       stacked candidate (17.4 um channels).
+     - minor
+     - The floorplan script stops with FLW-904 on such a channel
+       (``flow/floorplan.tcl``).
+     - CI ``plan-self-test`` (``tests/cases/plan/wide_bank_channels.plan``)
+   * - D7
+     - The spare rule places a cluster among a unit's cells in a zone, and
+       stopped the flow in both 2:1 candidates, whose 12 um zone A held no
+       ``thread_ctl`` cells once placed.
+     - minor
+     - Such a cluster goes along its zone, with a warning (FLW-951), which
+       the strip never meets.
+     - run 013: spare report; the floorplan check's ``spare_clusters``
+   * - D8
+     - The strip's make exports ``VPU_CLK_PERIOD`` (800), and a sub-make
+       for the derivative took it over its own default, so CI and ``make
+       signoff`` would have built the derivative at 800 ps. Found by
+       reading the makefiles before the first such run.
+     - minor
+     - The derivative's sub-make names its period (``DERIVATIVE_MAKE``).
+     - CI ``ci-2to1``: the derivative's synthesis log of a clean clone
+       reads the clock of 889 ps
+   * - D9
+     - The lock now holds the derivative's limits, which release 1.3's
+       commit does not have, so its lock check fails when a rebuild has
+       the lock beside it.
+     - minor
+     - Releases 1.1 to 1.3 are rebuilt without the lock beside the
+       checkout, as G7 did for 1.1 and 1.2 (runs/README.rst).
+     - run 013: lock check on a clone of d8487de with and without the lock
+   * - D10
+     - The derivative's core is 260.9 um wide, so its east VSS bump would
+       overhang the edge and none stands east of x = 207.6 um, while zone E
+       packs the four local-store macros (14 mW) into the east 44 um. With
+       the strip's grid the first layout dropped 5.5% on VDD and 5.8% on VSS
+       there.
+     - serious
+     - The derivative's plan gives the local-store macros the banks' grid
+       of their own (``macro_grid`` rows read by ``flow/pdn.tcl``).
+     - run 013: sign-off ``ir`` of ``vpu-2to1``, 2.10% and 1.95%
+   * - D11
+     - Setup repair after the tree removed ``rst_n``'s port buffer in the
+       derivative's first layout, and sign-off's port check failed; the
+       same layout left four pixel inputs 1.4 ps short of hold at FF.
+     - serious
+     - A port whose net meets logic with no buffer gets one back after
+       repair (``flow/post_cts.tcl``); the threshold stage ends with hold
+       passes (``flow/vt_swap.tcl``), not yet seen to act.
+     - run 013: sign-off ``electrical`` and ``slack`` of ``vpu-2to1``
 
 The second reading left open, and the specification now settles, the unit
 latencies (4, 5 and 4 + 32 / ``NUM_MULT``) and the FIFO depths (8 words each).

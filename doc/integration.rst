@@ -284,7 +284,8 @@ routed netlist at 5 ns and gives the polarities above.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the block into build/flow/handoff/.
+``make handoff`` writes the views of the strip into build/flow/handoff/ and
+those of the 2:1 derivative, file for file, into build/vpu-2to1/handoff/.
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +442,78 @@ What the models leave out:
   every clock figure at a macro pin is an estimate.
 - The ``shift`` mode. The models are written in ``func``; the scan ports'
   arcs are there, at the functional periods.
+
+The 2:1 derivative
+------------------
+
+Release 1.4 adds a second layout of the same RTL for a floorplan slot of
+2:1, ``vpu-2to1``: a hard macro of 265.248 x 133.920 um (35,522 um2), long
+edges north and south, signed off at the specification's 889 ps. It is the
+strip's block in every respect that the SoC's logic sees: the same ports,
+function, ID register, protocol, latencies, resets, scan chains and port
+budgets (north 400 ps, south 330 ps, AHB 1.1 ns of 2.5 ns). The edges and
+layers of the pins are the strip's too. What differs is the outline, where
+each pin stands along its edge, the supply straps and bumps over the new
+die, and the timing arcs of the views, which come from its own layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position (um)
+     - Least pitch (um)
+   * - North
+     - ``pix_valid``, ``pix_data[63:0]``, ``pix_ready`` (66)
+     - M5
+     - x 254.412 to 260.652
+     - 0.096
+   * - South
+     - ``res_valid``, ``res_data[63:0]``, ``res_ready`` (66)
+     - M5
+     - x 220.332 to 227.724
+     - 0.096
+   * - West
+     - ``ahb_*`` (98), ``irq``, ``hresetn``, ``hclk``, ``rst_n``,
+       ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - M4
+     - y 0.780 to 133.068
+     - 0.096
+   * - West
+     - ``clk``
+     - M4
+     - y 66.972, the middle of the edge
+     -
+
+The pixel and result pins stand over zone E, the east 44 um of the block,
+where the FIFOs are; the east edge has no pins. The flow places the pins
+within their planned stretches, and the abstract LEF
+(build/vpu-2to1/handoff/vpu.lef) holds every position. A later layout of
+the derivative is to keep them. The supply pins are the derivative's M9
+straps, and the static drop figure assumes the SoC's bumps on the same
+50 um grids as for the strip, centred on this die (15 ``VDD`` and 8 ``VSS``
+bumps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot and clock
+     - Release
+     - Layout, sign-off configuration
+   * - 4:1 strip, 1.125 GHz (889 ps)
+     - 1.3 and 1.4 (the same layout)
+     - ``build/flow``, ``signoff/vpu.toml``
+   * - 4:1 strip, 1.25 GHz (800 ps)
+     - 1.3 and 1.4 (the same layout)
+     - ``build/flow``, ``signoff/vpu-1g25.toml``
+   * - 2:1, 1.125 GHz (889 ps)
+     - 1.4
+     - ``build/vpu-2to1``, ``signoff/vpu-2to1.toml``
+
+The derivative is not signed off at 800 ps, and its views are written for
+889 ps. Its own port slacks and arcs are in its hand-off comparison
+(build/vpu-2to1/handoff/compare_timing.txt) and in run 013.
 
 Changes from release 1.2
 ------------------------

@@ -16,7 +16,9 @@ macros, and runs its core clock at 1.125 GHz (889 ps) at the SS corner
 (0.63 V, 100 C). A faster grade of the same block runs the core clock at
 1.25 GHz (800 ps) at that corner, with the same function, outline and pins.
 From release 1.3 one layout is built for the 800 ps clock and signed off at
-both periods. The SoC carries four copies. What is visible at the ports and
+both periods. From release 1.4 a second layout of the same RTL serves a 2:1
+floorplan slot at 889 ps (see "The 2:1 derivative" below). The SoC carries
+four copies. What is visible at the ports and
 registers is specified in the Haridwar-VPU interface document; this page
 covers the internal organisation, the floorplan, the clocking and the budgets
 that the implementation is held to.
@@ -310,7 +312,9 @@ Zones
 ~~~~~
 
 The zones follow the data flow from west to east, and each is sized so that its
-own cells and macros fill about half of it.
+own cells and macros fill about half of it. The strip's plan
+(``flow/plan/vpu.plan``) gives them, with the macro rows, the pin file and
+the spare clusters, to the flow's scripts and the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -459,6 +463,208 @@ macro clock pins, so "macro latency included" adds nothing to them, and every
 figure that involves a macro clock pin is an estimate. A real SRAM's internal
 clock latency would move its launch later by that latency and its hold
 requirement with it, and the offsets above would be set again from its views.
+
+The 2:1 derivative
+------------------
+
+From release 1.4 the same RTL also has a second layout, ``vpu-2to1``, for a
+floorplan slot of 2:1 with the long edges north and south. It has the strip's
+function, ports, pin edges and layers, grid rules, bump rule, scan plan and
+spare plan, and it is built and signed off at the specification's 889 ps. The
+strip stays the product for the 4:1 slot, at both grades. Both layouts run
+the same scripts: each reads its own plan (``flow/plan/vpu.plan`` and
+``flow/plan/vpu-2to1.plan``), which gives the zones, the macro rows, the pin
+edges, the spare clusters and the scan chains, and ``make LAYOUT=vpu-2to1``
+selects it.
+
+Outline
+~~~~~~~
+
+The outline follows the strip's rule, 52% starting utilization, computed by
+``flow/outline.py`` once from release 1.3's synthesized netlist (45,189
+cells): 7,101.5 um2 of cells, 7,890.3 um2 once the 10,820 flops become scan
+flops, and 9,666.4 um2 of macros, 17,556.7 um2 in all. At 2:1 that needs a
+core of 33,763 um2. The core height goes in steps of 2.16 um (eight rows)
+and the width in steps of 1.728 um, with a 2.16 um margin all round. The
+script takes the steps whose die meets both locked goals (area at most
+35,720 um2, width over height 1.9 to 2.1) and comes nearest 52%, and fails
+when none does: 60 height steps and 151 width steps give a core of 260.928 x
+129.600 um (51.9%) and a die of 265.248 x 133.920 um, 35,522 um2 at 1.98:1.
+One more width step would give 35,753 um2, over the goal.
+
+Zones
+~~~~~
+
+The derivative keeps the strip's zones in the strip's order, west to east,
+each a column of the full 129.6 um height, sized so that its own cells and
+macros fill about half of it. The bank rows need 26 um a pair for a pin
+channel of about 8 um, so zone C takes 104 um and the other zones share the
+rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Width (um)
+     - Contents
+   * - A
+     - 12.1
+     - ``ahb_if``, ``cdc``, ``thread_ctl`` and the reset synchronizer, west
+       pins
+   * - B
+     - 44.9
+     - firmware memory at the north-west corner with its pins facing east,
+       ``fetch`` and ``issue`` below and east of it
+   * - C
+     - 104.1
+     - register banks, four pairs on the north edge and four on the south
+       edge at a pitch of 26.0 um, each pair facing a pin channel of 8.2 um;
+       read select network, SAD units and store-data registers in the
+       75 um band between the rows
+   * - D
+     - 56.2
+     - butterfly, scaling memory in the middle of the south edge facing the
+       multipliers
+   * - E
+     - 43.6
+     - ``lsu``, the four local-store memories alternating between the north
+       and south edges at a step of 9.1 um, FIFOs, ``pix_`` pins at the east
+       end of the north edge and ``res_`` pins at the west end of the south
+       edge
+
+The placer does not keep to the zones. In the placed block the ``issue``
+unit spreads from zone B well into zone C, towards the read select network
+that its selects drive, and the butterfly spreads over zones D and E, where
+the local store leaves room (run 013 gives the cells of each unit by zone).
+Zone A holds no ``thread_ctl`` cells, so its spare cluster for that unit is
+placed along the zone.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Edge
+     - West edge x (um)
+     - Orientation, pins facing
+   * - firmware memory
+     - north
+     - 14.3
+     - MY, east
+   * - register banks 0 to 3, two copies each
+     - north
+     - 59.7 to 154.4
+     - MY (copy 0, east) and R0 (copy 1, west)
+   * - register banks 4 to 7, two copies each
+     - south
+     - 59.7 to 154.4
+     - R180 (copy 0, east) and MX (copy 1, west)
+   * - scaling memory
+     - south
+     - 174.8
+     - MX, west
+   * - local store 0 and 2
+     - north
+     - 219.5 and 237.4
+     - MY (east) and R0 (west)
+   * - local store 1 and 3
+     - south
+     - 228.4 and 246.4
+     - R180 (east) and MX (west)
+
+The pins keep the strip's edges and layers: the 66 ``pix_`` pins on M5
+along the north edge from x = 254.4 to 260.7 um, the 66 ``res_`` pins on M5
+along the south edge from x = 220.3 to 227.7 um, each in a stretch of zone E
+that no local-store memory covers, and ``clk`` on M4 at the middle of the
+west edge (y = 66.97 um), with the AHB, reset, interrupt and scan pins along
+the rest of that edge. The flow places them from the plan's edges and
+stretches. The derivative's abstract view records them, and a later layout
+of the derivative is to keep them, as the strip keeps release 1.1's.
+
+Power grid
+~~~~~~~~~~
+
+The grid follows the strip's rules unchanged: followpins on M1 and M2, M5,
+M6 and M7 straps, a mesh of VSS, VSS, VDD groups on M8 and M9, each bank
+macro's own grid up to M8, and the M9 groups placed from the bump grid. Each
+rail's 16 um bumps stand on a 50 um pitch centred on the core, the VSS grid
+offset by half a pitch both ways, which over this core gives 15 VDD bumps in
+three rows (y = 17, 67 and 117 um) and 8 VSS bumps in two rows (y = 42 and
+92 um). ``scripts/power_sources.py`` writes them from the derivative's grid
+into its own sources file (``signoff/vpu-2to1.power.toml``), since the
+strip's file holds bumps off this die. The limit is 3% of the supply on each
+rail, as for the strip.
+
+The core is 260.9 um wide, so the VSS column at x = 257.6 um would put its
+pad over the edge, and the east 55 um of the block, zone E with its four
+local-store memories (14 mW), has no VSS bump. With the strip's grid the
+first layout dropped 5.5% on VDD and 5.8% on VSS at the fourth local-store
+memory. The local-store macros therefore get the banks' grid of their own
+in this layout (``macro_grid`` in the plan), which took the drop to 2.1% on
+VDD and 1.9% on VSS, the worst now at bank macros (run 013).
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the middle of the west edge. The trunk has the strip's
+shape: a root buffer in zone A drives a west branch a quarter of the way
+along the block and, through a repeater, an east branch three quarters of
+the way along, and each zone's tap stands at the middle of its zone, zones
+A to C on the west branch and D and E on the east one. Gates, copies,
+padding and the macro buffers follow the strip's rules, with each macro's
+clock pins aimed 20 ps ahead of the flops within 30 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro group
+     - Clock pins
+     - Target
+     - Measured at SS, run 013
+   * - register banks
+     - 32
+     - 20 ps
+     - 10.2 to 26.6 ps
+   * - local store
+     - 4
+     - 20 ps
+     - 11.8 to 15.0 ps
+   * - firmware memory
+     - 1
+     - 20 ps
+     - 6.3 ps
+   * - scaling memory
+     - 1
+     - 20 ps
+     - 7.8 ps
+
+The figures are the distance from the macro's clock pins to the mean arrival
+at the flops within 30 um, from the flow's clock report of the routed
+block, as for the strip. The two single memories came out short of their
+target: the firmware memory's buffer found no zone net early enough within
+its reach at the north-west corner, and the scaling memory's stands between
+zone D's late branches.
+
+The ``pix_`` and ``res_`` registers both sit in zone E, 130 um apart at
+most, and hang on zone E's tree, so both port groups stay near the clock's
+mean arrival, which sign-off's clock check holds them to within 44.5 ps of
+at every corner. The zones' means on the routed tree lie within 4.8 ps of
+each other (252.8 to 257.6 ps at SS).
+
+Bank reads
+~~~~~~~~~~
+
+The bank read runs from any of the sixteen bank macros through the read
+select network into a unit's operand register in one cycle. In the strip it
+crosses up to 230 um of strip. In the derivative the bank rows span 95 um of
+zone C, and the butterfly's operand registers sit in zone D, so the longest
+expected wire runs from the westmost bank pair (x = 60 um) to the middle of
+zone D (x = 191 um) and 50 um up or down from a bank row to the middle of
+the block, about 180 um. In the routed block the farthest pair of a bank
+macro's pins and a butterfly operand register lie 162 um apart (Manhattan),
+against 197 um in the strip (run 013).
 
 Spare cells
 -----------

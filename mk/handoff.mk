@@ -39,12 +39,19 @@ HANDOFF_INPUTS = $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef 
 
 # The kit has one set of RC rules, so one parasitics file serves every corner.
 # Copies under corner names would read as three RC corners, so the target
-# removes any that an earlier hand-off left.
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
+# removes any that an earlier hand-off left. The strip's hand-off also writes
+# the 2:1 derivative's views, into its own build folder.
+.PHONY: handoff handoff-derivative handoff-compare-derivative
+handoff: $(HANDOFF_VIEWS) $(if $(filter vpu,$(LAYOUT)),handoff-derivative)
 	rm -f $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vpu_$(corner).spef)
 	test "$$(ls $(HANDOFF)/*.spef)" = "$(HANDOFF)/vpu_all_corners.spef"
 	@ls -l $(HANDOFF_VIEWS)
+
+handoff-derivative:
+	$(DERIVATIVE_MAKE) final handoff
+
+handoff-compare-derivative:
+	$(DERIVATIVE_MAKE) final handoff-compare
 
 $(HANDOFF)/vpu.gds: $(HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(@D)
@@ -150,7 +157,8 @@ $(HANDOFF_COMPARE)/%/flat_derated.txt $(HANDOFF_COMPARE)/%/flat_no_derate.txt: $
 
 # Both checks run, and the target fails at the end if either did
 .PHONY: handoff-compare handoff-compare-self-test
-handoff-compare: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF_RESULTS)/6_final.def scripts/handoff_timing.py scripts/handoff_pins.py
+handoff-compare: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF_RESULTS)/6_final.def scripts/handoff_timing.py scripts/handoff_pins.py \
+    $(if $(filter vpu,$(LAYOUT)),handoff-compare-derivative)
 	@status=0; \
 	python3 scripts/handoff_pins.py --lef $(HANDOFF)/vpu.lef --def $(HANDOFF_RESULTS)/6_final.def \
 	  $(foreach corner,$(HANDOFF_CORNERS),--model $(HANDOFF)/vpu_$(corner).lib) --output $(HANDOFF)/compare_pins.txt || status=1; \

@@ -41,12 +41,13 @@ Releases
 
 Releases 1.1 and 1.2 serve the 1.125 GHz part and release 1.3 both grades.
 A release is rebuilt from its commit: ``git checkout COMMIT`` and ``make
-signoff``. Release 1.3 is rebuilt with the locked files beside the checkout,
-and sign-off compares its lock. The lock now also holds the 1.25 GHz
-grade's limits, which the commits of releases 1.1 and 1.2 do not have, so
-those two are rebuilt in a checkout with no lock beside it: their own limits
-file is in their commit, and the lock check then has nothing to compare (a
-clone of e41107f showed both cases, design review G7). At 1888965 ``make
+signoff``. Release 1.4 is rebuilt with the locked files beside the
+checkout, and sign-off compares its lock. The lock now also holds the
+1.25 GHz grade's and the derivative's limits, which the commits of releases
+1.1 to 1.3 do not all have, so those three are rebuilt in a checkout with no
+lock beside it: their own limits files are in their commits, and the lock
+check then has nothing to compare (clones of e41107f and d8487de showed both
+cases, design review G7 and D9). At 1888965 ``make
 signoff`` builds release 1.1's base at revision 1 (``build/flow``) and its
 metal-only change (``build/eco``), whose views are release 1.1's; at e41107f
 it builds release 1.2 (``build/flow``), and at the release 1.3 commit the
@@ -394,3 +395,45 @@ Each run has a short record beside this table.
      -
      -
      - 012-fetch-lines.rst
+   * - 013a
+     - 3fee27f, ``flow/plan/vpu-2to1-stacked.plan``
+     - global route, derivative candidate "stacked"
+     - -57.1 (flow)
+     - -3,524
+     - +8.0 (flow after the tree, FF)
+     - 1,033 gcell edges over the adjusted capacity
+     -
+     - 8,762 (flow, after the tree, taps included)
+     - 013-derivative-2to1.rst
+   * - 013b
+     - 3fee27f
+     - global route, derivative candidate "columns", taken on
+     - 0.0 (flow)
+     - 0
+     - +8.0 (flow after the tree, FF)
+     - 79 gcell edges over the adjusted capacity
+     -
+     - 8,760 (flow, after the tree, taps included)
+     - 013-derivative-2to1.rst
+   * - 013c
+     - 3fee27f
+     - GDS, the derivative's first layout: sign-off failed ``rst_n`` without
+       a port buffer, hold at four pixel inputs, IR drop 5.5% and 5.8%
+     - +24.2 (flow)
+     - 0
+     - -1.4 (sign-off, FF)
+     -
+     - 0
+     - 8,835 (flow, taps included)
+     - 013-derivative-2to1.rst
+   * - 013
+     - a099d3e
+     - GDS, the derivative: SIGNOFF PASS under ``vpu-2to1`` (28 passed),
+       figures recorded; every own check and the views passed
+     - +30.3 (sign-off)
+     - 0
+     - +5.0 (sign-off, FF)
+     -
+     - 0
+     - 8,743
+     - 013-derivative-2to1.rst

@@ -232,3 +232,18 @@ change alone is over the 20 minutes that CI aims at.
 A clean clone of b73eabd, which adds the bench run ``fetch_lines`` to the
 mutants and coverage, passed in 24 min 21 s in the same way (exit 0, no
 ``FAIL`` line; both mutant draws 29 of 30 and 19 of 20).
+
+The 2:1 derivative
+------------------
+
+Release 1.4 adds ``ci-2to1`` and ``outline-self-test`` to the targets: the
+derivative's lock, its synthesis at 889 ps and flow to global placement
+with the landing checks, the equivalence proof of its placed netlist, the
+floorplan check on its placed DEF, its early run, the bad plan
+(``plan-self-test``), and the check that its committed outline is the one
+computed from the strip's synthesis, with the two bad goal files. A clean
+clone of 3fee27f with an empty HOME passed in 26 min 46 s (exit 0), while
+two sign-off runs and two layouts of this work shared the machine, so the
+figure is an upper bound for that commit; its derivative targets ran beside
+the metal-only change, which stayed the longest chain. ``plan-self-test``
+came in with 3951033, after that run.

@@ -33,3 +33,21 @@ vpu-1g25,synth_cells,45189
 vpu-1g25,timed_endpoints,58719
 vpu-1g25,transform_multiplier_cycles,512
 vpu-1g25,wire_length_um,918338
+vpu-2to1,bench_multipliers,16
+vpu-2to1,bench_sad_cycles,32
+vpu-2to1,bench_transform_cycles,32
+vpu-2to1,cell_area_um2,8742.53
+vpu-2to1,core_area_um2,33816.3
+vpu-2to1,die_area_um2,35522
+vpu-2to1,die_aspect,1.98065
+vpu-2to1,excepted_endpoints,2582
+vpu-2to1,exceptions,12
+vpu-2to1,hold_slack_ns,0.004986
+vpu-2to1,max_delays_ns,0.889
+vpu-2to1,period_ns,0.889
+vpu-2to1,power_mw,169.712
+vpu-2to1,setup_slack_ns,0.030328
+vpu-2to1,synth_cells,45895
+vpu-2to1,timed_endpoints,58644
+vpu-2to1,transform_multiplier_cycles,512
+vpu-2to1,wire_length_um,729941

@@ -9,49 +9,61 @@ can be handed between threads at launch. The controller loads firmware and
 launches threads over AHB-Lite; pixels arrive from the frame-buffer DMA on the
 north edge and results leave for the entropy coder on the south edge. The
 block is one flat ASAP7 macro of 45,189 standard cells at synthesis
-and 22 SRAM macros. Release 1.3 is the 1.25 GHz grade: one layout, built for
-the core clock at 800 ps at SS, 0.63 V, 100 C, and signed off both at 800 ps
-and at the 1.125 GHz (889 ps) of the specification, inside release 1.2's
-outline, pins and grid, with the same function.
+and 22 SRAM macros. It has two layouts of the same RTL. The 4:1 strip
+(release 1.3, unchanged in release 1.4) is built for the core clock at
+800 ps at SS, 0.63 V, 100 C, and signed off both at 800 ps and at the
+1.125 GHz (889 ps) of the specification. The 2:1 derivative (release 1.4)
+serves a 2:1 floorplan slot and is built and signed off at 889 ps.
 
-![Floorplan of the routed block, run 011](doc/images/vpu_floorplan.png)
+![Floorplan of the routed strip, run 011](doc/images/vpu_floorplan.png)
 
-*Run 011, 375.84 x 95.04 um: placed cells coloured by zone (A to E, west to
-east), macros outlined, routing left out, and a white cross at the centre of
-each of the 34 spare-cell clusters. The firmware memory sits in zone B,
-the sixteen bank macros along both edges of zone C, the scaling memory on the
-south edge of zone D and the four local-store memories in zone E, below the
-`pix_` pins (north) and above the `res_` pins (south). AHB, clocks, resets and
-scan enter on the west edge.*
+*The strip, run 011, 375.84 x 95.04 um: placed cells coloured by zone (A to
+E, west to east), macros outlined, routing left out, and a white cross at the
+centre of each of the 34 spare-cell clusters. The firmware memory sits in
+zone B, the sixteen bank macros along both edges of zone C, the scaling
+memory on the south edge of zone D and the four local-store memories in zone
+E, below the `pix_` pins (north) and above the `res_` pins (south). AHB,
+clocks, resets and scan enter on the west edge.*
+
+![Floorplan of the routed 2:1 derivative, run 013](doc/images/vpu-2to1_floorplan.png)
+
+*The 2:1 derivative, run 013, 265.248 x 133.920 um, drawn the same way: the
+strip's zones in the same order, each a column of the full height.*
 
 ## Targets
 
-Release 1.3 is commit `d8487de`, the release commit that
-runs/README.rst lists; release 1.2 is `e41107f` (run 010) and stays the
-1.125 GHz part. Every figure of run 011 below comes from `make signoff` on a
-clean checkout of the release commit (runs/011-release-1.3.rst), which signs
-off the one layout with `signoff/vpu.toml` (889 ps) and
-`signoff/vpu-1g25.toml` (800 ps).
+Release 1.4 is the commit that runs/README.rst lists for it. Its strip is
+release 1.3's layout (`d8487de`, run 011): the strip's routed DEF and
+netlist, the change's base and the metal-only patch, rebuilt from the 1.4
+scripts, are byte for byte release 1.3's (runs/013-derivative-2to1.rst), so
+the strip's figures are run 011's, from `make signoff` on a clean checkout of
+d8487de, which signs off the one layout with `signoff/vpu.toml` (889 ps) and
+`signoff/vpu-1g25.toml` (800 ps). The derivative's figures are run 013's,
+a sign-off run of `signoff/vpu-2to1.toml` on its layout built from the 1.4
+scripts.
 
-| Target | Limit | Run 011 (1.3) at 800 ps | Run 011 (1.3) at 889 ps | Run 010 (1.2) at 889 ps |
+| Target | Limit | Strip at 800 ps, run 011 | Strip at 889 ps, run 011 | 2:1 derivative at 889 ps, run 013 |
 | --- | --- | --- | --- | --- |
-| Setup, func, SS with 5% OCV | >= 0 ps | +22.1 ps | +111.1 ps | +21.9 ps |
-| Setup, shift, SS (a crossing held to one core period) | >= 0 ps | +110.2 ps | +199.2 ps | +86.5 ps |
-| Hold, func and shift, FF (+5 ps aimed for) | >= 0 ps | +7.1 ps | +7.1 ps | +6.7 ps |
-| Core clock skew, flops and macro clock pins | <= 80 ps | 64 ps (estimate at macro pins) | the same layout | 70 ps |
-| Core insertion delay | <= 350 ps | 336 ps | the same layout | 341 ps |
-| Hold buffers | < 10% of cell area | 1.7% (156.9 um2) | the same layout | 3.0% |
-| SLVT share | <= 32% of cells | 20.2% | the same layout | 15.0% |
-| Static IR drop per rail | <= 3% | 2.45% VDD, 2.51% VSS (estimate) | 2.33% VDD, 2.38% VSS (estimate) | 2.33%, 2.38% |
-| Power on the sustained workload (not a target) | | 184.29 mW (estimate) | 170.67 mW (estimate) | 170.31 mW |
-| Scan chain lengths | within 5% | 901 to 902 flops (0.1%) | the same layout | 893 to 894 flops |
-| Die area, outline frozen at RTL freeze | <= 35,720 um2 | 35,720 um2 (375.84 x 95.04 um) | the same | 35,720 um2 |
-| Outline, pins and their layers, M8/M9 straps and bumps | release 1.2's | equal: the abstract's 262 pins and header match 1.2's (`make handoff-lef-compare` against release 1.2's abstract rebuilt from e41107f; obstructions equal too) | the same | |
-| Standard cells at synthesis (sign-off's count) | planned about 50,000 | 45,189 | the same | 45,522 |
+| Setup, func, SS with 5% OCV | >= 0 ps | +22.1 ps | +111.1 ps | +30.3 ps |
+| Setup, shift, SS (a crossing held to one core period) | >= 0 ps | +110.2 ps | +199.2 ps | +349.4 ps |
+| Hold, func and shift, FF (+5 ps aimed for) | >= 0 ps | +7.1 ps | +7.1 ps | +5.0 ps |
+| Core clock skew, flops and macro clock pins | <= 80 ps | 64 ps (estimate at macro pins) | the same layout | 40 ps (estimate at macro pins) |
+| Core insertion delay | <= 350 ps | 336 ps | the same layout | 272 ps |
+| Port registers from the clock's mean arrival, every corner | <= 44.5 ps | 21.2 ps (`res_`, FF) | the same layout | 9.0 ps (`res_`, FF) |
+| Hold buffers | < 10% of cell area | 1.7% (156.9 um2) | the same layout | 0.9% (78.8 um2) |
+| SLVT share | <= 32% of cells | 20.2% | the same layout | 9.4% |
+| Static IR drop per rail | <= 3% | 2.45% VDD, 2.51% VSS (estimate) | 2.33% VDD, 2.38% VSS (estimate) | 2.10% VDD, 1.95% VSS (estimate) |
+| Power on the sustained workload (not a target) | | 184.29 mW (estimate) | 170.67 mW (estimate) | 169.71 mW (estimate) |
+| Scan chain lengths | within 5% | 901 to 902 flops (0.1%) | the same layout | 901 to 902 flops (0.1%) |
+| Starting utilization (own check at the floorplan) | 52% | 52.6% | the same | 52.5% |
+| Die area | <= 35,720 um2 | 35,720 um2 (375.84 x 95.04 um) | the same | 35,522 um2 (265.248 x 133.920 um) |
+| Die aspect, width over height | 4:1 strip; 1.9 to 2.1 for the derivative | 3.95 | the same | 1.98 |
+| Pins, edges and layers | `pix_` north, `res_` south, the rest west; M5 north and south, M4 west | release 1.1's pins, equal to release 1.2's abstract (`make handoff-lef-compare`) | the same | placed by the flow from its plan; abstract and DEF agree pin for pin (`make handoff-compare`) |
+| Standard cells at synthesis (sign-off's count) | planned about 50,000 | 45,189 | the same | 45,459 (synthesized at 889 ps) |
 | SAD, cycles per 16x16 candidate | <= 32 | 32 | 32 | 32 |
-| Transform cycles x multipliers | <= 512 | 32 x 16 = 512 (64 x 8 in the 8-multiplier bench) | the same | 512 |
-| Butterfly result to bank | at most 8 cycles | 6 at 16 multipliers, 8 at 8 (bench) | the same | the same |
-| Delay cells | for hold only | 2,284 cells inserted by hold repair (1,948 of them delay cells) and 76 port and repair buffers that hold repair resized into delay cells; setup and slew repair take none | the same layout | 969 HB1 cells as buffers |
+| Transform cycles x multipliers | <= 512 | 32 x 16 = 512 (64 x 8 in the 8-multiplier bench) | the same | 32 x 16 = 512 |
+| Butterfly result to bank | at most 8 cycles | 6 at 16 multipliers, 8 at 8 (bench) | the same | the same RTL and bench |
+| Delay cells | for hold only | 2,284 cells inserted by hold repair (1,948 of them delay cells) and 76 port and repair buffers that hold repair resized into delay cells; setup and slew repair take none | the same layout | 1,231 cells inserted by hold repair and 75 port and repair buffers that hold repair resized into delay cells |
 
 The sign-off command judges the timing, IR drop, outline and throughput rows;
 the project's own checks (`make checks`) judge skew, insertion delay, hold
@@ -66,6 +78,14 @@ release 1.1, hold-cell area, insertion delay and skew) and the three that
 it missed stay recorded in runs/010-release-1.2.rst.
 
 ## Status
+
+Run 013 gave SIGNOFF PASS for the 2:1 derivative under `vpu-2to1`, 28
+checks passed with `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and
+`record` not applicable, with the lock compared, and recorded its figures in
+runs/signoff.csv. Every own check passed on its layout, and its views passed
+`make handoff-compare`. The clean-checkout `make signoff` of the release 1.4
+commit and the release runs of the three configurations on that build have
+not been run yet, so release 1.4 has not yet passed the release bars.
 
 Run 011 gave SIGNOFF PASS for the block under `vpu` (889 ps) and under
 `vpu-1g25` (800 ps), 28 checks passed in each with `frozen`, `antenna`,
@@ -154,6 +174,13 @@ Open, each with its reason:
   cover about 180 of the 380 windows, counted by the centres of their cut-outs
   (runs/011-release-1.3.rst). Markers in rules that stock blocks also break
   are not judged.
+- The derivative's plan leaves its 12 um zone A without `thread_ctl` cells
+  once placed, so that unit's spare cluster there stands along the zone; the
+  hold passes of the threshold stage, written for its first layout, have
+  not yet been seen to act; its firmware and scaling memories' clock pins
+  stand 6 and 8 ps ahead of their flops against a 20 ps target; and only
+  the default DRC draw was run on it. Timed at 800 ps as information, it
+  misses setup by 58.7 ps (runs/013-derivative-2to1.rst).
 - The timing models leave out the crossings between `hclk` and `clk`, and
   carry no derate on their output arcs (the SoC derates the instance by 5%;
   integration notes, "Views against the block").
@@ -161,14 +188,16 @@ Open, each with its reason:
 
 ## Hand-off
 
-`make handoff` writes the views of the block into build/flow/handoff/: GDS,
+`make handoff` writes the views of the strip into build/flow/handoff/, and
+those of the 2:1 derivative, the same files for 889 ps, into
+build/vpu-2to1/handoff/: GDS,
 netlist, the abstract LEF, a Liberty timing model at the slow, typical and
 fast corner, each written in a session of its own, one SPEF (the kit has one
 set of RC rules), flat SDC for `func` and `shift`, and a clock report with
 insertion delay and skew per macro group at each corner. The views are
 written for the core clock at 800 ps; the models' port arcs do not depend on
 the period, so an SoC at 1.125 GHz times the same models with its own clock.
-`make handoff-compare` checks the models and the LEF against the routed
+`make handoff-compare` checks the models and the LEF against each routed
 block, and `make handoff-lef-compare LEF_BASELINE=...` holds the abstract to
 an earlier release's. doc/integration.rst lists each view, gives the pins,
 power, clocks, resets, scan protocol and the comparison, which release
@@ -192,29 +221,40 @@ the floorplan and scan settings check, the bad inputs of the power classes
 and of the path classes, and the metal-only
 change: its base of revision 1 routed, the patch written again and compared
 with `eco/patch.tcl`, the change routed, proved against the RTL and held to
-its base by sign-off's `frozen` check (`make eco-change`), three targets at
-a time. It took 25 min 43 s from a clean clone with an empty HOME, against the 20
-minutes that CI aims at; the metal-only change alone takes about 25 minutes
-(runs/ci-landing-checks.rst).
+its base by sign-off's `frozen` check (`make eco-change`), and for the 2:1
+derivative its lock, its flow through global placement with the same checks
+and equivalence proof, its early run, the check that its committed outline
+is the computed one, and the bad inputs of the outline script and of the
+plan (`make ci-2to1`), three targets at a time. The derivative's design,
+bench, coverage and mutant groups would repeat the strip's, since both take
+the same RTL and bench, and run once. A clean clone of the 1.4 scripts with
+an empty HOME passed in 26 min 46 s while two sign-off runs and two layouts
+shared the machine, against the 20 minutes that CI aims at; the metal-only
+change alone takes about 25 minutes (runs/ci-landing-checks.rst).
 
-`make signoff` rebuilds the block (build/flow), the change's base at
-revision 1 (build/eco-base) and the change (build/eco) from a clean checkout
-to GDS, signs off the block at both grades (`signoff/vpu.toml` at 889 ps and
+`make signoff` rebuilds the strip (build/flow), the 2:1 derivative
+(build/vpu-2to1), the change's base at revision 1 (build/eco-base) and the
+change (build/eco) from a clean checkout to GDS, signs off the strip at both
+grades (`signoff/vpu.toml` at 889 ps and
 `signoff/vpu-1g25.toml` at 800 ps, side by side on the same build), holds the
 change to its base and proves it (`signoff/vpu_eco.toml`, checks `lock`,
 `frozen` and `equiv`), runs the project's own checks on both layouts, builds
 the hand-off views and their comparison with the block, splits the power by
 class and sorts the setup endpoints of both grades into path classes
-(`make path-classes`, scripts/path_classes.py). The constraints take the
-core period from `VPU_CLK_PERIOD`, which the Makefile sets to 800 ps for the
-layout and the views, and each sign-off configuration sets for its own
-runs.
+(`make path-classes`, scripts/path_classes.py), and then does the same for
+the derivative under `signoff/vpu-2to1.toml`. The constraints take the core
+period from `VPU_CLK_PERIOD`, which the Makefile sets to 800 ps for the
+strip and 889 ps for the derivative, and each sign-off configuration sets
+for its own runs. `make LAYOUT=vpu-2to1 TARGET` runs any layout target on
+the derivative; each layout reads its plan in flow/plan/ and its frozen
+outline in flow/.
 `make signoff SIGNOFF_FLAGS=--release` adds the release bars. Other targets:
 `make synth`, `make place`, `make final`, `make eco-change`,
 `make eco-patch-refresh` (take a new patch in after the layout scripts or the
-RTL moved), `make record-paths`, `make picture-floorplan`. `build/` is a
+RTL moved), `make record-paths`, `make picture-floorplan`, `make grt` and
+`make placed-classes` (judge a floorplan at global route or placement). `build/` is a
 scratch folder. The layout runs on six threads whatever `NUM_CORES` says,
-since its results repeat exactly only at one count. Releases 1.1 and 1.2 are
+since its results repeat exactly only at one count. Releases 1.1 to 1.3 are
 built from their release commits without the locked files beside the
 checkout, as runs/README.rst says.
 
@@ -229,10 +269,10 @@ which tool runs each step.
 | `tb/` | self-checking top-level testbench and the simulation models of the macros (locked) |
 | `model/` | Python reference model, microcode assembler and the generator of `tests/cases/` |
 | `constraints/` | SDC by clock and interface: `func.sdc`, `shift.sdc` and the flow's `flow.sdc` |
-| `flow/` | floorplan, power grid, scan, spare cells, clock tree, routing, threshold stage, the metal-only change, hand-off and picture scripts |
+| `flow/` | floorplan, power grid, scan, spare cells, clock tree, routing, threshold stage, the metal-only change, hand-off and picture scripts; `flow/plan/` holds each layout's plan |
 | `eco/` | the committed patch of the metal-only change, generated by `scripts/eco_spares.py` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of the block and of the change, their shared part, and the specification's locked limits |
+| `signoff/` | sign-off configurations of the strip at both grades, of the 2:1 derivative and of the change, their shared part, each layout's power sources, and the specification's locked limits |
 | `scripts/` | the project's own checks, the power classes, the power sources, the hand-off comparisons and the metal-only change's cone and spare scripts |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
