@@ -642,8 +642,38 @@ clock pins aimed 20 ps ahead of the flops within 30 um.
 
 The figures are the distance from the macro's clock pins to the mean arrival
 at the flops within 30 um, from the flow's clock report of the routed
-block, as for the strip. The two single memories came out short of their
-target: the firmware memory's buffer found no zone net early enough within
+block, as for the strip. By macro group, the hand-off's clock report of run
+013 at SS gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Insertion delay (ps)
+     - Skew (ps)
+   * - flops
+     - 10,409
+     - 217.1 to 257.3
+     - 40.2
+   * - register banks
+     - 32
+     - 223.1 to 231.4
+     - 8.3
+   * - local store
+     - 4
+     - 227.8 to 231.8
+     - 4.0
+   * - firmware memory
+     - 1
+     - 239.1
+     - 0
+   * - scaling memory
+     - 1
+     - 231.4
+     - 0
+
+The two single memories came out short of their target: the firmware memory's buffer found no zone net early enough within
 its reach at the north-west corner, and the scaling memory's stands between
 zone D's late branches.
 
