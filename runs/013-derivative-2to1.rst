@@ -46,12 +46,14 @@ byte-for-byte comparison with run 011's build of d8487de:
      - equal
      - equal
 
-Each clone ran ``make final`` and ``make eco-change``; the patch column is
+Each clone ran ``make final`` and ``make eco-change``; the patch row is
 ``make eco-patch``, which compares the patch written on the rebuilt base
-with the committed one. 3c0c92b adds the port-buffer and hold steps below, and a099d3e the macro
-grids by plan, none of which changes anything in the strip or its base. The GDS files differ in their records' write dates and were
-not compared further. The stages' databases were also equal, stage by
-stage, through the global placement of the working-tree build.
+with the committed one. 3c0c92b adds the port-buffer and hold steps below,
+and a099d3e the macro grids by plan, none of which changes anything in the
+strip or its base. The GDS files were not compared: they carry write dates,
+and the first bytes in which they differ are those dates. The stages'
+databases of the working-tree build were also equal to run 011's, stage by
+stage, through the global placement.
 
 Outline
 -------
@@ -192,8 +194,8 @@ gave::
   PASS  drc          3 of 3 items passed, 3171 s
   PASS  mutants      2 of 2 items passed, 3302 s
   PASS  goals        7 of 7 items passed, 0 s
-  N/A   record       18 figures were written to runs/signoff.c
-  SIGNOFF PASS vpu-2to1: 28 passed; not applicable: frozen, an
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS vpu-2to1: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
         setup/func/SS 0.030328 ns, u_fetch.g_thread[3].u_thread.head_way[3][2] to u_bfly.buffer_owner[1][1]
         hold/func/FF 0.004986 ns, u_bfly.request_group[3] to the scaling memory's addr_in[2]
         drop/VDD 2.1026 %, 14.7 mV at u_regfile.g_bank[1].u_copy1.u_macro
