@@ -219,7 +219,7 @@ gave::
      - +199.2 ps
    * - Hold, func and shift, FF
      - >= 0 (+5 aimed for)
-     - +5.0 ps (4.986)
+     - +4.99 ps, just short of the +5 ps aimed for
      - +7.1 ps
    * - Core skew, flops and macro clock pins (own check)
      - <= 80 ps
@@ -561,7 +561,7 @@ What was not run or is open
   wide as the bank rows; a plan that frees room there was not tried.
 - The firmware and scaling memories' clock pins came out 6 and 8 ps ahead
   of their flops, short of the 20 ps target; their buffers found no earlier
-  net within reach. Hold into both passed at FF (+5.0 ps at the scaling
+  net within reach. Hold into both passed at FF (+4.99 ps at the scaling
   memory's address is the block's least hold slack).
 - DRC, as for the strip, checks a sample of the die's windows; only the
   default draw was run on the derivative.

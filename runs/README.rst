@@ -432,7 +432,7 @@ Each run has a short record beside this table.
        figures recorded; every own check and the views passed
      - +30.3 (sign-off)
      - 0
-     - +5.0 (sign-off, FF)
+     - +4.99 (sign-off, FF)
      -
      - 0
      - 8,743

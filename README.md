@@ -46,7 +46,7 @@ scripts.
 | --- | --- | --- | --- | --- |
 | Setup, func, SS with 5% OCV | >= 0 ps | +22.1 ps | +111.1 ps | +30.3 ps |
 | Setup, shift, SS (a crossing held to one core period) | >= 0 ps | +110.2 ps | +199.2 ps | +349.4 ps |
-| Hold, func and shift, FF (+5 ps aimed for) | >= 0 ps | +7.1 ps | +7.1 ps | +5.0 ps |
+| Hold, func and shift, FF (+5 ps aimed for) | >= 0 ps | +7.1 ps | +7.1 ps | +4.99 ps (just short of the aim) |
 | Core clock skew, flops and macro clock pins | <= 80 ps | 64 ps (estimate at macro pins) | the same layout | 40 ps (estimate at macro pins) |
 | Core insertion delay | <= 350 ps | 336 ps | the same layout | 272 ps |
 | Port registers from the clock's mean arrival, every corner | <= 44.5 ps | 21.2 ps (`res_`, FF) | the same layout | 9.0 ps (`res_`, FF) |
