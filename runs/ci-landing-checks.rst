@@ -246,4 +246,7 @@ clone of 3fee27f with an empty HOME passed in 26 min 46 s (exit 0), while
 two sign-off runs and two layouts of this work shared the machine, so the
 figure is an upper bound for that commit; its derivative targets ran beside
 the metal-only change, which stayed the longest chain. ``plan-self-test``
-came in with 3951033, after that run.
+came in with 3951033, after that run. A clean clone of 6b1939a, which has
+every target above, passed in 23 min 29 s (exit 0, no ``FAIL`` line) while
+the release build of that commit ran its layouts beside it; over the
+20-minute aim, as before, with the metal-only change the longest chain.

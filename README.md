@@ -227,10 +227,10 @@ and equivalence proof, its early run, the check that its committed outline
 is the computed one, and the bad inputs of the outline script and of the
 plan (`make ci-2to1`), three targets at a time. The derivative's design,
 bench, coverage and mutant groups would repeat the strip's, since both take
-the same RTL and bench, and run once. A clean clone of the 1.4 scripts with
-an empty HOME passed in 26 min 46 s while two sign-off runs and two layouts
-shared the machine, against the 20 minutes that CI aims at; the metal-only
-change alone takes about 25 minutes (runs/ci-landing-checks.rst).
+the same RTL and bench, and run once. A clean clone of 6b1939a with an empty
+HOME passed in 23 min 29 s while the release build ran its layouts beside
+it, against the 20 minutes that CI aims at; the metal-only change alone
+takes about 25 minutes on an idle machine (runs/ci-landing-checks.rst).
 
 `make signoff` rebuilds the strip (build/flow), the 2:1 derivative
 (build/vpu-2to1), the change's base at revision 1 (build/eco-base) and the
