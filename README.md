@@ -229,8 +229,9 @@ plan (`make ci-2to1`), three targets at a time. The derivative's design,
 bench, coverage and mutant groups would repeat the strip's, since both take
 the same RTL and bench, and run once. A clean clone of 6b1939a with an empty
 HOME passed in 23 min 29 s while the release build ran its layouts beside
-it, against the 20 minutes that CI aims at; the metal-only change alone
-takes about 25 minutes on an idle machine (runs/ci-landing-checks.rst).
+it, against the 20 minutes that CI aims at; the metal-only change, which
+builds a whole layout of revision 1 before its patch, is the longest chain
+(runs/ci-landing-checks.rst).
 
 `make signoff` rebuilds the strip (build/flow), the 2:1 derivative
 (build/vpu-2to1), the change's base at revision 1 (build/eco-base) and the
