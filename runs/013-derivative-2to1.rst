@@ -546,15 +546,30 @@ routed DEF):
 The derivative has 20% less signal wire, most of it on M3 to M6, since
 its blocks sit closer together in two dimensions, and slightly more on M7.
 
+Release run
+-----------
+
+``make signoff NUM_CORES=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` on a
+clean clone of 6b1939a, with an empty HOME and the lock beside it, ended
+with exit 0 after 9,508 s::
+
+  SIGNOFF PASS vpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS vpu-1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS vpu-2to1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PARTIAL vpu-eco (not signed off): 3 passed (lock, frozen, equiv)
+  signoff: sign-off of the strip at both grades and of the 2:1 derivative, the change held to its base and proved, checks and hand-off views passed
+
+In each of the three runs ``lock`` passed (3 of 3) and ``record`` passed
+(19, 19 and 20 figures within 2% of runs/signoff.csv). ``make checks`` passed
+on the strip (336 ps, 64 ps), the derivative (272 ps, 40 ps) and the change
+(340 ps, 75 ps), and both layouts' views passed ``make handoff-compare``. The
+rebuilt strip's routed DEF equals run 011's, and the rebuilt derivative's
+equals the build that run 013's sign-off run read, byte for byte. The
+earlier sign-off figures of this record are those of that run on that build.
+
 What was not run or is open
 ---------------------------
 
-- ``make signoff`` on a clean checkout of the release 1.4 commit, with the
-  lock beside it, and ``signoff run --release`` for ``vpu``, ``vpu-1g25``
-  and ``vpu-2to1`` on that build: not run when this record was written.
-  Run 013 is a sign-off run on a build from the working tree at a099d3e's
-  scripts, and the strip's figures are run 011's, whose layout the
-  byte-for-byte comparisons show unchanged.
 - The hold passes of the threshold stage have not been seen to act, since
   the derivative's final layout met the hold margin before them.
 - The derivative's sixteen bank pairs take 26 um each, so its zone C is as

@@ -437,3 +437,16 @@ Each run has a short record beside this table.
      - 0
      - 8,743
      - 013-derivative-2to1.rst
+   * - 013
+     - 6b1939a
+     - GDS, release run of the three configurations: ``make signoff
+       SIGNOFF_FLAGS=--release`` on a clean clone with the lock, SIGNOFF PASS
+       under ``vpu``, ``vpu-1g25`` and ``vpu-2to1`` (29 passed in each), the
+       change's three checks, every own check and both layouts' views passed
+     - +30.3 (``vpu-2to1``), +111.1 and +22.1 (strip) (sign-off)
+     - 0
+     - +4.99 (``vpu-2to1``), +7.1 (strip) (sign-off, FF)
+     -
+     - 0
+     - 8,743 (``vpu-2to1``), 9,138 (strip)
+     - 013-derivative-2to1.rst
