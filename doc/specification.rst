@@ -23,10 +23,9 @@ registers is specified in the Haridwar-VPU interface document; this page
 covers the internal organisation, the floorplan, the clocking and the budgets
 that the implementation is held to.
 
-The planned size is about 50,000 standard cells. The specification's locked
-figure for the synthesized size is 100,000 cells, twice the plan on purpose,
-because synthesis settings alone move the count by half, and sign-off's size
-check allows 1.5 times that figure. The RTL was frozen at commit ``678bf91``
+The planned size is about 50,000 standard cells, and this is also the
+specification's locked cell figure. Sign-off's size check allows 1.5 times
+it, 75,000 synthesized cells. The RTL was frozen at commit ``678bf91``
 with ``NUM_MULT`` = 16, after the first synthesis (44,610 cells, 89% of the
 plan) and the first routed layout. A later change of
 the RTL needs a reason from a report, a review or a failing test, and is

@@ -1,7 +1,7 @@
 # Haridwar-VPU, 1.25 GHz speed grade: the same flat block and limits, core clock at 800 ps
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3

@@ -1,7 +1,7 @@
 # Haridwar-VPU, 2:1 derivative: the same flat block and limits in a 2:1 outline, core clock at 889 ps
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3

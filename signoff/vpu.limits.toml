@@ -1,7 +1,7 @@
 # Haridwar-VPU: the specification's limits for the one flat level
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3

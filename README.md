@@ -68,8 +68,8 @@ scripts.
 The sign-off command judges the timing, IR drop, outline and throughput rows;
 the project's own checks (`make checks`) judge skew, insertion delay, hold
 buffers, SLVT and chains, and `make power-classes` splits sign-off's power
-report by class. The locked cell figure of the specification is 100,000, a
-ceiling at twice the plan, and sign-off's size check allows 1.5 times that.
+report by class. The locked cell figure of the specification is the plan's
+50,000 cells, and sign-off's size check allows 1.5 times that, 75,000.
 Power at 800 ps is reported against release 1.2 by class in
 runs/011-release-1.3.rst; it is not a target.
 
