@@ -64,3 +64,54 @@ def case_fetch_lines():
                 s.wait_halt(t)
     s.read(STATUS, s.model.status())
     return [s]
+
+
+STRAIGHT_SENDS = 48
+STRAIGHT_TURNS = 20
+
+
+def straight_programs():
+    spinner = ["| nop"] * 96 + ["| loop step0=0 step1=0 count=12 target=0", "| halt"]
+    sender = (["@104", "| seti rd=2 imm=0"] + ["| send ra=2 imm=0 inc"] * STRAIGHT_SENDS
+              + [f"| loop step0=0 step1=0 count={STRAIGHT_TURNS} target=105", "| halt"])
+    jumper = ["@160", "| seti rd=0 imm=0", "| nop", "| nop", "| nop", "| jmp target=168", "| nop", "| nop", "| nop",
+              "| loop step0=0 step1=0 count=0 target=164", "| halt"]
+    return "\n".join(spinner + sender + jumper)
+
+
+def case_fetch_straight():
+    """Thread 0 sends a word from each of 48 bundles in a row, twenty times over, while
+    threads 1 to 3 keep the firmware memory busy with line requests."""
+    s = Scenario("fetch_straight")
+    s.op("RES_MODE", 1)
+    total = STRAIGHT_SENDS * STRAIGHT_TURNS
+    words = [0x5A00_0000_0000_0000 | (i << 32) | (0x0101 * (i & 0xFF)) for i in range(total)]
+    for first in range(0, total, 240):
+        fill(s, 0, first, words[first:first + 240])
+    s.program(straight_programs(), 0)
+    s.drain()
+    s.op("RES_MARK")
+    for t in (1, 2, 3):
+        s.launch(t, 160 if t == 1 else 0, *s.model.threads[t].banks, expect=True)
+    s.launch(0, 104, *s.model.threads[0].banks, res=True, expect=True)
+    for t in (1, 2, 3, 0):
+        assert s.run(t) == "halted", f"{s.name}: thread {t} did not halt"
+    for t in (1, 2, 3, 0):
+        s.wait_halt(t)
+    assert [word for word, _, _ in s.res] == words
+
+    # Bundles of one pass issue back to back. The turn of the loop refetches
+    # line 26 and then line 27, which together may take up to the interface's
+    # bound for a refetch: bundle 108, the first of the line after the target,
+    # issues at most 10 cycles after the LOOP, which issues one cycle after
+    # bundle 152. Bundles 105 to 107 of the target line still issue back to back.
+    for index in range(1, total):
+        turn, place = divmod(index, STRAIGHT_SENDS)
+        if place == 0:
+            s.op("CHECK_GAP", index - 1, index, 2 | (5 << 28), 5000 + index)
+        elif place == 3 and turn > 0:
+            s.op("CHECK_GAP", index - 4, index, 5 | (6 << 28), 5000 + index)
+        else:
+            s.op("CHECK_GAP", index - 1, index, 1, 5000 + index)
+    s.read(STATUS, s.model.status())
+    return [s]

@@ -13,7 +13,8 @@ from scenario import *  # noqa: E402,F403
 from vpu_model import Either, MASK64, pack_pair  # noqa: E402
 from corner_cases import case_corners  # noqa: E402
 from ahb_cases import case_ahb_races  # noqa: E402
-from fetch_cases import case_fetch_lines  # noqa: E402
+from fetch_cases import case_fetch_lines, case_fetch_straight  # noqa: E402
+from range_cases import case_transform_range  # noqa: E402
 
 LOADER, DUMPER, STORE_DUMP, FILLER = 0x80, 0xA0, 0xC0, 0xD0
 
@@ -432,7 +433,7 @@ def case_ops():
     s.run_and_wait(2)
     dump(s, 2, 16, 10)
 
-    # two-pass transform: plain block, block with wrapping butterfly sums, X-relative block
+    # two-pass transform: plain block, block with 17-bit butterfly sums, X-relative block
     pairs = {p: rand_pair(rng, -256, 255) for p in range(0, 8)}
     for p in range(8, 16):
         pairs[p] = pack_pair([32767 if (p + k) % 3 else -32768 for k in range(8)])
@@ -1945,6 +1946,8 @@ CASES = [case_regs, case_ops, case_exchange, case_core_reset, case_ahb_reset, ca
          case_corners]
 CASES.append(case_ahb_races)
 CASES.append(case_fetch_lines)
+CASES.append(case_fetch_straight)
+CASES.append(case_transform_range)
 
 
 def main():

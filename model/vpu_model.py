@@ -39,10 +39,6 @@ def sat16(value):
     return max(-32768, min(32767, value))
 
 
-def wrap16(value):
-    return signed(value, 16)
-
-
 def unpack_pair(low, high):
     if low is None or high is None or isinstance(low, Either) or isinstance(high, Either):
         return None
@@ -59,8 +55,8 @@ def pack_pair(values):
 
 
 def row_transform(x, second_pass):
-    even = [wrap16(x[k] + x[7 - k]) for k in range(4)]
-    odd = [wrap16(x[k] - x[7 - k]) for k in range(4)]
+    even = [x[k] + x[7 - k] for k in range(4)]
+    odd = [x[k] - x[7 - k] for k in range(4)]
     y = [0] * 8
     for m in range(4):
         y[2 * m] = sum(CE[m][k] * even[k] for k in range(4))
