@@ -69,11 +69,13 @@ module bfly_multiplier #(
     assign product_sum = csa_sum(sum_3, carry_3, carry_2[1]);
     assign product_carry = csa_carry(sum_3, carry_3, carry_2[1]);
   end
-  else if (ROWS == 6) begin : g_tree6
+  else if (ROWS == 7) begin : g_tree7
     logic [W-1:0] sum_1 [2];
     logic [W-1:0] carry_1 [2];
     logic [W-1:0] sum_2;
     logic [W-1:0] carry_2;
+    logic [W-1:0] sum_3;
+    logic [W-1:0] carry_3;
 
     for (genvar g = 0; g < 2; g++) begin : g_level1
       assign sum_1[g] = csa_sum(row[3*g], row[3*g+1], row[3*g+2]);
@@ -82,8 +84,10 @@ module bfly_multiplier #(
 
     assign sum_2 = csa_sum(sum_1[0], carry_1[0], sum_1[1]);
     assign carry_2 = csa_carry(sum_1[0], carry_1[0], sum_1[1]);
-    assign product_sum = csa_sum(sum_2, carry_2, carry_1[1]);
-    assign product_carry = csa_carry(sum_2, carry_2, carry_1[1]);
+    assign sum_3 = csa_sum(sum_2, carry_2, carry_1[1]);
+    assign carry_3 = csa_carry(sum_2, carry_2, carry_1[1]);
+    assign product_sum = csa_sum(sum_3, carry_3, row[6]);
+    assign product_carry = csa_carry(sum_3, carry_3, row[6]);
   end
 
 endmodule

@@ -56,7 +56,7 @@ module butterfly
   localparam int PHASE_BITS   = $clog2(PHASES);
   localparam int LAST         = LAT_BFLY;
   localparam int QUANT_LANES  = 8;
-  localparam int ROW_PRODUCT_BITS  = 25;
+  localparam int ROW_PRODUCT_BITS  = 26;
 
   localparam int EVEN_COEF [4][4] = '{
     '{64,  64,  64,  64},
@@ -105,6 +105,18 @@ module butterfly
       two = two | (7'(twice) << j);
     end
     return {two, one, neg};
+  endfunction
+
+  // Transform addend: the lane's rounding on its first multiplier, and the
+  // coefficient for the low bit of the sum
+  function automatic int transform_addend(input int phase, input int mult, input logic pass2, input logic low_bit);
+    int total;
+    total = 0;
+    if (mult % 4 == 0)
+      total = pass2 ? 256 : 2;
+    if (low_bit)
+      total = total + int'(transform_coefficient(phase, mult));
+    return total;
   endfunction
 
   function automatic int position_phase(input int position);
@@ -413,12 +425,16 @@ module butterfly
   // before: the sums and scaling entries in cycle 2, the odd sums and the row
   // constants of the next phase at the end of each phase. QUANT puts x0..x3
   // into the low terms and x4..x7 into the high ones.
+  // A sum needs 17 bits, while the multipliers take 16. A term holds its sum's
+  // upper 16 bits and term_bit the lowest, the multiplier takes twice the
+  // coefficient, and the coefficient enters the addend when term_bit is set.
   logic signed [15:0] value [8];
-  logic signed [15:0] even_sum [4];
-  logic signed [15:0] odd_sum [4];
-  logic signed [15:0] odd_hold [4];
+  logic signed [16:0] even_sum [4];
+  logic signed [16:0] odd_sum [4];
+  logic signed [16:0] odd_hold [4];
   logic signed [15:0] term_low [4];
   logic signed [15:0] term_high [4];
+  logic               term_bit [4];
   logic               sums_clk;
   logic               operand_clk;
 
@@ -426,8 +442,8 @@ module butterfly
     for (int c = 0; c < 8; c++)
       value[c] = control_tr2[2] ? row_value[c] : operand[16*c +: 16];
     for (int k = 0; k < 4; k++) begin
-      even_sum[k] = value[k] + value[7-k];
-      odd_sum[k] = value[k] - value[7-k];
+      even_sum[k] = 17'(value[k]) + 17'(value[7-k]);
+      odd_sum[k] = 17'(value[k]) - 17'(value[7-k]);
     end
   end
 
@@ -453,12 +469,14 @@ module butterfly
   always_ff @(posedge operand_clk) begin
     for (int k = 0; k < 4; k++) begin
       if (load_sums) begin
-        term_low[k] <= control_quant[2] ? value[k] : even_sum[k];
-        term_high[k] <= control_quant[2] ? value[4+k] : even_sum[k];
+        term_low[k] <= control_quant[2] ? value[k] : even_sum[k][16:1];
+        term_high[k] <= control_quant[2] ? value[4+k] : even_sum[k][16:1];
+        term_bit[k] <= !control_quant[2] && even_sum[k][0];
       end
       else if (next_phase == PHASE_BITS'(HALF)) begin
-        term_low[k] <= odd_hold[k];
-        term_high[k] <= odd_hold[k];
+        term_low[k] <= odd_hold[k][16:1];
+        term_high[k] <= odd_hold[k][16:1];
+        term_bit[k] <= odd_hold[k][0];
       end
     end
   end
@@ -471,11 +489,12 @@ module butterfly
   logic [29:0] held_sum [NUM_MULT];
   logic [29:0] held_carry [NUM_MULT];
 
-  // Multipliers from 8 up serve only the transform, whose coefficients fit 8
-  // bits and whose lane sums fit 25. The coefficients are kept as Booth digits.
+  // Multipliers from 8 up serve only the transform, whose doubled coefficients
+  // fit 9 bits and whose lane sums fit 26. The coefficients are kept as Booth
+  // digits.
   for (genvar i = 0; i < NUM_MULT; i++) begin : g_mult
     localparam int PRODUCT_BITS = (i < QUANT_LANES) ? 30 : ROW_PRODUCT_BITS;
-    localparam int DIGITS = (i < QUANT_LANES) ? 7 : 4;
+    localparam int DIGITS = (i < QUANT_LANES) ? 7 : 5;
 
     logic signed [13:0]       coefficient;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -495,7 +514,7 @@ module butterfly
       coefficient = '0;
       for (int p = 0; p < PHASES; p++)
         if (next_phase == PHASE_BITS'(p))
-          coefficient = transform_coefficient(p, i);
+          coefficient = transform_coefficient(p, i) <<< 1;
       if (i < QUANT_LANES && load_sums && control_quant[2])
         coefficient = scale_line[128*operand_half + 16*(i % QUANT_LANES) +: 14];
     end
@@ -511,12 +530,23 @@ module butterfly
     assign multiplicand = ((i / 4) % 2 == 1) ? term_high[i % 4] : term_low[i % 4];
 
     always_comb begin
-      if (mac_quant)
-        addend = (i < QUANT_LANES) ? PRODUCT_BITS'(mac_round) : '0;
-      else if (i % 4 == 0)
-        addend = mac_pass2 ? PRODUCT_BITS'(256) : PRODUCT_BITS'(2);
-      else
-        addend = '0;
+      addend = '0;
+      if (mac_quant) begin
+        if (i < QUANT_LANES)
+          addend = PRODUCT_BITS'(mac_round);
+      end
+      else begin
+        for (int p = 0; p < PHASES; p++) begin
+          if (mac_phase == PHASE_BITS'(p)) begin
+            case ({mac_pass2, term_bit[i % 4]})
+              2'b00: addend = PRODUCT_BITS'(transform_addend(p, i, 1'b0, 1'b0));
+              2'b01: addend = PRODUCT_BITS'(transform_addend(p, i, 1'b0, 1'b1));
+              2'b10: addend = PRODUCT_BITS'(transform_addend(p, i, 1'b1, 1'b0));
+              default: addend = PRODUCT_BITS'(transform_addend(p, i, 1'b1, 1'b1));
+            endcase
+          end
+        end
+      end
     end
 
     bfly_multiplier #(
@@ -560,33 +590,33 @@ module butterfly
   end
 
   // Stage b: row outputs, eight vectors to two, then one add
-  function automatic logic [24:0] lane_sum(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
+  function automatic logic [25:0] lane_sum(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
     return a ^ b ^ c;
   endfunction
 
-  function automatic logic [24:0] lane_carry(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
-    return 25'({(a & b) | (a & c) | (b & c), 1'b0});
+  function automatic logic [25:0] lane_carry(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
+    return 26'({(a & b) | (a & c) | (b & c), 1'b0});
   endfunction
 
   logic [15:0] lane_value [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [24:0] vector [8];
-    logic [24:0] sum_1 [2];
-    logic [24:0] carry_1 [2];
-    logic [24:0] sum_2 [2];
-    logic [24:0] carry_2 [2];
-    logic [24:0] sum_3;
-    logic [24:0] carry_3;
-    logic [24:0] sum_4;
-    logic [24:0] carry_4;
+    logic [25:0] vector [8];
+    logic [25:0] sum_1 [2];
+    logic [25:0] carry_1 [2];
+    logic [25:0] sum_2 [2];
+    logic [25:0] carry_2 [2];
+    logic [25:0] sum_3;
+    logic [25:0] carry_3;
+    logic [25:0] sum_4;
+    logic [25:0] carry_4;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [24:0] total;
+    logic signed [25:0] total;
     /* verilator lint_on UNUSEDSIGNAL */
 
     for (genvar m = 0; m < 4; m++) begin : g_term
-      assign vector[2*m] = held_sum[4*l+m][24:0];
-      assign vector[2*m+1] = held_carry[4*l+m][24:0];
+      assign vector[2*m] = held_sum[4*l+m][25:0];
+      assign vector[2*m+1] = held_carry[4*l+m][25:0];
     end
 
     for (genvar g = 0; g < 2; g++) begin : g_level1
@@ -604,12 +634,15 @@ module butterfly
     assign carry_4 = lane_carry(sum_3, carry_3, carry_2[1]);
     assign total = sum_4 + carry_4;
 
-    // A pass 2 sum stays within 24 bits, so its shift by 9 never saturates
     always_comb begin
-      if (sum_pass2)
-        lane_value[l] = total[24:9];
-      else if (total[24:17] != {8{total[24]}})
-        lane_value[l] = total[24] ? 16'h8000 : 16'h7fff;
+      if (sum_pass2) begin
+        if (total[25] != total[24])
+          lane_value[l] = total[25] ? 16'h8000 : 16'h7fff;
+        else
+          lane_value[l] = total[24:9];
+      end
+      else if (total[25:17] != {9{total[25]}})
+        lane_value[l] = total[25] ? 16'h8000 : 16'h7fff;
       else
         lane_value[l] = total[17:2];
     end
