@@ -6,6 +6,11 @@
 // the head outputs are a plain mux of registers. The mux select is kept
 // decoded (buffer and bundle position) in four equal copies, one for each
 // 16 bits of the bundle, so that it spreads over the 64 bits in one step.
+// At the last bundle of a line whose next line is held, the thread already
+// asks for the line after that, into the buffer it is reading. That line is
+// kept only if the thread has moved on to the next line by the time it
+// arrives, so the request spans four cycles and the round robin always
+// grants it in time.
 module fetch_thread
   import vpu_pkg::*;
 (
@@ -47,6 +52,12 @@ module fetch_thread
 
   logic [5:0]   current_line;
   logic [5:0]   following_line;
+  logic [5:0]   after_line;
+  logic         early_ask;
+  logic         early_grant;
+  logic         early_done;
+  logic         fill_early;
+  logic         commit;
   logic [5:0]   request_below;
   logic         request_buffer;
   logic [1:0]   fill_arrive;
@@ -70,20 +81,28 @@ module fetch_thread
   // Line request
   assign current_line = pc[7:2];
   assign following_line = current_line + 6'd1;
-  assign need = run & ~(head_hit & next_hit);
-  assign request_line = head_hit ? following_line : current_line;
+  assign after_line = current_line + 6'd2;
+  assign early_ask = head_hit & next_hit & (&pc[1:0]) & ~early_done;
+  assign need = run & (~(head_hit & next_hit) | early_ask);
+  assign request_line = head_hit ? (next_hit ? after_line : following_line) : current_line;
   assign request_below = request_line - 6'd1;
 
-  // A prefetch goes to the buffer that does not hold the current line; a
-  // demand fetch spares the buffer that holds the following line.
-  assign request_buffer = head_hit ? ~head_buffer : (next_hit & ~next_buffer);
+  // A prefetch goes to the buffer that does not hold the current line, and an
+  // early one to the buffer that does; a demand fetch spares the buffer that
+  // holds the following line.
+  assign request_buffer = (head_hit & ~next_hit) ? ~head_buffer : (next_hit & ~next_buffer);
+  assign early_grant = grant & head_hit & next_hit;
+
+  // An early line arrives into its buffer once the head has left that buffer,
+  // which makes it the line after the pc's; otherwise it is dropped.
+  assign commit = fill_valid & fill_early & head_hit & (head_buffer != fill_buffer);
 
   // Buffer state at the end of the cycle. A buffer asked for again while its
   // previous line is arriving drops that line and waits for the new one.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      fill_arrive[b] = fill_valid & (fill_buffer == b[0]);
-      refill[b] = grant & (request_buffer == b[0]);
+      fill_arrive[b] = fill_valid & (fill_buffer == b[0]) & (~fill_early | commit);
+      refill[b] = grant & ~early_grant & (request_buffer == b[0]);
       tag_valid_next[b] = ~start & (tag_valid[b] | refill[b]);
       line_valid_next[b] = ~start & ~refill[b] & (fill_arrive[b] | line_valid[b]);
       tag_below[b] = tag[b] - 6'd1;
@@ -103,6 +122,18 @@ module fetch_thread
         hit_following[b] = head_hit;
         hit_after[b] = 1'b0;
         hit_target[b] = request_is_target;
+        hit_target_next[b] = request_is_target_next;
+      end else if (commit & (fill_buffer == b[0])) begin
+        hit_current[b] = 1'b0;
+        hit_following[b] = 1'b1;
+        hit_after[b] = 1'b0;
+        hit_target[b] = following_line == target_line;
+        hit_target_next[b] = current_line == target_line;
+      end else if (early_grant & (request_buffer == b[0])) begin
+        hit_current[b] = tag_valid[b] & (tag[b] == current_line);
+        hit_following[b] = 1'b0;
+        hit_after[b] = 1'b1;
+        hit_target[b] = tag_valid[b] & (tag[b] == target_line);
         hit_target_next[b] = request_is_target_next;
       end else begin
         hit_current[b] = tag_valid[b] & (tag[b] == current_line);
@@ -174,14 +205,18 @@ module fetch_thread
       tag_valid <= '0;
       line_valid <= '0;
       fill_valid <= 1'b0;
+      fill_early <= 1'b0;
       fill_buffer <= 1'b0;
     end else begin
       tag_valid <= tag_valid_next;
       line_valid <= line_valid_next;
       fill_valid <= grant;
+      fill_early <= early_grant;
       fill_buffer <= request_buffer;
-      if (grant) begin
+      if (grant & ~early_grant) begin
         tag[request_buffer] <= request_line;
+      end else if (commit) begin
+        tag[fill_buffer] <= following_line;
       end
     end
   end
@@ -198,6 +233,7 @@ module fetch_thread
       end
       next_hit <= 1'b0;
       next_buffer <= 1'b0;
+      early_done <= 1'b0;
     end else begin
       pc <= pc_next;
       head_hit <= |head_select;
@@ -208,6 +244,7 @@ module fetch_thread
       end
       next_hit <= |next_select;
       next_buffer <= next_select[1];
+      early_done <= ~start & ~take & (early_done | early_grant);
     end
   end
 
