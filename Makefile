@@ -22,8 +22,9 @@ RESULTS = $(WORK_HOME)/results/asap7/vpu/base
 STAMPS = $(BUILD)/stamps
 
 # The block is built at the RTL's own revision. The metal-only change from
-# revision 1 is kept as a test of the change's stages: its base is built from
-# the same scripts at revision 1 (ECO_BASE_BUILD), and the change in ECO_BUILD.
+# revision 1 stays for release 1.4's commit, at which its base is built from
+# the same scripts at revision 1 (ECO_BASE_BUILD) and the change in ECO_BUILD;
+# the current layouts do not need it, and make signoff and CI leave it out.
 SYNTH_DEFINES =
 ECO_BASE_BUILD ?= build/eco-base
 ECO_BASE_DEFINES = VPU_REVISION=1

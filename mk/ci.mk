@@ -1,21 +1,19 @@
-# Landing checks: sign-off's quick groups, the bench at revision 1, the flow
-# through global placement with its spare cells, equivalence on that netlist,
-# the early constraint run, the floorplan check, the whole bench at 8
-# multipliers, the metal-only change rebuilt on a routed base of revision 1,
-# and the bad inputs of the power classes
+# Landing checks: sign-off's quick groups, the flow through global placement
+# with its spare cells, equivalence on that netlist, the early constraint run,
+# the floorplan check, the whole bench at 8 multipliers, the derivative's
+# flow, and the bad inputs of the own checks
 
 PLACED_DEF = $(BUILD)/placed.def
 CI_SIGNOFF_OUT ?= build/signoff/vpu.ci
 CI_SIGNOFF_1G25_OUT ?= build/signoff/vpu-1g25.ci
-CI_ECO_OUT ?= build/signoff/vpu-eco.ci
 CI_EARLY_OUT ?= build/signoff/vpu.early
 CI_EARLY_1G25_OUT ?= build/signoff/vpu-1g25.early
 
-.PHONY: ci ci-signoff ci-signoff-vpu ci-signoff-1g25 bench-revision1 ci-early ci-floorplan ci-floorplan-self-test ci-eco
+.PHONY: ci ci-signoff ci-signoff-vpu ci-signoff-1g25 ci-early ci-floorplan ci-floorplan-self-test
 
 # The targets share no build folder, so make -j runs them side by side. The
-# metal-only change comes first, since it takes longest.
-ci: ci-eco ci-2to1 ci-signoff bench-revision1 ci-floorplan-self-test power-classes-self-test path-classes-self-test ci-flow \
+# derivative comes first, since it takes longest.
+ci: ci-2to1 ci-signoff ci-floorplan-self-test power-classes-self-test path-classes-self-test ci-flow \
   equivalence ci-early ci-floorplan outline-self-test bench8
 
 ci-signoff: ci-signoff-vpu ci-signoff-1g25
@@ -26,7 +24,9 @@ ci-signoff-vpu:
 ci-signoff-1g25:
 	signoff run signoff/vpu-1g25.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_SIGNOFF_1G25_OUT)
 
-# The bench at revision 1, the function of the metal-only change's base
+# The bench at revision 1, the function of the metal-only change's base; it
+# runs with that change, at release 1.4's commit only (README)
+.PHONY: bench-revision1
 bench-revision1:
 	VPU_TB_DEFINES="$(ECO_BASE_DEFINES)" VPU_TB_BUILD=$(abspath $(BUILD))/bench-revision1 SKIP_CASES=1 bash tb/run.sh
 
@@ -45,7 +45,10 @@ ci-floorplan: ci-flow
 
 # The change's base is routed, the patch is written again and must equal the
 # committed one, the change is routed and proved against the RTL, and sign-off
-# holds it to its frozen base
+# holds it to its frozen base. At release 1.4's commit only (README).
+CI_ECO_OUT ?= build/signoff/vpu-eco.ci
+
+.PHONY: ci-eco
 ci-eco:
 	$(MAKE) --no-print-directory eco-change
 	signoff run signoff/vpu_eco.toml --only lock,frozen -D build=$(ECO_BUILD) -D base=$(ECO_BASE_BUILD) \

@@ -186,9 +186,8 @@ handoff-compare-self-test: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF
 	  $(HANDOFF_BAD)/wrong_corner/compare_timing.txt
 
 # Full sign-off
-# Both layouts are rebuilt from the checkout up to GDS first, then the base of
-# the metal-only change and the change, since every later step reads them.
-# Sign-off of the strip at both speed grades and of the change, the project's
+# Both layouts are rebuilt from the checkout up to GDS first, since every later
+# step reads them. Sign-off of the strip at both speed grades, the project's
 # own checks and the views then each run whatever the others gave. A whole
 # sign-off run takes about 40 minutes and up to 36 GB at four jobs, so the
 # runs go side by side at two jobs each, each into a log, and the 2:1
@@ -198,29 +197,26 @@ handoff-compare-self-test: $(HANDOFF_VIEWS) $(HANDOFF_COMPARE_REPORTS) $(HANDOFF
 # classes its timing, so they come last.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_1G25_OUT ?= build/signoff/vpu-1g25
-SIGNOFF_ECO_OUT ?= build/signoff/vpu-eco
 
 # A release run adds the release bars: make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-run signoff-run-1g25 signoff-run-eco checks-eco
+.PHONY: signoff signoff-run signoff-run-1g25
 
 signoff:
 	$(MAKE) --no-print-directory synth final power-sources
 	$(DERIVATIVE_MAKE) synth final power-sources
-	$(MAKE) --no-print-directory eco-change
 	@status=0; \
-	$(MAKE) --no-print-directory -j4 -k signoff-run signoff-run-1g25 signoff-run-eco signoff-own || status=1; \
+	$(MAKE) --no-print-directory -j3 -k signoff-run signoff-run-1g25 signoff-own || status=1; \
 	$(DERIVATIVE_MAKE) -j2 -k signoff-run signoff-own || status=1; \
 	exit $$status
 	$(MAKE) --no-print-directory power-classes path-classes
 	$(DERIVATIVE_MAKE) power-classes path-classes
-	@echo "signoff: sign-off of the strip at both grades and of the 2:1 derivative, the change held to its base and proved, checks and hand-off views passed"
+	@echo "signoff: sign-off of the strip at both grades and of the 2:1 derivative, checks and hand-off views passed"
 
 # The own checks and the views run beside the sign-off runs; every one runs,
-# and the target fails at the end if any missed. The metal-only change is a
-# test of the strip's layout.
-SIGNOFF_OWN_TARGETS = checks $(if $(filter vpu,$(LAYOUT)),checks-eco) handoff handoff-compare
+# and the target fails at the end if any missed.
+SIGNOFF_OWN_TARGETS = checks handoff handoff-compare
 
 .PHONY: signoff-own
 signoff-own:
@@ -241,12 +237,14 @@ signoff-run:
 signoff-run-1g25:
 	$(call signoff_run,signoff/vpu-1g25.toml,$(SIGNOFF_1G25_OUT),$(SIGNOFF_FLAGS) -D build=$(BUILD))
 
-# The change's layout is a test of the metal-only stages on a base of
-# revision 1, not a released block: sign-off holds it to its base and proves
-# its function, and leaves its timing, which is the base's, unjudged. The
-# release flags stay off this run, since a run of some checks records no
-# figures and has no release bars.
+# The metal-only change from revision 1 is built on release 1.4's layout, and
+# runs at that release's commit only (README): neither make signoff nor CI
+# calls these targets. Sign-off holds the change to its base and proves its
+# function, and leaves its timing, which is the base's, unjudged.
+SIGNOFF_ECO_OUT ?= build/signoff/vpu-eco
 SIGNOFF_ECO_CHECKS = lock,frozen,equiv
+
+.PHONY: signoff-run-eco checks-eco
 
 signoff-run-eco:
 	$(call signoff_run,signoff/vpu_eco.toml,$(SIGNOFF_ECO_OUT),--only $(SIGNOFF_ECO_CHECKS) -D build=$(ECO_BUILD) -D base=$(ECO_BASE_BUILD))
