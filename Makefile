@@ -26,6 +26,8 @@ STAMPS = $(BUILD)/stamps
 # the same scripts at revision 1 (ECO_BASE_BUILD) and the change in ECO_BUILD;
 # the current layouts do not need it, and make signoff and CI leave it out.
 SYNTH_DEFINES =
+# The bench is built for the RTL's revision
+BENCH_DEFINES = VPU_REVISION=3
 ECO_BASE_BUILD ?= build/eco-base
 ECO_BASE_DEFINES = VPU_REVISION=1
 ECO_BUILD ?= build/eco

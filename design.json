@@ -12,20 +12,21 @@
     "top": "vpu_tb",
     "files": ["tb/models/asap7_cells.v", "tb/models/fakeram7_64x256.v", "tb/models/fakeram_256x64.v", "tb/models/fakeregfile_64x64.v", "tb/vpu_tb.sv"],
     "inc": [],
+    "defines": ["VPU_REVISION=3"],
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=regs +revision=2",
+      "+test=regs_revision3 +revision=3",
       "+test=ops",
       "+test=exchange",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=core_reset",
-      "+test=ahb_reset",
+      "+test=core_reset_revision3",
+      "+test=ahb_reset_revision3",
       "+test=contention",
       "+test=workload",
       "+test=hazards",
-      "+test=events",
+      "+test=events_revision3",
       "+test=corners"
     ]
   },

@@ -1,4 +1,4 @@
-# The whole bench at 8 multipliers, on a copy of the package
+# The design file's bench runs at 8 multipliers, on a copy of the package
 
 BENCH8 = build/bench8
 BENCH8_MULTIPLIERS ?= 8
@@ -18,8 +18,9 @@ bench8:
 	  || { echo "bench8: no NUM_MULT line in rtl/vpu_pkg.sv"; exit 1; }
 	python3 model/make_cases.py --multipliers $(BENCH8_MULTIPLIERS) --output $(BENCH8_CASES)
 	@status=0; \
+	eval set -- $$(python3 -c 'import json, shlex; print(" ".join(shlex.quote(run) for run in json.load(open("design.json"))["bench"]["plusargs"]))'); \
 	VPU_TB_PACKAGE=$(abspath $(BENCH8_PACKAGE)) VPU_TB_CASES=$(abspath $(BENCH8_CASES)) \
-	  VPU_TB_BUILD=$(abspath $(BENCH8_TB_BUILD)) SKIP_CASES=1 tb/run.sh > $(BENCH8_LOG) 2>&1 || status=1; \
+	  VPU_TB_BUILD=$(abspath $(BENCH8_TB_BUILD)) VPU_TB_DEFINES="$(BENCH_DEFINES)" SKIP_CASES=1 tb/run.sh "$$@" > $(BENCH8_LOG) 2>&1 || status=1; \
 	cat $(BENCH8_LOG); \
 	grep -h "^gap [34]:" $(BENCH8_TB_BUILD)/test=ops.log || { echo "bench8: no butterfly gaps in the ops run"; status=1; }; \
 	workload=$(BENCH8_TB_BUILD)/test=workload.log; \

@@ -1027,7 +1027,7 @@ def spinners(s, threads, origin=0x40):
 def irq_status_core_reset(s):
     """IRQ_STATUS and irq hold through core resets: reads in every cycle across resets cut
     into running threads, and a first read in the first cycle after rst_n rises."""
-    address_of = {1: IRQ_PENDING, 2: IRQ_STATUS}
+    address_of = {1: IRQ_PENDING, 2: IRQ_STATUS, 3: IRQ_STATUS}
     s.clear_pending(0xFF)
     s.program("| nop\n| nop\n| nop\n| halt\n| recv ra=0 imm=0x3F0", 0x7C)
     for t, start in ((0, 0x7C), (2, 0x7C), (1, 0x80)):
@@ -1184,7 +1184,7 @@ def case_ahb_reset():
 def irq_status_ahb_reset(s):
     """IRQ_STATUS around AHB resets: nonzero before, 0 in the first cycle after release, and
     0 while a halt event raised during the reset arrives, until IRQ_ENABLE is written."""
-    address_of = {1: IRQ_ENABLE, 2: IRQ_STATUS}
+    address_of = {1: IRQ_ENABLE, 2: IRQ_STATUS, 3: IRQ_STATUS}
     s.program("| halt\n| nop\n| nop\n| nop\n| recv ra=0 imm=0x3F0", 0x78)
     s.program("s: | loop step0=0 step1=0 count=200 target=s\n| halt", 0x60)
 
@@ -1770,7 +1770,7 @@ def irq_status_events(s):
             s.wait_halt(t)
 
     # IRQ_STATUS read in every cycle, the bit enabled
-    only = {1: (IRQ_PENDING, IRQ_PENDING), 2: (IRQ_STATUS, IRQ_STATUS)}
+    only = {1: (IRQ_PENDING, IRQ_PENDING), 2: (IRQ_STATUS, IRQ_STATUS), 3: (IRQ_STATUS, IRQ_STATUS)}
     for t in range(4):
         for error in (0, 1):
             for count in (8 + t, 11 + 2 * error, 16 - t):
@@ -1780,7 +1780,7 @@ def irq_status_events(s):
 
     # IRQ_STATUS and IRQ_PENDING in turn, bits enabled and masked, with and without
     # another enabled bit pending
-    pairs = {1: (IRQ_PENDING, IRQ_ENABLE), 2: (IRQ_STATUS, IRQ_PENDING)}
+    pairs = {1: (IRQ_PENDING, IRQ_ENABLE), 2: (IRQ_STATUS, IRQ_PENDING), 3: (IRQ_STATUS, IRQ_PENDING)}
     s.write_register(IRQ_ENABLE, 0x0F)
     for held in (False, True):
         if held:
@@ -1797,7 +1797,7 @@ def irq_status_events(s):
 
     # clears and reads in turn: over these events both the cycle of a clear and the cycle
     # of a read meet the event
-    clears = {1: IRQ_PENDING, 2: IRQ_STATUS}
+    clears = {1: IRQ_PENDING, 2: IRQ_STATUS, 3: IRQ_STATUS}
     for t in range(4):
         for error in (0, 1):
             for count in range(8, 13):
@@ -1949,6 +1949,9 @@ CASES.append(case_fetch_lines)
 CASES.append(case_fetch_straight)
 CASES.append(case_transform_range)
 
+# Cases with parts that differ by revision, written again for revision 3
+REVISED_CASES = [case_regs, case_core_reset, case_ahb_reset, case_events]
+
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the bench's scripts and expected data.")
@@ -1960,6 +1963,11 @@ def main():
     os.makedirs(folder, exist_ok=True)
     for builder in CASES:
         for scenario in builder():
+            scenario.save(folder)
+    Scenario.revisions = (3,)
+    for builder in REVISED_CASES:
+        for scenario in builder():
+            scenario.name += "_revision3"
             scenario.save(folder)
 
 

@@ -65,9 +65,12 @@ class Scenario:
     def note(self, number):
         self.op("NOTE", number)
 
-    # Metal revisions
-    # The bench is built for one revision, and the scripts serve both: ops under
-    # a REVISION line run only in a bench of that revision.
+    # Revisions
+    # The bench is built for one revision, and a script serves several: ops
+    # under a REVISION line run only in a bench of that revision. The scripts
+    # that the specification keeps serve revisions 1 and 2; revision 3 gets
+    # copies of the cases that hold revised parts (make_cases).
+    revisions = (1, 2)
 
     @contextmanager
     def only_revision(self, revision):
@@ -85,8 +88,8 @@ class Scenario:
 
     def by_revision(self, emit):
         """Calls emit(revision) once for each revision, with the model at that revision.
-        emit only adds checks: whatever it changes in the model is changed twice."""
-        for revision in REVISIONS:
+        emit only adds checks: whatever it changes in the model is changed for each."""
+        for revision in self.revisions:
             with self.only_revision(revision):
                 emit(revision)
 

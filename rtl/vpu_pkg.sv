@@ -1,10 +1,10 @@
 package vpu_pkg;
 
-  // Metal revision, ID[7:0]
-  // The base layout is synthesized with VPU_REVISION defined as 1. The
-  // release's function, revision 2, is the default.
+  // Revision of the function, ID[7:0]
+  // The release's function, revision 3, is the default. Release 1.4's
+  // metal-only change is built from a base with VPU_REVISION defined as 1.
 `ifndef VPU_REVISION
-`define VPU_REVISION 2
+`define VPU_REVISION 3
 `endif
   localparam int REVISION = `VPU_REVISION;
 

@@ -76,18 +76,21 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 # Bench
-# The design file holds twelve runs, as many as sign-off takes there. Four more
-# stand here, and count for the mutants and coverage, not at a release: AHB
+# The bench is built for revision 3. The design file holds twelve runs, as
+# many as sign-off takes there; four of them (regs, core_reset, ahb_reset and
+# events) are written for revision 3 as cases of their own, since the locked
+# scripts of those names hold their revised parts for revisions 1 and 2 only.
+# The runs below count for the mutants and coverage, not at a release: AHB
 # transfers that race the staging writes, the STATUS copy and the AHB reset;
 # each thread in turn jumping across lines while the other three keep the
-# firmware memory busy; one thread sending from every bundle of a long straight
-# run, a bundle a cycle, while three others keep the firmware memory busy; and
-# transforms of 8-bit residual and full-range blocks whose butterfly sums need
-# 17 bits.
+# firmware memory busy; one thread sending from every bundle of a long
+# straight run while three others keep the firmware memory busy; and
+# transforms of 8-bit residual and full-range blocks.
 [[extra_bench]]
 top = "vpu_tb"
 files = ["tb/models/asap7_cells.v", "tb/models/fakeram7_64x256.v", "tb/models/fakeram_256x64.v", "tb/models/fakeregfile_64x64.v", "tb/vpu_tb.sv"]
-plusargs = ["+test=ahb_races", "+test=fetch_lines", "+test=fetch_straight", "+test=transform_range"]
+defines = ["VPU_REVISION=3"]
+plusargs = ["+test=ahb_races +revision=3", "+test=fetch_lines", "+test=fetch_straight", "+test=transform_range"]
 
 # Scan
 [[inserted]]
