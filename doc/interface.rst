@@ -114,7 +114,8 @@ Every register is 32 bits wide and takes word accesses only. Byte or halfword
 transfers (``ahb_hsize`` other than 2) and transfers to addresses not listed are
 answered with a two-cycle ERROR response and have no effect. Reads of
 write-only locations return 0. Writes to read-only registers are ignored and
-answered OKAY. Register reads and writes, other than the three below, take no
+answered OKAY. Bits that a register's row does not name read 0, and writes to
+them are ignored. Register reads and writes, other than the three below, take no
 wait state.
 
 .. list-table::
@@ -128,7 +129,7 @@ wait state.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x56505502
+     - 0x56505503
      - [31:8] block identifier 0x565055; [7:0] revision of the function
    * - 0x0004
      - ``STATUS``
@@ -148,7 +149,7 @@ wait state.
      - [7:0] enable for each bit of ``IRQ_PENDING``
    * - 0x0010
      - ``LAUNCH``
-     - W (read: last value written)
+     - W (read: last value written, accepted or not)
      - 0
      - [1:0] thread; [9:2] start bundle address; [12:10] bank for logical
        bank 0; [15:13] bank for logical bank 1; [16] take the pixel port;
@@ -163,8 +164,8 @@ wait state.
      - ``PORT_MAP``
      - RO
      - 0
-     - [0] pixel port owned, [2:1] its owner; [3] result port owned, [5:4]
-       its owner
+     - [0] pixel port owned, [2:1] its owner (0 when not owned); [3] result
+       port owned, [5:4] its owner (0 when not owned)
    * - 0x001C
      - ``IRQ_STATUS``
      - RO
@@ -191,16 +192,21 @@ After reset the bank map is the identity pairing: thread t owns bank 2t as its
 logical bank 0 and bank 2t+1 as its logical bank 1. No thread owns a port.
 
 The revision in ``ID[7:0]`` names the function that the ports show: 0x01 is
-that of release 1.0, and 0x02 that of releases 1.1 and 1.2. It moves with
+that of release 1.0, 0x02 that of releases 1.1 to 1.4, and 0x03 that of
+release 1.5. It moves with
 every change of function, whether the change is made in all layers or in the
 metal layers only, so software can tell the functions apart. A new layout of
 an unchanged function, as release 1.2 is, keeps the number. The differences
-between the two revisions are listed under "Changes from release 1.0" below.
+between the revisions are listed under "Changes between releases" below.
 
 ``STATUS``, ``BANK_MAP`` and ``PORT_MAP`` are copies, in the ``hclk`` domain, of
 state held in the core. They are brought up to date by every answer of the core
 to a command (a launch or a status request) and by every halt event, so they
-lag the core by the crossing time (at most about 12 ``hclk`` cycles).
+lag the core by the crossing time. A halt event with none ahead of it reaches
+the copies and ``IRQ_PENDING`` at most four ``hclk`` cycles and one ``clk``
+cycle after its thread counts as halted. Each event that waits behind another
+takes at most one handshake more, eight ``hclk`` cycles and eight ``clk``
+cycles.
 
 Line writes
 ~~~~~~~~~~~
@@ -212,10 +218,11 @@ word w, with no wait state. A write of word 7 of line l stores it and then
 commits all eight staged words as line l of the memory that the window names.
 Word w of the line holds line bits [32w+31:32w]. The commit write waits with
 ``ahb_hreadyout`` low until the core has written the line, then ends OKAY, or
-ERROR if the core is in reset (the line is then not written). A core reset that
-comes after the core has written the line but before its answer has crossed
-back also ends the write in ERROR, and the line stays written, since a core
-reset leaves the memories as they are. Staging words
+ERROR if the core is in reset (the line is then not written). A command that
+the core carried out just before its reset may end OKAY or ERROR: a line
+commit leaves the line written, and the launched thread is idle after the
+reset. A command not yet carried out ends in ERROR and is never executed.
+Staging words
 keep their values after a commit, so a line that differs only in word 7 from
 the previous one needs one write.
 
@@ -267,7 +274,7 @@ Interrupt
 When thread t halts with error code 0 its halt event sets ``IRQ_PENDING[t]``;
 with a nonzero code it sets ``IRQ_PENDING[4+t]``. The event also sets
 ``STATUS`` for the thread to halted or halted on an error and fills
-``THREAD_INFO[t]``. ``irq`` is a register, high while any bit of
+``THREAD_INFO[t]``, in the same ``hclk`` cycle as the pending bit. ``irq`` is a register, high while any bit of
 ``IRQ_PENDING & IRQ_ENABLE`` is set. Writing ones to ``IRQ_PENDING`` clears
 those bits. If an event sets a bit in the same cycle as a write clears it, the
 bit stays set.
@@ -360,7 +367,7 @@ Unused field bits are ignored.
 {bank 1 entry rb+1, bank 1 entry rb} (entry rb+1 modulo 64). The op adds
 s = sum over i of abs(a_i - w_i), bytes taken as unsigned, to the thread's
 accumulator in unit u, or sets the accumulator to s when the thread's sum
-counter in that unit is 0. The counter then counts up. When it reaches 2^n, the
+counter in that unit is 0. The counter then counts up. When it reaches 2^n or more, the
 op writes the 32-bit accumulator, zero-extended to 64 bits, to register rd of
 logical bank "rd bank", and the counter returns to 0. With n = 5 a 16x16
 candidate takes 32 SAD ops and writes one result. SAD units 0 and 1 each take
@@ -369,8 +376,8 @@ one op per cycle.
 **TR1, TR2 (8x8 two-pass integer transform).** For an input row x0 to x7,
 the row transform computes
 
-- E_k = x_k + x_{7-k} and O_k = x_k - x_{7-k} for k = 0 to 3, each wrapped to
-  16 bits;
+- E_k = x_k + x_{7-k} and O_k = x_k - x_{7-k} for k = 0 to 3, exactly
+  (17 bits);
 - y_{2m} = sum over k of CE[m][k] * E_k and y_{2m+1} = sum over k of
   CO[m][k] * O_k, exactly, with
 
@@ -486,11 +493,23 @@ before the bundle.
 Fetch and timing of a thread
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The firmware memory delivers one line a cycle to the threads that need one, in
-round-robin order. Each thread holds the line with its current bundle and a
-prefetched next line, so a thread that runs straight through or loops inside
-one line issues a bundle every cycle when nothing else stalls it. A taken LOOP
-or JMP whose target lies in another line costs a refetch of a few cycles.
+The firmware memory delivers one line a cycle to the threads that ask for one,
+in round-robin order, so a thread that keeps asking gets a line within four
+cycles. Each thread holds the line with its current bundle and its next line.
+At the last bundle of a line it already asks for the line after the next one,
+so a thread that runs straight through or loops inside one line issues a
+bundle every cycle when nothing else stalls it, whatever the other threads
+fetch. A firmware line commit takes the memory for one cycle and can delay
+such a line by that cycle.
+
+A taken LOOP or JMP whose target lies in neither line that the thread holds
+costs a refetch of the target's line and then of the line after it. With the
+three other threads fetching, the target bundle issues at most 6 cycles after
+the LOOP or JMP, and the first bundle of the line after the target at most
+10 cycles after it, when nothing else stalls the thread. Each firmware line
+commit in that time adds at most one cycle. Example: a LOOP in cycle c back to
+bundle 105 (line 26) runs bundles 105 to 107 from cycle c + 6 at the latest,
+and bundle 108 issues in cycle c + 10 at the latest.
 
 Local store and ports
 ~~~~~~~~~~~~~~~~~~~~~
@@ -508,7 +527,8 @@ is illegal (error 3).
 
 The pixel FIFO and the result FIFO each hold 8 words. ``pix_ready`` is high
 while the pixel FIFO has a free place. ``res_valid`` is high while the result
-FIFO holds a word, with the oldest word on ``res_data``. A word moves on a rising
+FIFO holds a word, with the oldest word on ``res_data``. The source may change
+``pix_valid`` and ``pix_data`` in any cycle; a word moves only at a rising
 ``clk`` edge at which valid and ready are both high. A word that entered the pixel
 FIFO at a clock edge can be taken by a RECV issued in the cycle after that
 edge at the earliest. A SEND puts its
@@ -539,7 +559,8 @@ local-store memory that is busy or taken; p then stays until that thread has
 issued. Within one thread bundles issue in order.
 
 A bundle that reads three or more registers of one logical bank (counting both
-slots, and rb+1 of SAD) is illegal (error 2). An illegal bundle does not issue.
+slots, and rb+1 of SAD, and counting each operand, also two that name one
+register) is illegal (error 2). An illegal bundle does not issue.
 
 Result latencies, from the issue cycle to the cycle in which the write lands
 in the bank:
@@ -571,7 +592,8 @@ Error             Code   Cause
 ================  =====  ========================================================
 none              0      HALT
 opcode            1      illegal opcode in either slot
-bank reads        2      three or more reads of one logical bank
+bank reads        2      three or more reads of one logical bank, counting each
+                         operand, also two that name one register
 port              3      RECV without the pixel port or SEND without the result port
 transpose         4      TR1 row other than 0 with no filling buffer, or TR2 with none
 ================  =====  ========================================================
@@ -616,7 +638,12 @@ Where requests meet
      - they take effect in issue order; in one cycle they use one memory and
        cannot meet
    * - Two halt events waiting
-     - they cross one at a time, lowest thread first
+     - an event whose crossing has begun (also one raised while ``hresetn``
+       is low) arrives first; the waiting ones follow one at a time, lowest
+       thread first
+   * - The two slots of one bundle writing one register (SAD with LD, QUANT
+       or TR2 with LD)
+     - both writes land, and the one of the longer latency stays
 
 Resets
 ------
@@ -624,13 +651,16 @@ Resets
 ``rst_n`` (core). The core enters reset at the first rising edge of ``clk``
 after ``rst_n`` falls. From that edge ``pix_ready`` and ``res_valid`` are low,
 and a word that moved at that edge is lost with the rest of the core's state.
-The core leaves reset three to four ``clk`` cycles after ``rst_n`` rises. A core
+``pix_ready`` can be high from the third or fourth rising edge of ``clk`` after
+``rst_n`` rises. A core
 reset returns every thread to idle, the bank map and the port map to their reset
 state, empties both FIFOs and drops any waiting halt event, and leaves the
 register banks, local store, firmware and scaling memories as they were. While
 the core is in reset and until the AHB side has seen that it was, ``STATUS[8]``
-reads 1, every LAUNCH, FIRMWARE word 7 or SCALING word 7 write ends in ERROR
-with no effect, and a command that was waiting when the reset came is answered
+reads 1, and every LAUNCH, FIRMWARE word 7 or SCALING word 7 write ends in
+ERROR with no effect. A command that the core carried out just before its
+reset may end OKAY or ERROR: a line commit leaves the line written, and the
+launched thread is idle after the reset. A command not yet carried out ends in
 ERROR and is never executed. The other AHB registers stay readable. When the
 AHB side sees the core reset it sets its copies of ``STATUS``, ``BANK_MAP`` and
 ``PORT_MAP`` to their reset values. ``IRQ_PENDING``, ``IRQ_ENABLE`` and
@@ -646,15 +676,33 @@ delivered after ``hresetn`` rises. A transfer may start in the first cycle after
 ``hresetn`` rises. ``IRQ_PENDING``, ``IRQ_ENABLE`` and so ``IRQ_STATUS`` read 0
 in that cycle, and ``IRQ_STATUS`` stays 0 until software writes
 ``IRQ_ENABLE``. After release, the AHB side asks the core for its state, so
-that ``STATUS``, ``BANK_MAP`` and ``PORT_MAP`` are correct again within about 12
-``hclk`` cycles; a LAUNCH or line commit written meanwhile waits for that to
-finish.
+that ``STATUS``, ``BANK_MAP`` and ``PORT_MAP`` are correct again at most 8
+``hclk`` cycles after ``hresetn`` rises, with both clocks at their specified
+periods (6 cycles in simulation); a LAUNCH or line commit written meanwhile
+waits for that to finish.
 
 The reset sequence that the SoC must follow, with the clocks running, is
 given in the integration notes, section "Resets".
 
-Changes from release 1.0
+Changes between releases
 ------------------------
+
+Release 1.5 (revision 0x03) differs from releases 1.1 to 1.4 (revision 0x02)
+in three things that the ports show:
+
+- ``ID`` reads 0x56505503.
+- TR1 and TR2 take E_k and O_k exactly, in 17 bits. Releases 1.1 to 1.4
+  wrapped them to 16 bits, so a row whose pairs of values summed beyond
+  -32768..32767 came out wrong. An 8-bit residual block reaches such sums in
+  pass 2 once a row's mean is about 128 or more: a flat block of 255 gives
+  32640 (0x7F80) as value 0 of TR2 row 0, where revision 0x02 gave -128
+  (0xFF80). Blocks whose sums stay within 16 bits give the same results as
+  before.
+- A thread that runs straight issues a bundle every cycle whatever the other
+  threads fetch. In releases 1.1 to 1.4 the first bundle of a line could issue
+  one cycle late while the three other threads fetched. Only the timing
+  changes, and only to fewer stall cycles; the refetch after a jump has the
+  bound of "Fetch and timing of a thread", as before.
 
 Release 1.1 is a new layout of the block, whose base carries spare cells and
 the function of release 1.0, with a change of function made in its metal
@@ -667,7 +715,7 @@ ports show exactly what they show in release 1.1, ``ID`` included.
 
    * - Address
      - Release 1.0 (revision 0x01)
-     - Releases 1.1 and 1.2 (revision 0x02)
+     - Releases 1.1 to 1.4 (revision 0x02)
    * - 0x0000 ``ID``
      - reads 0x56505501
      - reads 0x56505502
