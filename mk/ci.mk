@@ -69,18 +69,20 @@ ci-2to1:
 	signoff run signoff/vpu-2to1.toml --early $(DERIVATIVE_BUILD)/placed.def -j $(NUM_CORES) --out $(CI_EARLY_2TO1_OUT)
 
 # The derivative's committed outline is the one that the outline script gives
-# on the strip's synthesized netlist, and each bad goal makes it fail
+# on the cell table of release 1.3's and 1.4's synthesis, from which it was
+# frozen, and each bad goal makes it fail
 OUTLINE_2TO1 = $(BUILD)/outline-self-test
-outline-self-test: $(SYNTH_DIR)/vpu.v
+OUTLINE_2TO1_CELLS = tests/cases/outline/release-1.4-cells.txt
+outline-self-test:
 	mkdir -p $(OUTLINE_2TO1)
-	$(DERIVATIVE_MAKE) BUILD=$(OUTLINE_2TO1) OUTLINE_CELLS=$(SYNTH_DIR)/cells_flat.txt \
+	$(DERIVATIVE_MAKE) BUILD=$(OUTLINE_2TO1) OUTLINE_CELLS=$(OUTLINE_2TO1_CELLS) \
 	  OUTLINE_FILE=$(OUTLINE_2TO1)/outline.mk outline-freeze > $(OUTLINE_2TO1)/freeze.log
 	grep -v '^# Generated' $(OUTLINE_2TO1)/outline.mk > $(OUTLINE_2TO1)/computed.txt
 	grep -v '^# Generated' flow/outline-$(DERIVATIVE).mk > $(OUTLINE_2TO1)/committed.txt
 	diff $(OUTLINE_2TO1)/computed.txt $(OUTLINE_2TO1)/committed.txt
-	@echo "PASS  the derivative's outline is the one computed from this netlist"
+	@echo "PASS  the derivative's outline is the one computed from its frozen cell table"
 	@for bad in tests/cases/outline/*.limits.toml; do \
-	  if python3 flow/outline.py $(SYNTH_DIR)/cells_flat.txt --output $(OUTLINE_2TO1)/bad.mk --aspect 2.0 --limits $$bad \
+	  if python3 flow/outline.py $(OUTLINE_2TO1_CELLS) --output $(OUTLINE_2TO1)/bad.mk --aspect 2.0 --limits $$bad \
 	    --liberty $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
 	    --lef $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef) \
 	    > $(OUTLINE_2TO1)/bad.log 2>&1; then echo "FAIL  $$bad: the outline script passed"; exit 1; fi; \
