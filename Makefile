@@ -104,10 +104,13 @@ $(STAMPS)/constraints: STAMP_SETTINGS = $(VPU_CLK_PERIOD)
 $(STAMPS)/constraints: $(VPU_SDC) $(wildcard constraints/*.sdc) FORCE
 	$(call content_stamp,rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc;)
 
+# Each layout keeps the pins of an earlier release, in a file that its plan names
+PIN_FILE = flow/pin_places$(if $(filter-out vpu,$(LAYOUT)),-$(LAYOUT)).tcl
+
 # A changed script restarts the flow at its stage. The flow's own makefile
 # would also restart a stage whose hook is newer than its database, so it is
 # told to take these files as old.
-FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/zones.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_places.tcl flow/scan_swap.tcl \
+FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/zones.tcl flow/floorplan.tcl flow/pins.tcl $(PIN_FILE) flow/scan_swap.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/stage_setup.tcl $(VPU_OUTLINE) $(VPU_PLAN)
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/spares.tcl flow/global_place_def.tcl flow/place_reports.tcl
 
