@@ -9,7 +9,11 @@ signed-off layout added S6 and S7, the metal-only change of release 1.1
 added E1 to E8, the power and area recovery of release 1.2 added P1 to
 P13, the 1.25 GHz grade of release 1.3 added G1 to G8, and the 2:1
 derivative of release 1.4 added D1 to D11: D1 to D5 from a reading of that
-job and its locked limits before filing, D6 to D11 found in the work. Each row gives the failing case, its
+job and its locked limits before filing, D6 to D11 found in the work. The RTL
+repair of release 1.5 added F1 to F4: F1 and F2 the faults it repairs, F3
+found in the work, and F4 from a reading of the changed RTL by a reviewer who
+had no part in it, with a standalone bench of the butterfly against exact
+C X C^T at 16 and 8 multipliers and a random four-thread bench of fetch. Each row gives the failing case, its
 severity, what was changed, and the bench run (``+test=NAME``) or flow run that
 covers it.
 
@@ -536,6 +540,45 @@ covers it.
        repair (``flow/post_cts.tcl``); the threshold stage ends with hold
        passes (``flow/vt_swap.tcl``), not yet seen to act.
      - run 013: sign-off ``electrical`` and ``slack`` of ``vpu-2to1``
+   * - F1
+     - An 8-bit residual block with row means of about 128 or more: the
+       butterfly wrapped E_k and O_k to 16 bits, so a pass-2 sum beyond
+       16 bits came out wrong (a flat block of 255 gave 0xFF80 for 0x7F80).
+     - serious
+     - Exact 17-bit sums with the multipliers kept at 16 x 14 (upper bits
+       against twice the coefficient, the coefficient in the addend for the
+       low bit); sat16 after each pass; revision 3.
+     - ``+test=transform_range``, ``ops``, ``random``, ``contention``,
+       ``workload``; the reviewer's butterfly bench (0 mismatches in about
+       35,000 rows and writes at each multiplier count)
+   * - F2
+     - Thread 0 runs 48 bundles straight while three threads fetch: the
+       round robin grants the three others in the first three cycles of a
+       line, and the first bundle of the next line issues a cycle late.
+     - minor
+     - At the last bundle of a line the thread asks for the line after the
+       next one; the line is kept only once the thread has left the buffer.
+     - ``+test=fetch_straight``
+   * - F3
+     - The line after a jump's target comes from the refetch, and with the
+       target at bundle 1 its request has three cycles: in
+       ``fetch_straight`` bundle 108 after the LOOP to 105 issued one cycle
+       late in five of twenty passes.
+     - minor
+     - None in the RTL: the interface counts that line in the refetch and
+       bounds it (first bundle of the line after the target within 10
+       cycles of the LOOP or JMP).
+     - ``+test=fetch_straight`` (bundle 108 held to that bound)
+   * - F4
+     - A one-cycle stall at the last bundle of a line in the cycle in which
+       its early line is granted: the line is dropped, the thread asks again
+       only from the next line's first bundle, and with the three other
+       threads granted first the first bundle of the line after that
+       issues a cycle late, in a straight run after the stall.
+     - minor
+     - Not repaired in release 1.5; the interface states the case.
+     - the reviewer's random fetch bench (trace of one run); no bench run
+       of the project
 
 The second reading left open, and the specification now settles, the unit
 latencies (4, 5 and 4 + 32 / ``NUM_MULT``) and the FIFO depths (8 words each).

@@ -500,7 +500,9 @@ At the last bundle of a line it already asks for the line after the next one,
 so a thread that runs straight through or loops inside one line issues a
 bundle every cycle when nothing else stalls it, whatever the other threads
 fetch. A firmware line commit takes the memory for one cycle and can delay
-such a line by that cycle.
+such a line by that cycle. A thread that stalls at the last bundle of a line
+may lose that early request; it then asks from the first bundle of the next
+line, and the first bundle of the line after that can issue one cycle late.
 
 A taken LOOP or JMP whose target lies in neither line that the thread holds
 costs a refetch of the target's line and then of the line after it. With the
