@@ -17,11 +17,14 @@ estimate_parasitics -placement
 # within half a buffer of the latest zone. The target is that zone's mean
 # before any padding: taken afresh each round, it rose with every buffer
 # that overshot, and the late zones were padded too, 25 ps more insertion.
+# A zone may need up to ten buffers: the derivative's zone A holds only the
+# core-side crossing and reset flops, whose tap stood 138 ps ahead, and six
+# rounds left its crossing flops 55 ps early for the port-register check.
 set pad_master BUFx12f_ASAP7_75t_SL
 set pad_cells {}
 set taps [get_cells clock_tap_*]
 unset_dont_touch $taps
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 12} {incr round} {
   foreach name $zone_names {
     set flops {}
     foreach sink [tree_sinks [$block findNet clock_zone_$name]] {
