@@ -7,8 +7,8 @@ frame-buffer DMA, the result port on the south edge facing the entropy coder,
 and AHB-Lite, the interrupt, clocks, resets and scan on the west edge. The SoC
 places four copies. These notes give what is needed to place, power, clock and
 test the block. Its behaviour at the ports and registers is in the
-Haridwar-VPU interface document. The figures below come from run 011, the
-release 1.3 run (runs/), unless they are given as an earlier release's.
+Haridwar-VPU interface document. The figures below come from run 014, the
+release 1.5 run (runs/), unless they are given as an earlier release's.
 
 Pins
 ----
@@ -65,8 +65,8 @@ stand in groups of three (two ``VSS``, one ``VDD``) every 8.33 um, a sixth of
 the assumed bump pitch, and the SoC connects to them from its bumps.
 
 The static drop figure of the block (2.45% on ``VDD`` and 2.51% on ``VSS``
-of the 0.63 V supply at SS at 800 ps in run 011, and 2.33% and 2.38% at
-889 ps, as in releases 1.0 to 1.2) assumes the
+of the 0.63 V supply at SS at 800 ps in run 014, and 2.33% and 2.39% at
+889 ps) assumes the
 following bumps over the block, each a 16 um pad on a 50 um grid per rail and
 fed as four points along every M9 strap of its rail under the pad:
 
@@ -125,12 +125,12 @@ block's boundary in functional use.
 
 Insertion delay of ``clk`` from the pin to the registers and macro clock pins,
 with extracted parasitics and the 5% late derate, from the hand-off clock
-reports of run 011. The pin has no driver in these reports, since the SoC
+reports of run 014. The pin has no driver in these reports, since the SoC
 brings its own. With the BUFx4 driver of the port budgets, as the block's own
-clock check times it, the slow figures are about 16 ps higher (336 ps at
+clock check times it, the slow figures are about 17 ps higher (320 ps at
 most, against the specification's 350 ps). The skew over the flops and macro
-clock pins is 64 ps at the slow corner either way, against the
-specification's 80 ps. The tree does not depend on the period, so these
+clock pins is 52 ps at the slow corner in these reports and 51 ps in the
+block's own check, against the specification's 80 ps. The tree does not depend on the period, so these
 figures hold at 889 ps too.
 
 .. list-table::
@@ -142,33 +142,35 @@ figures hold at 889 ps too.
      - Typical (ps)
      - Fast (ps)
    * - flops
-     - 10,409
-     - 256.1 to 319.8
-     - 199.9 to 249.7
-     - 170.1 to 214.3
+     - 10,465
+     - 251.2 to 302.8
+     - 194.3 to 237.8
+     - 163.9 to 203.7
    * - register banks
      - 32
-     - 267.8 to 288.3
-     - 206.1 to 224.1
-     - 174.2 to 192.8
+     - 255.1 to 279.1
+     - 195.9 to 219.4
+     - 165.2 to 188.8
    * - local store
      - 4
-     - 274.0 to 277.4
-     - 216.7 to 219.1
-     - 186.8 to 188.6
+     - 254.3 to 265.9
+     - 198.2 to 206.3
+     - 168.8 to 175.1
    * - firmware memory
      - 1
-     - 259.2
-     - 201.2
-     - 170.7
+     - 265.3
+     - 205.4
+     - 174.0
    * - scaling memory
      - 1
-     - 292.9
-     - 232.6
-     - 201.4
+     - 272.0
+     - 214.0
+     - 183.8
 
 The macro clock pins are placed ahead of the flops beside them on purpose
-(Haridwar-VPU specification, section "Clock tree"). The abstract macros
+(Haridwar-VPU specification, section "Clock tree"). In run 014 the firmware
+and scaling memories' pins came out only 0.5 and 12.0 ps ahead of their
+flops at the slow corner, against the 20 ps aimed for. The abstract macros
 carry no internal clock latency, so these figures stop at the macro clock
 pins and are estimates.
 
@@ -185,8 +187,8 @@ Core reset alone (``rst_n``):
 #. Keep ``clk`` running. ``rst_n`` may fall at any time; it is synchronized
    inside, and the streaming ports stop at the next ``clk`` edge.
 #. Hold ``rst_n`` low for at least four ``clk`` cycles.
-#. Release ``rst_n`` at any time. The core leaves reset three to four ``clk``
-   cycles later. AHB commands to the core end in ERROR until the AHB side
+#. Release ``rst_n`` at any time. ``pix_ready`` can be high from the third or
+   fourth rising edge of ``clk`` after ``rst_n`` rises. AHB commands to the core end in ERROR until the AHB side
    has seen the reset, after which a LAUNCH is accepted again.
 
 AHB reset alone (``hresetn``):
@@ -238,9 +240,11 @@ next to its pin and every output comes from one.
 Scan
 ----
 
-Scan is full: 10,724 scan flops in 12 chains between ``scan_in[n]`` and
-``scan_out[n]``. The kit's scan flop (SDFHx1) has only an inverting output, so
-a chain of an odd number of flops inverts.
+Scan is full: 10,876 scan flops in 12 chains between ``scan_in[n]`` and
+``scan_out[n]``, as the scan checks of the release 1.5 layouts read them
+(run 014). The kit's scan flop (SDFHx1) has only an inverting output, so a
+chain of an odd number of flops inverts. The strip and the 2:1 derivative
+have the same chain lengths.
 
 .. list-table::
    :header-rows: 1
@@ -249,14 +253,14 @@ a chain of an odd number of flops inverts.
      - Length (flops)
      - Polarity
    * - 0
-     - 894: 410 ``hclk`` flops, the lockup latch, 484 ``clk`` flops
-     - non-inverting
-   * - 1 to 7
-     - 894
-     - non-inverting
-   * - 8 to 11
-     - 893
+     - 907: 410 ``hclk`` flops, the lockup latch, 497 ``clk`` flops
      - inverting
+   * - 1 to 3
+     - 907
+     - inverting
+   * - 4 to 11
+     - 906
+     - non-inverting
 
 The protocol:
 
@@ -277,8 +281,7 @@ The protocol:
   together could catch an unknown value across them.
 - ``scan_en`` must be 0 in functional use.
 
-The project's scan shift simulation (``make checks``, and ``make checks-eco``
-for the changed layout) shifts a random pattern through every chain of the
+The project's scan shift simulation (``make checks``) shifts a random pattern through every chain of the
 routed netlist at 5 ns and gives the polarities above.
 
 Hand-off views
@@ -340,58 +343,56 @@ a small top and times it against the routed block, flat, with that corner's
 libraries and one shared SDC: the ``func`` port budgets with the block's 5%
 derates and no driving cell. The budgets count from the port reference that
 each corner's clock report names (the register nearest the mean clock
-arrival; at the slow corner 255.2 ps early and 291.4 ps late for ``clk``,
-55.4 and 66.8 ps for ``hclk``). Worst slack per port group, and the range of
+arrival; at the slow corner 239.0 ps early and 276.2 ps late for ``clk``,
+55.9 and 67.5 ps for ``hclk``). Worst slack per port group, and the range of
 clock-to-output delay, in ps as model / block, with the largest difference of
-the three corners (run 011, at 800 ps):
+the three corners (run 014, at 800 ps):
 
 ===============================  ====================  =============  ===============  ===============  ==================
 Group                            Quantity              slow           typical          fast             Largest difference
 ===============================  ====================  =============  ===============  ===============  ==================
-``pix_*``                        input setup           68.4 / 68.4    132.6 / 132.6    168.0 / 168.0    0.0
-``pix_*``                        input hold            79.9 / 79.9    46.9 / 46.9      26.2 / 26.2      0.0
-``pix_*``                        output setup          36.7 / 36.9    123.3 / 123.4    171.9 / 171.9    0.2
-``pix_*``                        output hold           197.7 / 198.1  144.5 / 144.7    113.5 / 113.8    0.4
-``pix_*``                        clock to output, min  499.0 / 499.5  382.6 / 382.8    317.8 / 318.0    0.5
-``pix_*``                        clock to output, max  588.5 / 588.3  446.0 / 445.9    368.3 / 368.2    0.2
-``res_*``                        input setup           46.9 / 46.9    152.5 / 152.5    208.2 / 208.2    0.0
-``res_*``                        input hold            70.3 / 70.3    46.5 / 46.5      29.6 / 29.6      0.0
-``res_*``                        output setup          46.5 / 46.7    149.9 / 149.9    207.5 / 207.6    0.2
-``res_*``                        output hold           46.7 / 46.7    29.7 / 29.7      19.0 / 19.0      0.0
-``res_*``                        clock to output, min  348.1 / 348.1  267.8 / 267.8    223.2 / 223.3    0.1
-``res_*``                        clock to output, max  648.7 / 648.5  489.5 / 489.4    402.7 / 402.6    0.2
-``ahb_*``, ``irq``, ``hresetn``  input setup           921.8 / 921.8  1054.8 / 1054.8  1128.5 / 1128.5  0.0
-``ahb_*``, ``irq``, ``hresetn``  input hold            25.2 / 25.2    12.5 / 12.5      6.8 / 6.8        0.0
-``ahb_*``, ``irq``, ``hresetn``  output setup          821.6 / 822.2  984.0 / 984.5    1076.1 / 1076.5  0.6
-``ahb_*``, ``irq``, ``hresetn``  output hold           87.1 / 87.2    57.0 / 57.1      39.4 / 39.4      0.1
-``ahb_*``, ``irq``, ``hresetn``  clock to output, min  163.9 / 163.9  118.4 / 118.4    92.7 / 92.7      0.0
-``ahb_*``, ``irq``, ``hresetn``  clock to output, max  603.8 / 603.2  429.1 / 428.6    330.6 / 330.2    0.6
-``scan_*``                       input setup           371.6 / 371.6  438.1 / 438.1    479.9 / 479.9    0.0
-``scan_*``                       input hold            32.5 / 32.5    17.2 / 17.2      9.3 / 9.3        0.0
-``scan_*``                       output setup          246.2 / 246.4  372.0 / 372.1    441.9 / 441.9    0.2
-``scan_*``                       output hold           115.3 / 115.5  73.0 / 73.2      46.7 / 46.9      0.2
-``scan_*``                       clock to output, min  416.7 / 416.9  311.2 / 311.3    251.0 / 251.1    0.2
-``scan_*``                       clock to output, max  618.9 / 618.8  437.3 / 437.2    338.3 / 338.3    0.1
-``rst_n``                        input setup           783.1 / 783.1  788.8 / 788.8    791.5 / 791.5    0.0
+``pix_*``                        input setup           111.7 / 111.7  175.4 / 175.4    206.5 / 206.5    0.0
+``pix_*``                        input hold            79.9 / 79.9    48.0 / 48.0      29.4 / 29.4      0.0
+``pix_*``                        output setup          67.9 / 68.5    142.0 / 142.4    183.1 / 183.4    0.6
+``pix_*``                        output hold           168.3 / 168.7  121.8 / 121.8    95.0 / 95.0      0.4
+``pix_*``                        clock to output, min  454.5 / 454.9  346.3 / 346.3    286.9 / 286.9    0.4
+``pix_*``                        clock to output, max  541.1 / 540.5  414.4 / 414.0    346.1 / 345.7    0.6
+``res_*``                        input setup           62.4 / 62.4    168.1 / 168.1    221.0 / 221.0    0.0
+``res_*``                        input hold            78.4 / 78.4    50.9 / 50.9      37.3 / 37.3      0.0
+``res_*``                        output setup          82.9 / 83.2    176.6 / 176.8    230.7 / 230.7    0.3
+``res_*``                        output hold           41.3 / 41.3    24.0 / 24.1      12.6 / 12.7      0.1
+``res_*``                        clock to output, min  327.5 / 327.5  248.5 / 248.6    204.5 / 204.6    0.1
+``res_*``                        clock to output, max  596.1 / 595.8  449.9 / 449.7    368.5 / 368.4    0.3
+``ahb_*``, ``irq``, ``hresetn``  input setup           751.7 / 751.7  933.2 / 933.2    1035.9 / 1035.9  0.0
+``ahb_*``, ``irq``, ``hresetn``  input hold            30.4 / 30.4    14.9 / 14.9      7.9 / 7.9        0.0
+``ahb_*``, ``irq``, ``hresetn``  output setup          862.5 / 863.0  1015.4 / 1015.8  1099.5 / 1099.8  0.5
+``ahb_*``, ``irq``, ``hresetn``  output hold           85.4 / 85.4    56.2 / 56.2      38.6 / 38.6      0.0
+``ahb_*``, ``irq``, ``hresetn``  clock to output, min  162.9 / 162.9  118.1 / 118.1    92.5 / 92.5      0.0
+``ahb_*``, ``irq``, ``hresetn``  clock to output, max  563.3 / 562.9  398.2 / 397.8    307.7 / 307.4    0.5
+``scan_*``                       input setup           377.6 / 377.6  425.0 / 425.0    452.1 / 452.1    0.0
+``scan_*``                       input hold            16.2 / 16.2    11.4 / 11.4      5.0 / 5.0        0.0
+``scan_*``                       output setup          175.3 / 175.7  265.5 / 266.2    314.7 / 315.3    0.7
+``scan_*``                       output hold           100.9 / 100.9  66.4 / 66.4      46.0 / 46.0      0.0
+``scan_*``                       clock to output, min  387.1 / 387.1  290.8 / 290.9    237.9 / 237.9    0.0
+``scan_*``                       clock to output, max  673.7 / 673.3  531.0 / 530.3    454.4 / 453.9    0.7
+``rst_n``                        input setup           779.9 / 779.9  786.5 / 786.5    790.7 / 790.7    0.0
 ===============================  ====================  =============  ===============  ===============  ==================
 
-Every port group agrees within 0.6 ps, and every port within 1.1 ps but one.
-The slow model's clock-to-output arc of ``ahb_hrdata[10]`` reads 5.1 ps
-later than the block (3.9 ps typical, 3.2 ps fast): the model writer chose
-that arc's load points at 0.78 and 5.76 fF, and the straight line between
-them lies above the block's delay at the top's 4.78 fF. The model is
-pessimistic there, which is safe, and the comparison lists it as understood
-(design review G8). The other differences at the outputs come from the
+Every port group agrees within 0.7 ps, and every port within 0.71 ps
+(``scan_out[10]``, typical). The differences at the outputs come from the
 reference: a ``-reference_pin`` earns the block a little clock reconvergence
 credit at its outputs that a number in the top's SDC cannot carry. Every
-input check agrees exactly.
+input check agrees exactly. In release 1.3's models the clock-to-output arc
+of ``ahb_hrdata[10]`` read up to 5.1 ps late for the model writer's choice of
+load points; no arc of run 014's models differs by more than 0.71 ps.
+
 Two points matter to the SoC:
 
 - ``rst_n`` reaches only the set and clear pins of the two reset synchronizer
   stages, and the block bounds it to one core period with clock latency
   ignored. The models hold that bound as a setup check of ``rst_n`` against
-  ``clk`` that counts no clock latency inside the block: 16.9, 11.2 and
-  8.5 ps at the slow, typical and fast corners, the input buffer's delay plus
+  ``clk`` that counts no clock latency inside the block: 20.1, 13.5 and
+  9.3 ps at the slow, typical and fast corners, the input buffer's delay plus
   the synchronizer's recovery time. Release 1.2, whose ``rst_n`` input
   buffer was an HB1 delay cell, had 61.5, 38.8 and 26.5 ps. The SoC bounds
   ``rst_n`` the same way, ``set_max_delay 800 -ignore_clock_latency`` (889
@@ -405,9 +406,9 @@ Two points matter to the SoC:
   read ``rst_n`` that much optimistic: with those views, bound ``rst_n`` to
   668, 714 and 737 ps at the three corners instead of 889 ps.
 - Without any derate on either side (a second run of the same comparison)
-  the models' input checks read 4 to 40 ps worse than the block per port
-  group, 40 ps at the worst port (``ahb_hready``, input setup, slow
-  corner), and ``rst_n`` 1.4 to 2.9 ps worse. The models keep the block's 5%
+  the models' input checks read 0.8 to 30.6 ps worse than the block per port
+  group, 30.6 ps at the worst port (``hresetn``, input setup, slow
+  corner), and ``rst_n`` 0.8 to 1.5 ps worse. The models keep the block's 5%
   derates inside their input checks but carry none on their output arcs, so
   the SoC must derate the block instance by 5%, as the block itself is timed,
   or its outputs read about 5% optimistic. The comparison accepts the
@@ -489,8 +490,8 @@ die, and the timing arcs of the views, which come from its own layout.
 The pixel and result pins stand over zone E, the east 44 um of the block,
 where the FIFOs are; the east edge has no pins. The flow places the pins
 within their planned stretches, and the abstract LEF
-(build/vpu-2to1/handoff/vpu.lef) holds every position. A later layout of
-the derivative is to keep them. The supply pins are the derivative's M9
+(build/vpu-2to1/handoff/vpu.lef) holds every position. Release 1.5's layout
+of the derivative places every pin where release 1.4's layout has it. The supply pins are the derivative's M9
 straps, and the static drop figure assumes the SoC's bumps on the same
 50 um grids as for the strip, centred on this die (15 ``VDD`` and 8 ``VSS``
 bumps).
@@ -502,18 +503,42 @@ bumps).
      - Release
      - Layout, sign-off configuration
    * - 4:1 strip, 1.125 GHz (889 ps)
-     - 1.3 and 1.4 (the same layout)
+     - 1.5 (1.3 and 1.4 in release 1.4's function)
      - ``build/flow``, ``signoff/vpu.toml``
    * - 4:1 strip, 1.25 GHz (800 ps)
-     - 1.3 and 1.4 (the same layout)
+     - 1.5 (1.3 and 1.4 in release 1.4's function)
      - ``build/flow``, ``signoff/vpu-1g25.toml``
    * - 2:1, 1.125 GHz (889 ps)
-     - 1.4
+     - 1.5 (1.4 in release 1.4's function)
      - ``build/vpu-2to1``, ``signoff/vpu-2to1.toml``
 
 The derivative is not signed off at 800 ps, and its views are written for
 889 ps. Its own port slacks and arcs are in its hand-off comparison
-(build/vpu-2to1/handoff/compare_timing.txt) and in run 013.
+(build/vpu-2to1/handoff/compare_timing.txt) and in run 014.
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 is a new layout, in all layers, of both the strip and the 2:1
+derivative, with the function of revision 3 (interface document, "Changes
+between releases"). Each drops into the place of its release 1.4 layout: the
+outline, the pins with their layers, places and order, the supplies, the M8
+and M9 straps and the bump points are unchanged.
+
+What the SoC sees change:
+
+- ``ID`` reads 0x56505503.
+- Transform results are exact for every block. Blocks whose butterfly sums
+  passed 16 bits, such as 8-bit residual blocks with row means of about 128
+  or more, came out wrong in releases 1.1 to 1.4.
+- A thread running straight through its firmware no longer loses an issue
+  cycle at a line boundary while the three other threads fetch, so result
+  words of such a thread can arrive a cycle sooner. No latency of the
+  interface grows.
+- The scan chains hold 10,876 flops, 906 or 907 in each chain, with chains
+  0 to 3 inverting (table above). Release 1.4 had 10,820, 901 or 902 in each
+  chain, and a tester program must shift the new lengths.
+- The port slacks, arcs and figures of this page are those of run 014.
 
 Changes from release 1.2
 ------------------------

@@ -29,7 +29,9 @@ it, 75,000 synthesized cells. The RTL was frozen at commit ``678bf91``
 with ``NUM_MULT`` = 16, after the first synthesis (44,610 cells, 89% of the
 plan) and the first routed layout. A later change of
 the RTL needs a reason from a report, a review or a failing test, and is
-recorded in runs/.
+recorded in runs/. The last one, for release 1.5, made the transform's
+butterfly sums exact and the straight-line fetch free of lost cycles
+(runs/014-release-1.5.rst).
 
 Units
 -----
@@ -171,6 +173,17 @@ outputs of O), so it takes 2 phases at 16 multipliers and 4 at 8, and each
 phase adds one cycle to the 4 cycles of operand, add/subtract and the two
 multiply stages. ``NUM_MULT`` is 8 or 16, where 32 divides evenly.
 
+The sums E_k and O_k of a row need 17 bits, while the multipliers are 16 x 14
+bits (radix-4 Booth, with the coefficient side kept as registered digits). A
+sum is carried as its upper 16 bits and its lowest bit: the multiplier takes
+the upper bits against twice the coefficient, and the coefficient itself
+enters the multiplier's addend when the lowest bit is set, so the product is
+exact at the same rate and latency. The first multiplier of each lane also
+adds the pass's rounding constant. Twice the largest coefficient (178) needs
+five Booth digits, so the eight multipliers that serve only the transform take
+five, and the eight that also quantize keep their seven. A lane sum fits 26
+bits, and each pass saturates its rounded shift to 16 bits.
+
 Transpose buffers
 ~~~~~~~~~~~~~~~~~
 
@@ -208,10 +221,26 @@ Fetch
 ~~~~~
 
 The firmware memory reads one 256-bit line per cycle for the threads that need
-one, in round-robin order. Each thread holds its current line and a prefetched
-next line, so it can issue every cycle while it runs straight or loops inside a
-line. A jump or loop into another line costs a refetch. A firmware line commit
-takes the memory for one cycle and the displaced fetch is retried.
+one, in round-robin order, so a thread that keeps asking is granted within
+four cycles. Each thread holds its current line and its next line in two
+buffers. A line arrives in its buffer at the end of the cycle after its grant,
+and its first bundle can issue one cycle later, so a thread that asked for its
+next-but-one line only once inside the next line had three cycles in which to
+be granted, and lost a cycle when the three other threads were granted first.
+A thread therefore already asks at the last bundle of its line, for the line
+after the next one, into the buffer that it is reading. That line is written
+into the buffer only if the thread has moved to the next line by the time it
+arrives, and is dropped otherwise (a stall or a loop back inside the line),
+so the old line stays usable. The request then spans four cycles, and a
+thread that runs straight or loops inside a line issues every cycle. After a
+drop the thread asks again only from the next line's first bundle, so a
+stall at a line's last bundle can still cost a cycle one line later (design
+review F4). A loop
+whose last bundle is the last of its line reads, and drops, one line in each
+turn. A jump or loop into another line costs a refetch of the target's line
+and then of the next one, at most 10 cycles to the first bundle of the next
+line. A firmware line commit takes the memory for one cycle and the displaced
+fetch is retried.
 
 Clocks and resets
 -----------------
@@ -242,8 +271,11 @@ handshake. After its own reset each side accepts a request only once it has
 seen it low, with one exception: after ``hresetn`` the AHB side accepts a
 halt-event request that is already high, since an event raised during the AHB
 reset waits in the core domain and must still be delivered (case S2). The core
-holds its in-reset status as a level until the AHB side has seen it, so a
-command that crossed a core reset is answered ERROR and never also executed.
+holds its in-reset status as a level until the AHB side has seen it. A command
+that the core carried out just before its reset may end OKAY or ERROR, since
+its answer races the reset's own crossing: a line commit leaves the line
+written, and the launched thread is idle after the reset. A command not yet
+carried out ends in ERROR and is never executed.
 
 Clock gates are ICG cells behind ``vpu_clock_gate``, one for each unit and each
 thread's state, with the test enable on ``scan_en``. State that changes only at
@@ -383,9 +415,10 @@ Clock tree
 ~~~~~~~~~~
 
 The clock enters at the middle of the west edge and runs east on a buffered
-trunk on M6/M7, tapped into a regional tree for each zone. The trunk has the
-default width, since the kit's width table holds no double width on these
-layers. An early zone's tap is followed by padding buffers, one at a time
+trunk on M6/M7, tapped into a regional tree for each zone. The kit's width
+table holds no double width on these layers, so the trunk's nets take a
+non-default rule of 0.16 um width and 0.072 um spacing on M6 and M7, and the
+router tapers them to the least width at their pins. An early zone's tap is followed by padding buffers, one at a time
 until its mean arrival on the placed tree is within 7 ps of the latest
 zone's.
 
@@ -473,7 +506,7 @@ spare plan, and it is built and signed off at the specification's 889 ps. The
 strip stays the product for the 4:1 slot, at both grades. Both layouts run
 the same scripts: each reads its own plan (``flow/plan/vpu.plan`` and
 ``flow/plan/vpu-2to1.plan``), which gives the zones, the macro rows, the pin
-edges, the spare clusters and the scan chains, and ``make LAYOUT=vpu-2to1``
+file, the pin edges, the spare clusters and the scan chains, and ``make LAYOUT=vpu-2to1``
 selects it.
 
 Outline
@@ -578,9 +611,11 @@ along the north edge from x = 254.4 to 260.7 um, the 66 ``res_`` pins on M5
 along the south edge from x = 220.3 to 227.7 um, each in a stretch of zone E
 that no local-store memory covers, and ``clk`` on M4 at the middle of the
 west edge (y = 66.97 um), with the AHB, reset, interrupt and scan pins along
-the rest of that edge. The flow places them from the plan's edges and
-stretches. The derivative's abstract view records them, and a later layout
-of the derivative is to keep them, as the strip keeps release 1.1's.
+the rest of that edge. Release 1.4's layout placed them from the plan's
+edges and stretches; from release 1.5 the plan names a pin file written from
+that layout (``flow/pin_places-vpu-2to1.tcl``, by ``scripts/pin_places.py``),
+so every later layout of the derivative keeps each pin where release 1.4 has
+it, as the strip keeps release 1.1's.
 
 Power grid
 ~~~~~~~~~~
@@ -848,19 +883,20 @@ moves, so only the metal layers change.
 Revisions and the metal-only change
 -----------------------------------
 
-The repository holds one RTL, at the function of the newest release. The
-macro ``VPU_REVISION`` (default 2) gives the revision of the function, which
-is ``ID[7:0]``, and switches the register added since: at revision 1 the word
-at 0x001C is not decoded and its read term is 0, so that the function at the
-ports is that of release 1.0.
+The repository holds one RTL, at the function of the newest release,
+revision 3. The macro ``VPU_REVISION`` (default 3) gives ``ID[7:0]`` and
+switches the register added at revision 2: at revision 1 the word at 0x001C is
+not decoded and its read term is 0. The transform and fetch of revision 3 are
+not switched, so a build at revision 1 or 2 has them too.
 
-The block of release 1.2 is a layout of revision 2 in all layers, with its
-spare cells, signed off as ``vpu``. The metal-only change from revision 1 to
-revision 2, with which release 1.1 was made, stays in the flow as a tested
-stage: a base of revision 1 is built by the same scripts (``build/eco-base``),
-the change is made on it (``build/eco``), and it is signed off as ``vpu-eco``,
-whose ``frozen`` check holds it to that base. CI rebuilds and checks it on
-every landing. Release 1.1 itself is built from its release commit.
+Release 1.1 was made from a base of revision 1 by a change in its metal
+layers, and up to release 1.4 that change stayed in the flow as a tested
+stage, signed off as ``vpu-eco`` with a ``frozen`` check that holds it to its
+base. Release 1.5 is laid out again in all layers, so it needs no such
+change. The change's scripts, patch, configuration and make targets stay in
+the tree, outside ``make signoff`` and CI, and run at release 1.4's commit
+``6b1939a``, where a base of revision 1 is built by the same scripts
+(``build/eco-base``) and the change is made on it (``build/eco``).
 
 The change is a chain of scripted stages on the routed base database (make
 ``eco-change``):

@@ -38,11 +38,26 @@ Releases
        four copies of the head select, the SAD request stage on the free
        clock, setup repair with the delay cells barred, gate copies near
        their registers, port paths kept at their threshold
+   * - 1.4
+     - 6b1939a
+     - 013
+     - the 2:1 derivative at 889 ps, a second layout of release 1.3's RTL;
+       the floorplan as a plan of each layout; the strip unchanged
+   * - 1.5
+     - d4e08e7
+     - 014
+     - revision 3: exact 17-bit transform sums and a straight-line fetch
+       without lost cycles, both layouts laid out again in all layers; the
+       metal-only change leaves the build
 
-Releases 1.1 and 1.2 serve the 1.125 GHz part and release 1.3 both grades.
+Releases 1.1 and 1.2 serve the 1.125 GHz part, release 1.3 both grades, and
+releases 1.4 and 1.5 both grades and the 2:1 slot.
 A release is rebuilt from its commit: ``git checkout COMMIT`` and ``make
-signoff``. Release 1.4 is rebuilt with the locked files beside the
-checkout, and sign-off compares its lock. The lock now also holds the
+signoff``. Release 1.5 is rebuilt with the locked files beside the
+checkout, and sign-off compares its lock. Release 1.4 was rebuilt the same
+way, against the lock as it then stood; the lock has since changed (the
+cell figure and six case files), so at 6b1939a sign-off's lock check now
+fails and its other checks stand as run 013 recorded them. The lock now also holds the
 1.25 GHz grade's and the derivative's limits, which the commits of releases
 1.1 to 1.3 do not all have, so those three are rebuilt in a checkout with no
 lock beside it: their own limits files are in their commits, and the lock
@@ -450,3 +465,27 @@ Each run has a short record beside this table.
      - 0
      - 8,743 (``vpu-2to1``), 9,138 (strip)
      - 013-derivative-2to1.rst
+   * - 014a
+     - 70a9301
+     - GDS, clean clone, ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF
+       PASS under ``vpu`` and ``vpu-1g25``, SIGNOFF FAIL under ``vpu-2to1``
+       (``clocks``: a crossing flop 54.7 ps before the clock's mean)
+     - +19.8 at 800 ps, +108.8 at 889 ps (strip), +24.0 (derivative, flow)
+     - 0
+     - +7.0 (strip, sign-off, FF)
+     -
+     - 0
+     - 9,385.5 (strip)
+     - 014-release-1.5.rst
+   * - 014
+     - d4e08e7
+     - GDS, the derivative rebuilt from the tree in the same clone: SIGNOFF
+       PASS under ``vpu-2to1`` (28 passed), the strip byte for byte
+       unchanged; every own check and both layouts' views passed
+     - +32.0 (``vpu-2to1``), +108.8 and +19.8 (strip) (sign-off)
+     - 0
+     - +3.3 (``vpu-2to1``), +7.0 (strip) (sign-off, FF)
+     -
+     - 0
+     - 8,879.5 (``vpu-2to1``), 9,385.5 (strip)
+     - 014-release-1.5.rst

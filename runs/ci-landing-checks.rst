@@ -250,3 +250,16 @@ came in with 3951033, after that run. A clean clone of 6b1939a, which has
 every target above, passed in 23 min 29 s (exit 0, no ``FAIL`` line) while
 the release build of that commit ran its layouts beside it; over the
 20-minute aim, as before, with the metal-only change the longest chain.
+
+Release 1.5
+-----------
+
+Release 1.5 takes the metal-only change out of CI, since the relaid layouts
+no longer need it, and with it the bench at revision 1; the outline self-test
+reads the cell table that the derivative's outline was frozen from. A clean
+clone of 70a9301 with an empty HOME passed in 10 min 9 s (exit 0, no
+``FAIL`` line; both mutant draws passed), at ``nice`` 5 while the clean
+build of the release ran its layouts and sign-off beside it, so the figure
+is an upper bound for that commit. A clean clone of d4e08e7, whose only
+later change is in the clock-tree stage, which CI does not reach, passed in
+10 min 14 s in the same way.
