@@ -32,10 +32,10 @@ strip's zones in the same order, each a column of the full height.*
 
 ## Targets
 
-The figures are run 014's: `make signoff` in a working tree of this RTL and
-these scripts with the lock beside it, which signs off the strip with
-`signoff/vpu.toml` (889 ps) and `signoff/vpu-1g25.toml` (800 ps) and the
-derivative with `signoff/vpu-2to1.toml`.
+The figures are run 014's, from a clean clone with the lock beside it (see
+Status): sign-off of the strip with `signoff/vpu.toml` (889 ps) and
+`signoff/vpu-1g25.toml` (800 ps), and of the derivative with
+`signoff/vpu-2to1.toml`.
 
 | Target | Limit | Strip at 800 ps | Strip at 889 ps | 2:1 derivative at 889 ps |
 | --- | --- | --- | --- | --- |
@@ -53,7 +53,7 @@ derivative with `signoff/vpu-2to1.toml`.
 | Starting utilization (own check at the floorplan) | 52% | 53.3% | the same | 53.0% |
 | Die area | <= 35,720 um2 | 35,720 um2 (375.84 x 95.04 um) | the same | 35,522 um2 (265.248 x 133.920 um) |
 | Die aspect, width over height | 4:1 strip; 1.9 to 2.1 for the derivative | 3.95 | the same | 1.98 |
-| Pins, edges and layers | `pix_` north, `res_` south, the rest west; M5 north and south, M4 west | release 1.1's pins; abstract and DEF agree pin for pin (`make handoff-compare`) | the same | placed by the flow from its plan; abstract and DEF agree pin for pin |
+| Pins, edges and layers | `pix_` north, `res_` south, the rest west; M5 north and south, M4 west | release 1.1's pins; abstract and DEF agree pin for pin (`make handoff-compare`) | the same | release 1.4's pins, from its layout (`flow/pin_places-vpu-2to1.tcl`); abstract and DEF agree pin for pin |
 | Standard cells at synthesis (sign-off's count) | about 50,000 planned; at most 75,000 | 46,891 | the same | 47,176 (synthesized at 889 ps) |
 | SAD, cycles per 16x16 candidate | <= 32 | 32 | 32 | 32 |
 | Transform cycles x multipliers | <= 512 | 32 x 16 = 512 (64 x 8 in the 8-multiplier bench) | the same | 32 x 16 = 512 |
