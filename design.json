@@ -16,17 +16,17 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=regs_revision3 +revision=3",
+      "+test=regs +revision=3",
       "+test=ops",
       "+test=exchange",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=core_reset_revision3",
-      "+test=ahb_reset_revision3",
+      "+test=core_reset",
+      "+test=ahb_reset",
       "+test=contention",
       "+test=workload",
       "+test=hazards",
-      "+test=events_revision3",
+      "+test=events",
       "+test=corners"
     ]
   },

@@ -1949,9 +1949,6 @@ CASES.append(case_fetch_lines)
 CASES.append(case_fetch_straight)
 CASES.append(case_transform_range)
 
-# Cases with parts that differ by revision, written again for revision 3
-REVISED_CASES = [case_regs, case_core_reset, case_ahb_reset, case_events]
-
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the bench's scripts and expected data.")
@@ -1963,11 +1960,6 @@ def main():
     os.makedirs(folder, exist_ok=True)
     for builder in CASES:
         for scenario in builder():
-            scenario.save(folder)
-    Scenario.revisions = (3,)
-    for builder in REVISED_CASES:
-        for scenario in builder():
-            scenario.name += "_revision3"
             scenario.save(folder)
 
 

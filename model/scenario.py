@@ -66,11 +66,9 @@ class Scenario:
         self.op("NOTE", number)
 
     # Revisions
-    # The bench is built for one revision, and a script serves several: ops
-    # under a REVISION line run only in a bench of that revision. The scripts
-    # that the specification keeps serve revisions 1 and 2; revision 3 gets
-    # copies of the cases that hold revised parts (make_cases).
-    revisions = (1, 2)
+    # The bench is built for one revision, and a script serves every one: ops
+    # under a REVISION line run only in a bench of that revision.
+    revisions = REVISIONS
 
     @contextmanager
     def only_revision(self, revision):

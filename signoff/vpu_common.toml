@@ -77,11 +77,8 @@ model = ["tb/models/fakeram_256x64.v"]
 
 # Bench
 # The bench is built for revision 3. The design file holds twelve runs, as
-# many as sign-off takes there; four of them (regs, core_reset, ahb_reset and
-# events) are written for revision 3 as cases of their own, since the locked
-# scripts of those names hold their revised parts for revisions 1 and 2 only.
-# The runs below count for the mutants and coverage, not at a release: AHB
-# transfers that race the staging writes, the STATUS copy and the AHB reset;
+# many as sign-off takes there. The runs below count for the mutants and
+# coverage, not at a release: AHB transfers that race the staging writes, the STATUS copy and the AHB reset;
 # each thread in turn jumping across lines while the other three keep the
 # firmware memory busy; one thread sending from every bundle of a long
 # straight run while three others keep the firmware memory busy; and

@@ -114,12 +114,6 @@ Open, each with its reason:
   `transform_range` are extra bench runs, since the design file already
   holds the twelve runs that sign-off takes there: they count for the
   mutants and coverage, and not at a release.
-- Four of the specification's case scripts (regs, core_reset, ahb_reset and
-  events) hold their parts that differ by revision for revisions 1 and 2
-  only. A bench of revision 3 skips those parts and falls out of step with
-  the script, so they fail there; the design file runs the same cases
-  written for revision 3 (`*_revision3`) in their place, and the four
-  scripts stay unchanged in tests/cases.
 - After a stall at the last bundle of a line, in the cycle in which its
   early line request is granted, the thread asks again only from the next
   line, so the first bundle of the line after that can still issue a cycle
