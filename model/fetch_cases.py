@@ -115,3 +115,67 @@ def case_fetch_straight():
             s.op("CHECK_GAP", index - 1, index, 1, 5000 + index)
     s.read(STATUS, s.model.status())
     return [s]
+
+
+# Read-after-write pairs on SAD unit 0 in the sender's compute slot. The second
+# bundle of each pair is the last of its line and waits for the first one's
+# result, 1, 2, 3, 1 and 2 cycles.
+WAIT_PAIRS = ((111, 115), (120, 123), (129, 131), (135, 139), (144, 147))
+SAD_LATENCY = 4
+WAIT_OFFSETS = range(8)
+
+
+def wait_programs():
+    spinner = ["| nop"] * 96 + ["| loop step0=0 step1=0 count=12 target=0", "| halt"]
+    compute = {}
+    for number, (first, second) in enumerate(WAIT_PAIRS):
+        compute[first] = f"sad u=0 n=0 off=0 ra=5 rb=9 rd={20 + number} rdbank=0"
+        compute[second] = f"sad u=0 n=0 off=0 ra={20 + number} rb=9 rd={30 + number} rdbank=0"
+    sender = ["@104", "| seti rd=2 imm=0"]
+    for address in range(105, 105 + STRAIGHT_SENDS):
+        sender.append(f"{compute.get(address, '')} | send ra=2 imm=0 inc")
+    sender += [f"| loop step0=0 step1=0 count={STRAIGHT_TURNS} target=105", "| halt"]
+    jumper = ["@160", "| seti rd=0 imm=0", "| nop", "| nop", "| nop", "| jmp target=168", "| nop", "| nop", "| nop",
+              "| loop step0=0 step1=0 count=0 target=164", "| halt"]
+    return "\n".join(spinner + sender + jumper)
+
+
+def case_fetch_wait():
+    """The straight run of fetch_straight with a wait at the last bundle of five lines in
+    each pass, repeated with the sender launched at eight different cycles, so that in some
+    passes the early line is granted while the thread waits."""
+    s = Scenario("fetch_wait")
+    s.op("RES_MODE", 1)
+    total = STRAIGHT_SENDS * STRAIGHT_TURNS
+    words = [0x5B00_0000_0000_0000 | (i << 32) | (0x0101 * (i & 0xFF)) for i in range(total)]
+    for first in range(0, total, 240):
+        fill(s, 0, first, words[first:first + 240])
+    s.program(wait_programs(), 0)
+    s.drain()
+    waits = {second - 105: SAD_LATENCY + 1 - (second - first) for first, second in WAIT_PAIRS}
+    for offset in WAIT_OFFSETS:
+        s.op("RES_MARK")
+        first_word = len(s.res)
+        for t in (1, 2, 3):
+            s.launch(t, 160 if t == 1 else 0, *s.model.threads[t].banks, expect=True)
+        s.op("IDLE_CLK", offset)
+        s.launch(0, 104, *s.model.threads[0].banks, res=True, expect=True)
+        for t in (1, 2, 3, 0):
+            assert s.run(t) == "halted", f"{s.name}: thread {t} did not halt"
+        for t in (1, 2, 3, 0):
+            s.wait_halt(t)
+        assert [word for word, _, _ in s.res[first_word:]] == words
+
+        # Every bundle after a wait issues in the cycle after the one before,
+        # the turn of the loop within the interface's refetch bound as in
+        # fetch_straight, and each waiting bundle exactly its wait late.
+        for index in range(1, total):
+            turn, place = divmod(index, STRAIGHT_SENDS)
+            if place == 0:
+                s.op("CHECK_GAP", index - 1, index, 2 | (5 << 28), 6000 + index)
+            elif place == 3 and turn > 0:
+                s.op("CHECK_GAP", index - 4, index, 5 | (6 << 28), 6000 + index)
+            else:
+                s.op("CHECK_GAP", index - 1, index, 1 + waits.get(place, 0), 6000 + index)
+    s.read(STATUS, s.model.status())
+    return [s]

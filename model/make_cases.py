@@ -13,7 +13,7 @@ from scenario import *  # noqa: E402,F403
 from vpu_model import Either, MASK64, pack_pair  # noqa: E402
 from corner_cases import case_corners  # noqa: E402
 from ahb_cases import case_ahb_races  # noqa: E402
-from fetch_cases import case_fetch_lines, case_fetch_straight  # noqa: E402
+from fetch_cases import case_fetch_lines, case_fetch_straight, case_fetch_wait  # noqa: E402
 from range_cases import case_transform_range  # noqa: E402
 
 LOADER, DUMPER, STORE_DUMP, FILLER = 0x80, 0xA0, 0xC0, 0xD0
@@ -1947,6 +1947,7 @@ CASES = [case_regs, case_ops, case_exchange, case_core_reset, case_ahb_reset, ca
 CASES.append(case_ahb_races)
 CASES.append(case_fetch_lines)
 CASES.append(case_fetch_straight)
+CASES.append(case_fetch_wait)
 CASES.append(case_transform_range)
 
 

@@ -81,13 +81,14 @@ model = ["tb/models/fakeram_256x64.v"]
 # coverage, not at a release: AHB transfers that race the staging writes, the STATUS copy and the AHB reset;
 # each thread in turn jumping across lines while the other three keep the
 # firmware memory busy; one thread sending from every bundle of a long
-# straight run while three others keep the firmware memory busy; and
-# transforms of 8-bit residual and full-range blocks.
+# straight run while three others keep the firmware memory busy, once as it
+# is and once with waits at the last bundles of lines; and transforms of
+# 8-bit residual and full-range blocks.
 [[extra_bench]]
 top = "vpu_tb"
 files = ["tb/models/asap7_cells.v", "tb/models/fakeram7_64x256.v", "tb/models/fakeram_256x64.v", "tb/models/fakeregfile_64x64.v", "tb/vpu_tb.sv"]
 defines = ["VPU_REVISION=3"]
-plusargs = ["+test=ahb_races +revision=3", "+test=fetch_lines", "+test=fetch_straight", "+test=transform_range"]
+plusargs = ["+test=ahb_races +revision=3", "+test=fetch_lines", "+test=fetch_straight", "+test=fetch_wait", "+test=transform_range"]
 
 # Scan
 [[inserted]]
