@@ -6,11 +6,11 @@
 // the head outputs are a plain mux of registers. The mux select is kept
 // decoded (buffer and bundle position) in four equal copies, one for each
 // 16 bits of the bundle, so that it spreads over the 64 bits in one step.
-// At the last bundle of a line whose next line is held, the thread already
-// asks for the line after that, into the buffer it is reading. That line is
-// kept only if the thread has moved on to the next line by the time it
-// arrives, so the request spans four cycles and the round robin always
-// grants it in time.
+// At the last bundle of a line whose next line is held, the thread asks for
+// the line after that, into the buffer it is reading, in every cycle until it
+// moves on. A line is kept only if the thread has moved on to the next line by
+// the time it arrives, so the request spans the cycle in which the last bundle
+// issues and the three after it, and the round robin always grants it in time.
 module fetch_thread
   import vpu_pkg::*;
 (
@@ -55,7 +55,6 @@ module fetch_thread
   logic [5:0]   after_line;
   logic         early_ask;
   logic         early_grant;
-  logic         early_done;
   logic         fill_early;
   logic         commit;
   logic [5:0]   request_below;
@@ -82,7 +81,7 @@ module fetch_thread
   assign current_line = pc[7:2];
   assign following_line = current_line + 6'd1;
   assign after_line = current_line + 6'd2;
-  assign early_ask = head_hit & next_hit & (&pc[1:0]) & ~early_done;
+  assign early_ask = head_hit & next_hit & (&pc[1:0]);
   assign need = run & (~(head_hit & next_hit) | early_ask);
   assign request_line = head_hit ? (next_hit ? after_line : following_line) : current_line;
   assign request_below = request_line - 6'd1;
@@ -233,7 +232,6 @@ module fetch_thread
       end
       next_hit <= 1'b0;
       next_buffer <= 1'b0;
-      early_done <= 1'b0;
     end else begin
       pc <= pc_next;
       head_hit <= |head_select;
@@ -244,7 +242,6 @@ module fetch_thread
       end
       next_hit <= |next_select;
       next_buffer <= next_select[1];
-      early_done <= ~start & ~take & (early_done | early_grant);
     end
   end
 
