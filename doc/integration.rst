@@ -562,10 +562,9 @@ What the SoC sees change:
   south inputs 470 ps. ``hclk`` stays at 2.5 ns and scan shift at 5 ns.
 - Latency. None changes at any port: the head-select copies and the SAD
   request stage on the free clock keep every cycle of the interface.
-- The scan chains. Release 1.3's layout holds 10,820 scan flops, 901 or
-  902 in each chain, as its scan checks read them (run 011), where these
-  notes still gave release 1.0's 10,724 and 893 or 894; a tester program
-  for release 1.3 or 1.4 shifts those lengths.
+- The scan chains. Release 1.3's and 1.4's layouts hold 10,820 scan flops,
+  901 or 902 in each chain (run 011), and a tester program for them shifts
+  those lengths.
 - The port slacks and arcs, below. Every port group keeps positive slack
   against its budget at 800 ps, the least being 25.2 ps (the AHB inputs' hold at the slow corner) and the
   least setup slack 36.7 ps (the ``pix_*`` outputs).

@@ -81,7 +81,9 @@ cycle. On release 1.4's RTL it failed once in this bench's timing::
 
   line 546: gap 5395 is 2 cycles, expected 1 to 1
 
-that is bundle 116 of the ninth pass. The first version of the case also
+that is bundle 116 of the ninth pass. The fault's report had counted eight
+late bundles in its own timing; the count depends on when the other threads'
+fetches fall. The first version of the case also
 held bundle 108, the first bundle of the line after the loop's target 105,
 to one cycle. It failed at five passes on the repaired RTL as well, since
 that line comes from the refetch after the LOOP, which the mend leaves as

@@ -120,9 +120,6 @@ Open, each with its reason:
   late while the three other threads fetch (design review F4, found by a
   reviewer's random bench, not by a bench run of the project). The interface
   states it; the RTL is not changed for it in release 1.5.
-- `fetch_straight` saw one late bundle on release 1.4's RTL in this bench's
-  timing (bundle 116 of one pass), where the fault's report gave eight in
-  its own; the count depends on when the other threads' fetches fall.
 - The transform's pass-2 saturation can never act: with 16-bit inputs the
   largest pass-2 sum rounds to exactly 32767. It stands because the
   interface gives both passes the same rule.
