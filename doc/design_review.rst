@@ -13,9 +13,9 @@ job and its locked limits before filing, D6 to D11 found in the work. The RTL
 repair of release 1.5 added F1 to F4: F1 and F2 the faults it repairs, F3
 found in the work, and F4 from a reading of the changed RTL by a reviewer who
 had no part in it, with a standalone bench of the butterfly against exact
-C X C^T at 16 and 8 multipliers and a random four-thread bench of fetch. Each row gives the failing case, its
-severity, what was changed, and the bench run (``+test=NAME``) or flow run that
-covers it.
+C X C^T at 16 and 8 multipliers and a random four-thread bench of fetch;
+release 1.6 repairs F4. Each row gives the failing case, its severity, what
+was changed, and the bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +538,7 @@ covers it.
      - serious
      - A port whose net meets logic with no buffer gets one back after
        repair (``flow/post_cts.tcl``); the threshold stage ends with hold
-       passes (``flow/vt_swap.tcl``), not yet seen to act.
+       passes (``flow/vt_swap.tcl``), which first acted in run 014.
      - run 013: sign-off ``electrical`` and ``slack`` of ``vpu-2to1``
    * - F1
      - An 8-bit residual block with row means of about 128 or more: the
@@ -576,9 +576,12 @@ covers it.
        threads granted first the first bundle of the line after that
        issues a cycle late, in a straight run after the stall.
      - minor
-     - Not repaired in release 1.5; the interface states the case.
-     - the reviewer's random fetch bench (trace of one run); no bench run
-       of the project
+     - The thread asks for the early line in every cycle at the last bundle
+       until it moves on, so the request covers the cycle in which that
+       bundle issues and the three after it (release 1.6).
+     - ``+test=fetch_wait`` (waits of 1 to 3 cycles at five last bundles of
+       each pass, sender launched at eight cycles; failed at bundle 152 in
+       three of them before the change)
 
 The second reading left open, and the specification now settles, the unit
 latencies (4, 5 and 4 + 32 / ``NUM_MULT``) and the FIFO depths (8 words each).

@@ -500,9 +500,7 @@ At the last bundle of a line it already asks for the line after the next one,
 so a thread that runs straight through or loops inside one line issues a
 bundle every cycle when nothing else stalls it, whatever the other threads
 fetch. A firmware line commit takes the memory for one cycle and can delay
-such a line by that cycle. A thread that stalls at the last bundle of a line
-may lose that early request; it then asks from the first bundle of the next
-line, and the first bundle of the line after that can issue one cycle late.
+such a line by that cycle.
 
 A taken LOOP or JMP whose target lies in neither line that the thread holds
 costs a refetch of the target's line and then of the line after it. With the
@@ -689,8 +687,8 @@ given in the integration notes, section "Resets".
 Changes between releases
 ------------------------
 
-Release 1.5 (revision 0x03) differs from releases 1.1 to 1.4 (revision 0x02)
-in three things that the ports show:
+Releases 1.5 and 1.6 (revision 0x03) differ from releases 1.1 to 1.4
+(revision 0x02) in three things that the ports show:
 
 - ``ID`` reads 0x56505503.
 - TR1 and TR2 take E_k and O_k exactly, in 17 bits. Releases 1.1 to 1.4
@@ -705,6 +703,11 @@ in three things that the ports show:
   one cycle late while the three other threads fetched. Only the timing
   changes, and only to fewer stall cycles; the refetch after a jump has the
   bound of "Fetch and timing of a thread", as before.
+
+Release 1.6 differs from release 1.5 in fetch timing only. In release 1.5 a
+thread that waited at the last bundle of a line could issue the first bundle
+of the line after the next one cycle late while the three other threads
+fetched.
 
 Release 1.1 is a new layout of the block, whose base carries spare cells and
 the function of release 1.0, with a change of function made in its metal

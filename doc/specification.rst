@@ -29,7 +29,9 @@ it, 75,000 synthesized cells. The RTL was frozen at commit ``678bf91``
 with ``NUM_MULT`` = 16, after the first synthesis (44,610 cells, 89% of the
 plan) and the first routed layout. A later change of
 the RTL needs a reason from a report, a review or a failing test, and is
-recorded in runs/. The last one, for release 1.5, made the transform's
+recorded in runs/. The last one, for release 1.6, has a thread ask for its
+early line in every cycle at a line's last bundle, so that a wait there costs
+no cycle later (runs/015-release-1.6.rst). Release 1.5 made the transform's
 butterfly sums exact and the straight-line fetch free of lost cycles
 (runs/014-release-1.5.rst).
 
@@ -228,16 +230,18 @@ and its first bundle can issue one cycle later, so a thread that asked for its
 next-but-one line only once inside the next line had three cycles in which to
 be granted, and lost a cycle when the three other threads were granted first.
 A thread therefore already asks at the last bundle of its line, for the line
-after the next one, into the buffer that it is reading. That line is written
-into the buffer only if the thread has moved to the next line by the time it
-arrives, and is dropped otherwise (a stall or a loop back inside the line),
-so the old line stays usable. The request then spans four cycles, and a
-thread that runs straight or loops inside a line issues every cycle. After a
-drop the thread asks again only from the next line's first bundle, so a
-stall at a line's last bundle can still cost a cycle one line later (design
-review F4). A loop
-whose last bundle is the last of its line reads, and drops, one line in each
-turn. A jump or loop into another line costs a refetch of the target's line
+after the next one, into the buffer that it is reading, and asks again in
+every cycle that it stays there. That line is written into the buffer only
+if the thread has moved to the next line by the time it arrives, and is
+dropped otherwise (a stall or a loop back inside the line), so the old line
+stays usable. The request then spans the cycle in which the last bundle
+issues and the three after it, whatever the thread waited for before, and a
+thread that runs straight or loops inside a line issues every cycle. A
+thread that waits at the last bundle of a line reads, and drops, a line at
+each of its grants, and a loop whose last bundle is the last of its line
+reads and drops one line in each turn. The firmware memory still reads at
+most one line a cycle, as it does when four threads run straight. A jump or
+loop into another line costs a refetch of the target's line
 and then of the next one, at most 10 cycles to the first bundle of the next
 line. A firmware line commit takes the memory for one cycle and the displaced
 fetch is retried.
@@ -892,8 +896,8 @@ not switched, so a build at revision 1 or 2 has them too.
 Release 1.1 was made from a base of revision 1 by a change in its metal
 layers, and up to release 1.4 that change stayed in the flow as a tested
 stage, signed off as ``vpu-eco`` with a ``frozen`` check that holds it to its
-base. Release 1.5 is laid out again in all layers, so it needs no such
-change. The change's scripts, patch, configuration and make targets stay in
+base. Releases 1.5 and 1.6 are laid out again in all layers, so they need
+no such change. The change's scripts, patch, configuration and make targets stay in
 the tree, outside ``make signoff`` and CI, and run at release 1.4's commit
 ``6b1939a``, where a base of revision 1 is built by the same scripts
 (``build/eco-base``) and the change is made on it (``build/eco``).

@@ -110,16 +110,10 @@ Open, each with its reason:
   allows (runs/010-release-1.2.rst lists each with its reason), and one, an
   `ahb_hready` term of the staging write, would show only to a master that
   changes `HWDATA` in the cycle that `hresetn` falls, which the locked bench's
-  master does not. `ahb_races`, `fetch_lines`, `fetch_straight` and
-  `transform_range` are extra bench runs, since the design file already
+  master does not. `ahb_races`, `fetch_lines`, `fetch_straight`,
+  `fetch_wait` and `transform_range` are extra bench runs, since the design file already
   holds the twelve runs that sign-off takes there: they count for the
   mutants and coverage, and not at a release.
-- After a stall at the last bundle of a line, in the cycle in which its
-  early line request is granted, the thread asks again only from the next
-  line, so the first bundle of the line after that can still issue a cycle
-  late while the three other threads fetch (design review F4, found by a
-  reviewer's random bench, not by a bench run of the project). The interface
-  states it; the RTL is not changed for it in release 1.5.
 - The transform's pass-2 saturation can never act: with 16-bit inputs the
   largest pass-2 sum rounds to exactly 32767. It stands because the
   interface gives both passes the same rule.
