@@ -7,8 +7,8 @@ frame-buffer DMA, the result port on the south edge facing the entropy coder,
 and AHB-Lite, the interrupt, clocks, resets and scan on the west edge. The SoC
 places four copies. These notes give what is needed to place, power, clock and
 test the block. Its behaviour at the ports and registers is in the
-Haridwar-VPU interface document. The figures below come from run 014, the
-release 1.5 run (runs/), unless they are given as an earlier release's.
+Haridwar-VPU interface document. The figures below come from run 015, the
+release 1.6 run (runs/), unless they are given as an earlier release's.
 
 Pins
 ----
@@ -64,8 +64,8 @@ straps, 1.76 um wide, running the full height of the core (90.74 um). They
 stand in groups of three (two ``VSS``, one ``VDD``) every 8.33 um, a sixth of
 the assumed bump pitch, and the SoC connects to them from its bumps.
 
-The static drop figure of the block (2.45% on ``VDD`` and 2.51% on ``VSS``
-of the 0.63 V supply at SS at 800 ps in run 014, and 2.33% and 2.39% at
+The static drop figure of the block (2.44% on ``VDD`` and 2.50% on ``VSS``
+of the 0.63 V supply at SS at 800 ps in run 015, and 2.32% and 2.38% at
 889 ps) assumes the
 following bumps over the block, each a 16 um pad on a 50 um grid per rail and
 fed as four points along every M9 strap of its rail under the pad:
@@ -125,12 +125,12 @@ block's boundary in functional use.
 
 Insertion delay of ``clk`` from the pin to the registers and macro clock pins,
 with extracted parasitics and the 5% late derate, from the hand-off clock
-reports of run 014. The pin has no driver in these reports, since the SoC
+reports of run 015. The pin has no driver in these reports, since the SoC
 brings its own. With the BUFx4 driver of the port budgets, as the block's own
-clock check times it, the slow figures are about 17 ps higher (320 ps at
+clock check times it, the slow figures are about 17 ps higher (332 ps at
 most, against the specification's 350 ps). The skew over the flops and macro
-clock pins is 52 ps at the slow corner in these reports and 51 ps in the
-block's own check, against the specification's 80 ps. The tree does not depend on the period, so these
+clock pins is 48 ps at the slow corner in these reports and in the block's
+own check, against the specification's 80 ps. The tree does not depend on the period, so these
 figures hold at 889 ps too.
 
 .. list-table::
@@ -142,35 +142,35 @@ figures hold at 889 ps too.
      - Typical (ps)
      - Fast (ps)
    * - flops
-     - 10,465
-     - 251.2 to 302.8
-     - 194.3 to 237.8
-     - 163.9 to 203.7
+     - 10,461
+     - 268.7 to 315.2
+     - 209.6 to 245.8
+     - 178.4 to 210.1
    * - register banks
      - 32
-     - 255.1 to 279.1
-     - 195.9 to 219.4
-     - 165.2 to 188.8
+     - 267.1 to 288.0
+     - 205.6 to 223.9
+     - 173.2 to 190.7
    * - local store
      - 4
-     - 254.3 to 265.9
-     - 198.2 to 206.3
-     - 168.8 to 175.1
+     - 285.5 to 287.7
+     - 222.6 to 225.7
+     - 189.8 to 194.2
    * - firmware memory
      - 1
-     - 265.3
-     - 205.4
-     - 174.0
+     - 267.0
+     - 207.0
+     - 175.2
    * - scaling memory
      - 1
-     - 272.0
-     - 214.0
-     - 183.8
+     - 287.1
+     - 224.9
+     - 192.2
 
 The macro clock pins are placed ahead of the flops beside them on purpose
-(Haridwar-VPU specification, section "Clock tree"). In run 014 the firmware
-and scaling memories' pins came out only 0.5 and 12.0 ps ahead of their
-flops at the slow corner, against the 20 ps aimed for. The abstract macros
+(Haridwar-VPU specification, section "Clock tree"). In run 015 the firmware
+and scaling memories' pins came out 13.6 and 14.6 ps ahead of their flops
+at the slow corner, against the 20 ps aimed for. The abstract macros
 carry no internal clock latency, so these figures stop at the macro clock
 pins and are estimates.
 
@@ -240,9 +240,9 @@ next to its pin and every output comes from one.
 Scan
 ----
 
-Scan is full: 10,876 scan flops in 12 chains between ``scan_in[n]`` and
-``scan_out[n]``, as the scan checks of the release 1.5 layouts read them
-(run 014). The kit's scan flop (SDFHx1) has only an inverting output, so a
+Scan is full: 10,872 scan flops in 12 chains between ``scan_in[n]`` and
+``scan_out[n]``, as the scan checks of the release 1.6 layouts read them
+(run 015). The kit's scan flop (SDFHx1) has only an inverting output, so a
 chain of an odd number of flops inverts. The strip and the 2:1 derivative
 have the same chain lengths.
 
@@ -253,12 +253,9 @@ have the same chain lengths.
      - Length (flops)
      - Polarity
    * - 0
-     - 907: 410 ``hclk`` flops, the lockup latch, 497 ``clk`` flops
-     - inverting
-   * - 1 to 3
-     - 907
-     - inverting
-   * - 4 to 11
+     - 906: 410 ``hclk`` flops, the lockup latch, 496 ``clk`` flops
+     - non-inverting
+   * - 1 to 11
      - 906
      - non-inverting
 
@@ -343,56 +340,64 @@ a small top and times it against the routed block, flat, with that corner's
 libraries and one shared SDC: the ``func`` port budgets with the block's 5%
 derates and no driving cell. The budgets count from the port reference that
 each corner's clock report names (the register nearest the mean clock
-arrival; at the slow corner 239.0 ps early and 276.2 ps late for ``clk``,
-55.9 and 67.5 ps for ``hclk``). Worst slack per port group, and the range of
+arrival; at the slow corner 256.5 ps early and 293.3 ps late for ``clk``,
+55.2 and 66.5 ps for ``hclk``). Worst slack per port group, and the range of
 clock-to-output delay, in ps as model / block, with the largest difference of
-the three corners (run 014, at 800 ps):
+the three corners (run 015, at 800 ps):
 
 ===============================  ====================  =============  ===============  ===============  ==================
 Group                            Quantity              slow           typical          fast             Largest difference
 ===============================  ====================  =============  ===============  ===============  ==================
-``pix_*``                        input setup           111.7 / 111.7  175.4 / 175.4    206.5 / 206.5    0.0
-``pix_*``                        input hold            79.9 / 79.9    48.0 / 48.0      29.4 / 29.4      0.0
-``pix_*``                        output setup          67.9 / 68.5    142.0 / 142.4    183.1 / 183.4    0.6
-``pix_*``                        output hold           168.3 / 168.7  121.8 / 121.8    95.0 / 95.0      0.4
-``pix_*``                        clock to output, min  454.5 / 454.9  346.3 / 346.3    286.9 / 286.9    0.4
-``pix_*``                        clock to output, max  541.1 / 540.5  414.4 / 414.0    346.1 / 345.7    0.6
-``res_*``                        input setup           62.4 / 62.4    168.1 / 168.1    221.0 / 221.0    0.0
-``res_*``                        input hold            78.4 / 78.4    50.9 / 50.9      37.3 / 37.3      0.0
-``res_*``                        output setup          82.9 / 83.2    176.6 / 176.8    230.7 / 230.7    0.3
-``res_*``                        output hold           41.3 / 41.3    24.0 / 24.1      12.6 / 12.7      0.1
-``res_*``                        clock to output, min  327.5 / 327.5  248.5 / 248.6    204.5 / 204.6    0.1
-``res_*``                        clock to output, max  596.1 / 595.8  449.9 / 449.7    368.5 / 368.4    0.3
-``ahb_*``, ``irq``, ``hresetn``  input setup           751.7 / 751.7  933.2 / 933.2    1035.9 / 1035.9  0.0
-``ahb_*``, ``irq``, ``hresetn``  input hold            30.4 / 30.4    14.9 / 14.9      7.9 / 7.9        0.0
-``ahb_*``, ``irq``, ``hresetn``  output setup          862.5 / 863.0  1015.4 / 1015.8  1099.5 / 1099.8  0.5
-``ahb_*``, ``irq``, ``hresetn``  output hold           85.4 / 85.4    56.2 / 56.2      38.6 / 38.6      0.0
-``ahb_*``, ``irq``, ``hresetn``  clock to output, min  162.9 / 162.9  118.1 / 118.1    92.5 / 92.5      0.0
-``ahb_*``, ``irq``, ``hresetn``  clock to output, max  563.3 / 562.9  398.2 / 397.8    307.7 / 307.4    0.5
-``scan_*``                       input setup           377.6 / 377.6  425.0 / 425.0    452.1 / 452.1    0.0
-``scan_*``                       input hold            16.2 / 16.2    11.4 / 11.4      5.0 / 5.0        0.0
-``scan_*``                       output setup          175.3 / 175.7  265.5 / 266.2    314.7 / 315.3    0.7
-``scan_*``                       output hold           100.9 / 100.9  66.4 / 66.4      46.0 / 46.0      0.0
-``scan_*``                       clock to output, min  387.1 / 387.1  290.8 / 290.9    237.9 / 237.9    0.0
-``scan_*``                       clock to output, max  673.7 / 673.3  531.0 / 530.3    454.4 / 453.9    0.7
-``rst_n``                        input setup           779.9 / 779.9  786.5 / 786.5    790.7 / 790.7    0.0
+``pix_*``                        input setup           93.7 / 93.7    190.3 / 190.3    219.2 / 219.2    0.0
+``pix_*``                        input hold            79.8 / 79.8    53.8 / 53.8      33.2 / 33.2      0.0
+``pix_*``                        output setup          33.2 / 33.8    117.0 / 117.4    164.0 / 164.3    0.6
+``pix_*``                        output hold           166.2 / 166.3  113.4 / 113.4    81.9 / 82.0      0.1
+``pix_*``                        clock to output, min  469.5 / 469.6  351.3 / 351.4    285.5 / 285.5    0.1
+``pix_*``                        clock to output, max  593.3 / 592.7  453.1 / 452.6    376.2 / 375.9    0.6
+``res_*``                        input setup           60.0 / 60.0    167.1 / 167.1    210.1 / 210.1    0.0
+``res_*``                        input hold            77.2 / 77.2    53.3 / 53.3      38.6 / 38.6      0.0
+``res_*``                        output setup          52.4 / 52.6    151.5 / 151.6    207.1 / 207.1    0.2
+``res_*``                        output hold           51.0 / 51.0    31.9 / 32.1      19.7 / 19.7      0.2
+``res_*``                        clock to output, min  354.3 / 354.3  269.9 / 270.0    223.2 / 223.3    0.1
+``res_*``                        clock to output, max  644.2 / 644.0  488.5 / 488.5    403.1 / 403.1    0.2
+``ahb_*``, ``irq``, ``hresetn``  input setup           710.1 / 710.1  901.8 / 901.8    1009.8 / 1009.8  0.0
+``ahb_*``, ``irq``, ``hresetn``  input hold            30.1 / 30.1    14.3 / 14.3      7.3 / 7.3        0.0
+``ahb_*``, ``irq``, ``hresetn``  output setup          844.3 / 844.9  1003.1 / 1003.6  1092.3 / 1092.7  0.6
+``ahb_*``, ``irq``, ``hresetn``  output hold           80.8 / 80.8    53.0 / 53.0      36.2 / 36.2      0.0
+``ahb_*``, ``irq``, ``hresetn``  clock to output, min  157.3 / 157.3  114.3 / 114.3    89.5 / 89.5      0.0
+``ahb_*``, ``irq``, ``hresetn``  clock to output, max  580.9 / 580.3  409.9 / 409.4    314.4 / 314.0    0.6
+``scan_*``                       input setup           384.5 / 384.5  433.1 / 433.1    463.4 / 463.4    0.0
+``scan_*``                       input hold            9.7 / 9.7      3.6 / 3.6        -2.6 / -2.6      0.0
+``scan_*``                       output setup          226.7 / 226.9  352.3 / 352.5    413.5 / 413.8    0.3
+``scan_*``                       output hold           133.4 / 133.6  89.5 / 89.7      63.7 / 63.8      0.2
+``scan_*``                       clock to output, min  436.7 / 436.9  327.4 / 327.6    267.2 / 267.4    0.2
+``scan_*``                       clock to output, max  639.9 / 639.6  457.7 / 457.6    366.6 / 366.4    0.3
+``rst_n``                        input setup           785.3 / 785.3  789.8 / 789.8    792.7 / 792.7    0.0
 ===============================  ====================  =============  ===============  ===============  ==================
 
-Every port group agrees within 0.7 ps, and every port within 0.71 ps
-(``scan_out[10]``, typical). The differences at the outputs come from the
+Every port group agrees within 0.6 ps, and every port within 0.69 ps
+(``ahb_hrdata[30]``, slow). The differences at the outputs come from the
 reference: a ``-reference_pin`` earns the block a little clock reconvergence
 credit at its outputs that a number in the top's SDC cannot carry. Every
 input check agrees exactly. In release 1.3's models the clock-to-output arc
 of ``ahb_hrdata[10]`` read up to 5.1 ps late for the model writer's choice of
-load points; no arc of run 014's models differs by more than 0.71 ps.
+load points; no arc of run 015's models differs by more than 0.69 ps.
+
+The scan inputs' hold reads -2.6 ps at the fast corner, model and block
+alike. ``scan_in[9]`` feeds the first flop of chain 9, a fetch line-buffer
+flop behind a clock gate, whose clock comes late against the register that
+this comparison takes as the fast reference. Sign-off times the scan inputs
+against its own reference and reads +5.4 ps for this path at FF. The SoC's
+scan driver must hold ``scan_in[9]`` at least 2.6 ps past the fast
+reference's early arrival, or the SoC times the block flat.
 
 Two points matter to the SoC:
 
 - ``rst_n`` reaches only the set and clear pins of the two reset synchronizer
   stages, and the block bounds it to one core period with clock latency
   ignored. The models hold that bound as a setup check of ``rst_n`` against
-  ``clk`` that counts no clock latency inside the block: 20.1, 13.5 and
-  9.3 ps at the slow, typical and fast corners, the input buffer's delay plus
+  ``clk`` that counts no clock latency inside the block: 14.7, 10.2 and
+  7.3 ps at the slow, typical and fast corners, the input buffer's delay plus
   the synchronizer's recovery time. Release 1.2, whose ``rst_n`` input
   buffer was an HB1 delay cell, had 61.5, 38.8 and 26.5 ps. The SoC bounds
   ``rst_n`` the same way, ``set_max_delay 800 -ignore_clock_latency`` (889
@@ -406,9 +411,9 @@ Two points matter to the SoC:
   read ``rst_n`` that much optimistic: with those views, bound ``rst_n`` to
   668, 714 and 737 ps at the three corners instead of 889 ps.
 - Without any derate on either side (a second run of the same comparison)
-  the models' input checks read 0.8 to 30.6 ps worse than the block per port
-  group, 30.6 ps at the worst port (``hresetn``, input setup, slow
-  corner), and ``rst_n`` 0.8 to 1.5 ps worse. The models keep the block's 5%
+  the models' input checks read 3.7 to 32.7 ps worse than the block per port
+  group, 32.7 ps at the worst port (``hresetn``, input setup, slow
+  corner), and ``rst_n`` 0.7 to 1.4 ps worse. The models keep the block's 5%
   derates inside their input checks but carry none on their output arcs, so
   the SoC must derate the block instance by 5%, as the block itself is timed,
   or its outputs read about 5% optimistic. The comparison accepts the
@@ -490,9 +495,9 @@ die, and the timing arcs of the views, which come from its own layout.
 The pixel and result pins stand over zone E, the east 44 um of the block,
 where the FIFOs are; the east edge has no pins. The flow places the pins
 within their planned stretches, and the abstract LEF
-(build/vpu-2to1/handoff/vpu.lef) holds every position. Release 1.5's layout
-of the derivative places every pin where release 1.4's layout has it. The supply pins are the derivative's M9
-straps, and the static drop figure assumes the SoC's bumps on the same
+(build/vpu-2to1/handoff/vpu.lef) holds every position. Releases 1.5 and
+1.6 place every pin of the derivative where release 1.4's layout has it. The
+supply pins are the derivative's M9 straps, and the static drop figure assumes the SoC's bumps on the same
 50 um grids as for the strip, centred on this die (15 ``VDD`` and 8 ``VSS``
 bumps).
 
@@ -503,18 +508,43 @@ bumps).
      - Release
      - Layout, sign-off configuration
    * - 4:1 strip, 1.125 GHz (889 ps)
-     - 1.5 (1.3 and 1.4 in release 1.4's function)
+     - 1.6 (1.5 with release 1.5's fetch timing, 1.3 and 1.4 in release
+       1.4's function)
      - ``build/flow``, ``signoff/vpu.toml``
    * - 4:1 strip, 1.25 GHz (800 ps)
-     - 1.5 (1.3 and 1.4 in release 1.4's function)
+     - 1.6 (1.5 with release 1.5's fetch timing, 1.3 and 1.4 in release
+       1.4's function)
      - ``build/flow``, ``signoff/vpu-1g25.toml``
    * - 2:1, 1.125 GHz (889 ps)
-     - 1.5 (1.4 in release 1.4's function)
+     - 1.6 (1.5 with release 1.5's fetch timing, 1.4 in release 1.4's
+       function)
      - ``build/vpu-2to1``, ``signoff/vpu-2to1.toml``
 
 The derivative is not signed off at 800 ps, and its views are written for
 889 ps. Its own port slacks and arcs are in its hand-off comparison
-(build/vpu-2to1/handoff/compare_timing.txt) and in run 014.
+(build/vpu-2to1/handoff/compare_timing.txt) and in run 015.
+
+Changes from release 1.5
+------------------------
+
+Release 1.6 is a new layout, in all layers, of both the strip and the 2:1
+derivative, with the same function, revision 3, and ``ID`` 0x56505503. Each
+drops into the place of its release 1.5 layout: the outline, the pins with
+their layers, places and order, the supplies, the M8 and M9 straps and the
+bump points are unchanged.
+
+What the SoC sees change:
+
+- A thread that waits at the last bundle of a line and then runs straight
+  no longer loses an issue cycle one line later while the three other
+  threads fetch. Only the timing changes, and only to fewer stall cycles.
+- The scan chains hold 10,872 flops, 906 in each chain, and none inverts
+  (table above). Release 1.5 had 10,876, 906 or 907 in each chain, with
+  chains 0 to 3 inverting, and a tester program must shift the new lengths.
+- The port slacks, arcs and figures of this page are those of run 015. The
+  scan inputs' hold at the fast corner reads -2.6 ps against this page's
+  port reference, where release 1.5's read +5.0 ps ("Views against the
+  block").
 
 Changes from release 1.4
 ------------------------
@@ -536,9 +566,9 @@ What the SoC sees change:
   words of such a thread can arrive a cycle sooner. No latency of the
   interface grows.
 - The scan chains hold 10,876 flops, 906 or 907 in each chain, with chains
-  0 to 3 inverting (table above). Release 1.4 had 10,820, 901 or 902 in each
-  chain, and a tester program must shift the new lengths.
-- The port slacks, arcs and figures of this page are those of run 014.
+  0 to 3 inverting. Release 1.4 had 10,820, 901 or 902 in each chain, and a
+  tester program must shift the new lengths.
+- Release 1.5's port slacks, arcs and figures are those of run 014.
 
 Changes from release 1.2
 ------------------------

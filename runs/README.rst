@@ -49,15 +49,21 @@ Releases
      - revision 3: exact 17-bit transform sums and a straight-line fetch
        without lost cycles, both layouts laid out again in all layers; the
        metal-only change leaves the build
+   * - 1.6
+     - ae80e15
+     - 015
+     - revision 3's fetch without a lost cycle after a wait at a line's
+       last bundle, both layouts laid out again in all layers
 
 Releases 1.1 and 1.2 serve the 1.125 GHz part, release 1.3 both grades, and
-releases 1.4 and 1.5 both grades and the 2:1 slot.
+releases 1.4 to 1.6 both grades and the 2:1 slot.
 A release is rebuilt from its commit: ``git checkout COMMIT`` and ``make
-signoff``. Release 1.5 is rebuilt with the locked files beside the
-checkout, and sign-off compares its lock. Release 1.4 was rebuilt the same
-way, against the lock as it then stood; the lock has since changed (the
-cell figure and six case files), so at 6b1939a sign-off's lock check now
-fails and its other checks stand as run 013 recorded them. The lock now also holds the
+signoff``. Release 1.6 is rebuilt with the locked files beside the
+checkout, and sign-off compares its lock. Releases 1.4 and 1.5 were rebuilt
+the same way, against the lock as it then stood; the lock has since changed
+(for 1.4 the cell figure and six case files, for 1.5 four case scripts that
+gained revision-3 blocks), so at 6b1939a and d4e08e7 sign-off's lock check
+now fails and their other checks stand as runs 013 and 014 recorded them. The lock now also holds the
 1.25 GHz grade's and the derivative's limits, which the commits of releases
 1.1 to 1.3 do not all have, so those three are rebuilt in a checkout with no
 lock beside it: their own limits files are in their commits, and the lock
@@ -489,3 +495,16 @@ Each run has a short record beside this table.
      - 0
      - 8,879.5 (``vpu-2to1``), 9,385.5 (strip)
      - 014-release-1.5.rst
+   * - 015
+     - ae80e15
+     - GDS, clean clone, both layouts built, then ``make signoff
+       SIGNOFF_FLAGS=--record``: SIGNOFF PASS under ``vpu``, ``vpu-1g25``
+       and ``vpu-2to1`` (28 passed in each), every own check and both
+       layouts' views passed
+     - +30.9 (``vpu-2to1``), +113.7 and +24.7 (strip) (sign-off)
+     - 0
+     - +7.8 (``vpu-2to1``), +5.4 (strip) (sign-off, FF)
+     - 0
+     - 0
+     - 8,982.2 (``vpu-2to1``), 9,505.5 (strip)
+     - 015-release-1.6.rst

@@ -8,16 +8,16 @@ load/store slots share a local store. Eight register banks, two per thread,
 can be handed between threads at launch. The controller loads firmware and
 launches threads over AHB-Lite; pixels arrive from the frame-buffer DMA on the
 north edge and results leave for the entropy coder on the south edge. The
-block is one flat ASAP7 macro of 46,891 standard cells at synthesis
+block is one flat ASAP7 macro of 46,540 standard cells at synthesis
 and 22 SRAM macros. It has two layouts of the same RTL. The 4:1 strip is
 built for the core clock at 800 ps at SS, 0.63 V, 100 C, and signed off both
 at 800 ps and at the 1.125 GHz (889 ps) of the specification. The 2:1
 derivative serves a 2:1 floorplan slot and is built and signed off at
-889 ps. Release 1.5 lays out both again with the function of revision 3.
+889 ps. Release 1.6 lays out both again with the function of revision 3.
 
-![Floorplan of the routed strip, run 014](doc/images/vpu_floorplan.png)
+![Floorplan of the routed strip, run 015](doc/images/vpu_floorplan.png)
 
-*The strip, run 014, 375.84 x 95.04 um: placed cells coloured by zone (A to
+*The strip, run 015, 375.84 x 95.04 um: placed cells coloured by zone (A to
 E, west to east), macros outlined, routing left out, and a white cross at the
 centre of each of the 34 spare-cell clusters. The firmware memory sits in
 zone B, the sixteen bank macros along both edges of zone C, the scaling
@@ -25,40 +25,40 @@ memory on the south edge of zone D and the four local-store memories in zone
 E, below the `pix_` pins (north) and above the `res_` pins (south). AHB,
 clocks, resets and scan enter on the west edge.*
 
-![Floorplan of the routed 2:1 derivative, run 014](doc/images/vpu-2to1_floorplan.png)
+![Floorplan of the routed 2:1 derivative, run 015](doc/images/vpu-2to1_floorplan.png)
 
-*The 2:1 derivative, run 014, 265.248 x 133.920 um, drawn the same way: the
+*The 2:1 derivative, run 015, 265.248 x 133.920 um, drawn the same way: the
 strip's zones in the same order, each a column of the full height.*
 
 ## Targets
 
-The figures are run 014's, from a clean clone with the lock beside it (see
+The figures are run 015's, from a clean clone with the lock beside it (see
 Status): sign-off of the strip with `signoff/vpu.toml` (889 ps) and
 `signoff/vpu-1g25.toml` (800 ps), and of the derivative with
 `signoff/vpu-2to1.toml`.
 
 | Target | Limit | Strip at 800 ps | Strip at 889 ps | 2:1 derivative at 889 ps |
 | --- | --- | --- | --- | --- |
-| Setup, func, SS with 5% OCV | >= 0 ps | +19.8 ps | +108.8 ps | +32.0 ps |
-| Setup, shift, SS (a crossing held to one core period) | >= 0 ps | +177.6 ps | +266.6 ps | +332.2 ps |
-| Hold, func and shift, FF (+5 ps aimed for) | >= 0 ps | +7.0 ps | +7.0 ps | +3.3 ps (short of the aim) |
-| Core clock skew, flops and macro clock pins | <= 80 ps | 51 ps (estimate at macro pins) | the same layout | 42 ps (estimate at macro pins) |
-| Core insertion delay | <= 350 ps | 320 ps | the same layout | 274 ps |
-| Port registers from the clock's mean arrival, every corner | <= 40 ps at 800 ps, 44.5 ps at 889 ps | 25.2 ps (`clk`, SS) | the same layout | 17.2 ps (`clk`, SS) |
-| Hold buffers | < 10% of cell area | 1.9% (177.3 um2) | the same layout | 0.9% (78.0 um2) |
-| SLVT share | <= 32% of cells | 19.0% | the same layout | 9.8% |
-| Static IR drop per rail | <= 3% | 2.45% VDD, 2.51% VSS (estimate) | 2.33% VDD, 2.39% VSS (estimate) | 2.10% VDD, 1.95% VSS (estimate) |
-| Power on the sustained workload (not a target) | | 184.36 mW (estimate) | 170.74 mW (estimate) | 169.95 mW (estimate) |
-| Scan chain lengths | within 5% | 906 to 907 flops (0.1%) | the same layout | 906 to 907 flops (0.1%) |
-| Starting utilization (own check at the floorplan) | 52% | 53.3% | the same | 53.0% |
+| Setup, func, SS with 5% OCV | >= 0 ps | +24.7 ps | +113.7 ps | +30.9 ps |
+| Setup, shift, SS (a crossing held to one core period) | >= 0 ps | +255.5 ps | +344.5 ps | +376.2 ps |
+| Hold, func and shift, FF (+5 ps aimed for) | >= 0 ps | +5.4 ps | +5.4 ps | +7.8 ps |
+| Core clock skew, flops and macro clock pins | <= 80 ps | 48 ps (estimate at macro pins) | the same layout | 48 ps (estimate at macro pins) |
+| Core insertion delay | <= 350 ps | 332 ps | the same layout | 284 ps |
+| Port registers from the clock's mean arrival, every corner | <= 40 ps at 800 ps, 44.5 ps at 889 ps | 23.4 ps (`clk`, SS) | the same layout | 10.8 ps (`clk`, SS) |
+| Hold buffers | < 10% of cell area | 2.5% (236.0 um2) | the same layout | 0.9% (79.3 um2) |
+| SLVT share | <= 32% of cells | 19.4% | the same layout | 8.9% |
+| Static IR drop per rail | <= 3% | 2.44% VDD, 2.50% VSS (estimate) | 2.32% VDD, 2.38% VSS (estimate) | 2.10% VDD, 1.95% VSS (estimate) |
+| Power on the sustained workload (not a target) | | 184.53 mW (estimate) | 170.89 mW (estimate) | 169.81 mW (estimate) |
+| Scan chain lengths | within 5% | 906 flops each (0.0%) | the same layout | 906 flops each (0.0%) |
+| Starting utilization (own check at the floorplan) | 52% | 53.2% | the same | 53.1% |
 | Die area | <= 35,720 um2 | 35,720 um2 (375.84 x 95.04 um) | the same | 35,522 um2 (265.248 x 133.920 um) |
 | Die aspect, width over height | 4:1 strip; 1.9 to 2.1 for the derivative | 3.95 | the same | 1.98 |
 | Pins, edges and layers | `pix_` north, `res_` south, the rest west; M5 north and south, M4 west | release 1.1's pins; abstract and DEF agree pin for pin (`make handoff-compare`) | the same | release 1.4's pins, from its layout (`flow/pin_places-vpu-2to1.tcl`); abstract and DEF agree pin for pin |
-| Standard cells at synthesis (sign-off's count) | about 50,000 planned; at most 75,000 | 46,891 | the same | 47,176 (synthesized at 889 ps) |
+| Standard cells at synthesis (sign-off's count) | about 50,000 planned; at most 75,000 | 46,540 | the same | 47,596 (synthesized at 889 ps) |
 | SAD, cycles per 16x16 candidate | <= 32 | 32 | 32 | 32 |
 | Transform cycles x multipliers | <= 512 | 32 x 16 = 512 (64 x 8 in the 8-multiplier bench) | the same | 32 x 16 = 512 |
 | Butterfly result to bank | at most 8 cycles | 6 at 16 multipliers, 8 at 8 (bench) | the same | the same RTL and bench |
-| Delay cells | for hold only | 2,517 hold cells and 62 other delay cells (own check) | the same layout | 1,226 hold cells and 68 other delay cells (own check) |
+| Delay cells | for hold only | 3,247 hold cells and 42 other delay cells (own check) | the same layout | 1,225 hold cells and 98 other delay cells (own check) |
 
 The sign-off command judges the timing, IR drop, outline and throughput rows;
 the project's own checks (`make checks`) judge skew, insertion delay, hold
@@ -73,27 +73,28 @@ runs/010-release-1.2.rst.
 
 ## Status
 
-Run 014 gave SIGNOFF PASS under `vpu`, `vpu-1g25` and `vpu-2to1`, 28
+Run 015 gave SIGNOFF PASS under `vpu`, `vpu-1g25` and `vpu-2to1`, 28
 checks passed in each with `frozen`, `antenna`, `rebuilt`, `levels`,
 `faults` and `record` not applicable, with the lock compared, and recorded
-the figures in runs/signoff.csv. Every own check passed on both layouts, and
-the views of both passed `make handoff-compare`. The strip's runs were part of `make signoff NUM_CORES=8 SIGNOFF_JOBS=4
-SIGNOFF_FLAGS=--record` on a clean clone of 70a9301 with an empty HOME and
-the lock beside it, in which the derivative failed one item of `clocks` (a
-crossing flop 54.7 ps before the clock's mean, against 44.5 ps). The clock
-tree's padding loop was widened for it (d4e08e7); in the same clone the
-strip, rebuilt from the tree, came out byte for byte the same, and the
-derivative, rebuilt from the tree, then passed with its own checks and
-views. The release bars (`--release`) have not been run on release 1.5's
-commits.
+the figures in runs/signoff.csv. It ran on a clean clone of ae80e15 with the
+lock beside it: both layouts were built from the RTL by `make synth final
+power-sources` and `make LAYOUT=vpu-2to1 ... synth final power-sources`, and
+`make signoff NUM_CORES=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record` then found
+them current and exited 0. Every own check passed on both layouts, and the
+views of both passed `make handoff-compare`. Later commits change only
+documents and records. The release bars (`--release`) have not been run on
+release 1.6's commits.
 
-Release 1.5 repairs two faults of release 1.4's RTL (runs/014-release-1.5.rst):
-the transform wrapped its butterfly sums to 16 bits, so blocks such as 8-bit
-residuals with large row means came out wrong, and a thread running straight
-could lose an issue cycle at a line boundary while the three other threads
-fetched. The function is revision 3 (`ID` reads 0x56505503). Release 1.4 is
-commit `6b1939a` (runs/013-derivative-2to1.rst), whose release run passed
-the release bars under all three configurations.
+Release 1.6 (runs/015-release-1.6.rst) mends the fetch of revision 3: a
+thread that waited at the last bundle of a line, in the cycle in which its
+early line request was granted, asked again only from the next line, and
+could then issue the first bundle of the line after that one cycle late
+while the three other threads fetched. It now asks in every cycle at the
+last bundle, and the function stays revision 3 (`ID` reads 0x56505503).
+Release 1.5 (runs/014-release-1.5.rst, commit `d4e08e7`) made the
+transform's butterfly sums exact and the straight-line fetch free of lost
+cycles. Release 1.4 is commit `6b1939a` (runs/013-derivative-2to1.rst),
+whose release run passed the release bars under all three configurations.
 
 Open, each with its reason:
 
@@ -101,7 +102,7 @@ Open, each with its reason:
   26 and 14). The survivors, for which no test at the ports was found, are a
   schedule clock-gate enable stuck open (`issue_thread.sv:308`), which costs
   power only, and a fetch flag's reset that every reset cycle after the first
-  also clears (`fetch_thread.sv:202`). Draws of other seeds were last run on
+  also clears (`fetch_thread.sv:201`). Draws of other seeds were last run on
   release 1.3's RTL (runs/012-fetch-lines.rst), and their survivors are
   listed there.
 - Mutants of the AHB interface. Thirteen draws on `ahb_if` alone had left 62
@@ -147,20 +148,23 @@ Open, each with its reason:
 - Hold repair also turns port buffers into delay cells where a port's
   minimum path is short. They serve hold only.
 - The kit's DRC deck runs on a sample of the die's windows only, 76 of 380 a
-  draw, so part of the die was never checked. Run 014 ran the default draw
+  draw, so part of the die was never checked. Run 015 ran the default draw
   on each layout. On release 1.3's layout the default draw and the draws of
   seeds 2, 3 and 4 passed (runs/011-release-1.3.rst). Markers in rules that
   stock blocks also break are not judged.
 - The derivative's plan leaves its 12 um zone A without `thread_ctl` cells
-  once placed, so that unit's spare cluster there stands along the zone; the
-  hold pass of the threshold stage acted for the first time in run 014 (one
-  short path, two cells raised, hold at FF from +1.3 to +6.7 ps in the
-  flow), and sign-off reads +3.3 ps at FF, short of the +5 ps aimed for; its
-  firmware memory's clock pin stands 2.6 ps ahead of its flops against the
-  20 ps aimed for; and it was not timed at 800 ps in run 014.
-- The strip's firmware and scaling memories' clock pins stand 0.5 and
-  12.0 ps ahead of their flops at SS in run 014, against the 20 ps aimed
+  once placed, so that unit's spare cluster there stands along the zone. Its
+  firmware memory's clock pin stands 2.1 ps ahead of its flops and its
+  scaling memory's 1.0 ps behind them at SS in run 015, against the 20 ps
+  aimed for, and it was not timed at 800 ps.
+- The strip's firmware and scaling memories' clock pins stand 13.6 and
+  14.6 ps ahead of their flops at SS in run 015, against the 20 ps aimed
   for.
+- In the strip's views the scan inputs' hold reads -2.6 ps at the fast
+  corner (`scan_in[9]`, model and block alike), against the register that
+  the hand-off comparison takes as the fast port reference; sign-off reads
+  +5.4 ps for the same path against its own. The integration notes give the
+  margin that the SoC's scan driver must keep.
 - The timing models leave out the crossings between `hclk` and `clk`, and
   carry no derate on their output arcs (the SoC derates the instance by 5%;
   integration notes, "Views against the block").
@@ -181,8 +185,8 @@ the period, so an SoC at 1.125 GHz times the same models with its own clock.
 block, and `make handoff-lef-compare LEF_BASELINE=...` holds the abstract to
 an earlier release's. doc/integration.rst lists each view, gives the pins,
 power, clocks, resets, scan protocol and the comparison, which release
-serves which clock, and what changed for the SoC since releases 1.1, 1.2
-and 1.4.
+serves which clock, and what changed for the SoC since releases 1.1, 1.2,
+1.4 and 1.5.
 
 ## Building and testing
 
