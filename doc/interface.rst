@@ -193,7 +193,7 @@ logical bank 0 and bank 2t+1 as its logical bank 1. No thread owns a port.
 
 The revision in ``ID[7:0]`` names the function that the ports show: 0x01 is
 that of release 1.0, 0x02 that of releases 1.1 to 1.4, and 0x03 that of
-release 1.5. It moves with
+releases 1.5 and 1.6. It moves with
 every change of function, whether the change is made in all layers or in the
 metal layers only, so software can tell the functions apart. A new layout of
 an unchanged function, as release 1.2 is, keeps the number. The differences

@@ -263,3 +263,13 @@ build of the release ran its layouts and sign-off beside it, so the figure
 is an upper bound for that commit. A clean clone of d4e08e7, whose only
 later change is in the clock-tree stage, which CI does not reach, passed in
 10 min 14 s in the same way.
+
+Release 1.6
+-----------
+
+Release 1.6 adds the extra bench run ``fetch_wait`` to the quick groups and
+runs the specification's four revised case scripts in place of the project's
+copies; the targets are those of release 1.5. A clean clone of ffa2b2e with
+an empty HOME passed in 9 min 32 s (exit 0, no ``FAIL`` line; both mutant
+draws passed), at ``nice`` 19 while the release build of that commit ran
+its layouts beside it, so the figure is an upper bound for that commit.

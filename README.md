@@ -85,13 +85,10 @@ views of both passed `make handoff-compare`. Later commits change only
 documents and records. The release bars (`--release`) have not been run on
 release 1.6's commits.
 
-Release 1.6 (runs/015-release-1.6.rst) mends the fetch of revision 3: a
-thread that waited at the last bundle of a line, in the cycle in which its
-early line request was granted, asked again only from the next line, and
-could then issue the first bundle of the line after that one cycle late
-while the three other threads fetched. It now asks in every cycle at the
-last bundle, and the function stays revision 3 (`ID` reads 0x56505503).
-Release 1.5 (runs/014-release-1.5.rst, commit `d4e08e7`) made the
+Release 1.6 (runs/015-release-1.6.rst) lays out revision 3 again with a
+fetch in which a thread that waits at the last bundle of a line loses no
+issue cycle once it runs straight again, whatever the other threads fetch;
+`ID` reads 0x56505503 as in release 1.5. Release 1.5 (runs/014-release-1.5.rst, commit `d4e08e7`) made the
 transform's butterfly sums exact and the straight-line fetch free of lost
 cycles. Release 1.4 is commit `6b1939a` (runs/013-derivative-2to1.rst),
 whose release run passed the release bars under all three configurations.
@@ -112,9 +109,9 @@ Open, each with its reason:
   `ahb_hready` term of the staging write, would show only to a master that
   changes `HWDATA` in the cycle that `hresetn` falls, which the locked bench's
   master does not. `ahb_races`, `fetch_lines`, `fetch_straight`,
-  `fetch_wait` and `transform_range` are extra bench runs, since the design file already
-  holds the twelve runs that sign-off takes there: they count for the
-  mutants and coverage, and not at a release.
+  `fetch_wait` and `transform_range` are extra bench runs, since the design
+  file already holds the twelve runs that sign-off takes there: they count
+  for the mutants and coverage, and not at a release.
 - The transform's pass-2 saturation can never act: with 16-bit inputs the
   largest pass-2 sum rounds to exactly 32767. It stands because the
   interface gives both passes the same rule.
@@ -209,9 +206,9 @@ is the one computed from the cell table it was frozen from, and the bad
 inputs of the outline script and of the plan (`make ci-2to1`), three targets
 at a time. The derivative's design, bench, coverage and mutant groups would
 repeat the strip's, since both take the same RTL and bench, and run once.
-A clean clone of d4e08e7 with an empty HOME passed in 10 min 14 s, at a lower
-priority while the release build ran beside it, against the 20 minutes that
-CI aims at (runs/ci-landing-checks.rst).
+A clean clone of ffa2b2e with an empty HOME passed in 9 min 32 s, at a lower
+priority while the release build ran its layouts beside it, against the 20
+minutes that CI aims at (runs/ci-landing-checks.rst).
 
 `make signoff` rebuilds the strip (build/flow) and the 2:1 derivative
 (build/vpu-2to1) from a clean checkout to GDS, signs off the strip at both
