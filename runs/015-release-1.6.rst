@@ -188,6 +188,19 @@ Mutants (default draw, the design file's bench): 29 of 30 and 19 of 20
 caught, the survivors those of release 1.5 (``issue_thread.sv:308`` and the
 fetch flag's reset, now ``fetch_thread.sv:201``).
 
-Not run or not checked here: the release bars (``--release``); DRC beyond
-the default draw of 76 of 380 windows on either layout; the derivative at
+The release run (015b) followed on a clean clone of ffa2b2e, the commit
+that adds this record's first version and the documents, with an empty HOME
+and the lock beside it: ``make signoff NUM_CORES=8 SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--release`` built both layouts from the RTL, whose routed DEFs
+came out byte for byte those above, and exited 0 after about 75 minutes::
+
+  SIGNOFF PASS vpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS vpu-1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS vpu-2to1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff: sign-off of the strip at both grades and of the 2:1 derivative, checks and hand-off views passed
+
+Its figures equal those of the first run in each configuration, and its
+``record`` check compared them with runs/signoff.csv.
+
+Not run or not checked here: DRC beyond the default draw of 76 of 380 windows on either layout; the derivative at
 800 ps; the metal-only change, which runs at release 1.4's commit only.

@@ -50,7 +50,7 @@ Releases
        without lost cycles, both layouts laid out again in all layers; the
        metal-only change leaves the build
    * - 1.6
-     - ae80e15
+     - ffa2b2e
      - 015
      - revision 3's fetch without a lost cycle after a wait at a line's
        last bundle, both layouts laid out again in all layers
@@ -501,6 +501,20 @@ Each run has a short record beside this table.
        SIGNOFF_FLAGS=--record``: SIGNOFF PASS under ``vpu``, ``vpu-1g25``
        and ``vpu-2to1`` (28 passed in each), every own check and both
        layouts' views passed
+     - +30.9 (``vpu-2to1``), +113.7 and +24.7 (strip) (sign-off)
+     - 0
+     - +7.8 (``vpu-2to1``), +5.4 (strip) (sign-off, FF)
+     - 0
+     - 0
+     - 8,982.2 (``vpu-2to1``), 9,505.5 (strip)
+     - 015-release-1.6.rst
+   * - 015b
+     - ffa2b2e
+     - GDS, release run: ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+       clone with an empty HOME and the lock, SIGNOFF PASS under ``vpu``,
+       ``vpu-1g25`` and ``vpu-2to1`` (29 passed in each, ``record``
+       compared), every own check and both layouts' views passed; routed
+       DEFs byte for byte those of 015
      - +30.9 (``vpu-2to1``), +113.7 and +24.7 (strip) (sign-off)
      - 0
      - +7.8 (``vpu-2to1``), +5.4 (strip) (sign-off, FF)

@@ -81,9 +81,14 @@ lock beside it: both layouts were built from the RTL by `make synth final
 power-sources` and `make LAYOUT=vpu-2to1 ... synth final power-sources`, and
 `make signoff NUM_CORES=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record` then found
 them current and exited 0. Every own check passed on both layouts, and the
-views of both passed `make handoff-compare`. Later commits change only
-documents and records. The release bars (`--release`) have not been run on
-release 1.6's commits.
+views of both passed `make handoff-compare`. The release run, `make signoff
+NUM_CORES=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release` on a clean clone of
+ffa2b2e with an empty HOME and the lock beside it, rebuilt both layouts from
+the RTL, byte for byte the same DEF, and exited 0 after about 75 minutes:
+SIGNOFF PASS under all three configurations with the release bars, 29
+checks passed in each (`record` compared with runs/signoff.csv), with every
+own check and both layouts' views passing. Later commits change only
+documents and records.
 
 Release 1.6 (runs/015-release-1.6.rst) lays out revision 3 again with a
 fetch in which a thread that waits at the last bundle of a line loses no
